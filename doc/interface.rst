@@ -1,0 +1,158 @@
+Brill-TSC interface
+===================
+
+This is what you see of Brill-TSC at its ports and registers. The function behind it, with the formats of every arithmetic step,
+is in the specification (`plan.rst`). All times are cycles of the port's clock, at the block's pins.
+
+Ports of tsc_top
+----------------
+
+===================  =====  ======  ==========  ===========================================================================
+port                 dir    width   clock       function
+===================  =====  ======  ==========  ===========================================================================
+``clk_core``         in     1                   core clock, 115.2 MHz
+``core_rst_n``       in     1                   core reset, active low, asynchronous assertion
+``pclk``             in     1                   APB clock, 50 MHz, asynchronous to ``clk_core``
+``presetn``          in     1                   APB reset, active low, asynchronous assertion
+``adcK_data``        in     24      clk_core    ADC word of AFE slice K (K = 0 to 3): channel 2p in bits 11:0, 2p + 1 in 23:12
+``adcK_sync``        in     1       clk_core    1 on the word of channels 0 and 1
+``tx_code``          out    10      clk_core    drive code to the TX DAC, two's complement
+``tx_sel``           out    5       clk_core    driven TX line
+``tx_en``            out    1       clk_core    1 while a frame is driven
+``paddr``            in     12      pclk        APB address (byte address, word aligned)
+``psel``             in     1       pclk        APB select
+``penable``          in     1       pclk        APB enable (access phase)
+``pwrite``           in     1       pclk        APB write
+``pwdata``           in     32      pclk        APB write data
+``prdata``           out    32      pclk        APB read data, valid in the access phase
+``pready``           out    1       pclk        1 in the access phase, 0 while ``pclk`` logic is in reset
+``pslverr``          out    1       pclk        error response, valid in the access phase
+``irq_frame``        out    1       pclk        frame interrupt, ``STATUS.irq`` and ``CTRL.irq_en``
+``dma_data``         out    32      clk_core    stream word: nodes 2i (bits 15:0) and 2i + 1 (bits 31:16)
+``dma_valid``        out    1       clk_core    word offered
+``dma_last``         out    1       clk_core    1 on word 1,023 of a frame
+``dma_ready``        in     1       clk_core    word accepted when both ``dma_valid`` and ``dma_ready`` are 1;
+                                                ``dma_data`` and ``dma_last`` are 0 while ``dma_valid`` is 0
+``test_mode``        in     1                   1 in capture and shift
+``scan_en``          in     1                   1 in shift
+``scan_in``          in     10                  chain inputs: 0 to 7 the partitions, 8 ``clk_core``, 9 ``pclk``
+``scan_out``         out    10                  chain outputs
+===================  =====  ======  ==========  ===========================================================================
+
+Ports of tsc_rx
+---------------
+
+Every port of the partition is registered inside it. Signals at the partition's pins are aligned to the ADC word at its pins in
+the same cycle.
+
+=====================  =====  ======  ===========================================================================================
+port                   dir    width   function
+=====================  =====  ======  ===========================================================================================
+``clk_core``           in     1       core clock
+``core_rst_n``         in     1       the top's synchronized core reset
+``adc_data``           in     24      ADC word, as ``adcK_data``
+``adc_sync``           in     1       as ``adcK_sync``
+``ref_data``           in     32      references for the ADC word of this cycle: cos f1 (31:24), sin f1 (23:16), cos f2 (15:8),
+                                      sin f2 (7:0), 8-bit signed each
+``seq_step``           in     1       1 in the cycle of word 0 of a window
+``seq_frame``          in     1       1 with ``seq_step`` on the first step of a frame
+``seq_tx``             in     5       TX index of the window, valid with ``seq_step``
+``seq_run``            in     1       1 from a scan's first window to the end of its last
+``cfg_step_log2``      in     4       s, with N = 2^s, taken with ``seq_frame``
+``cfg_var_shift``      in     4       kv, taken with ``seq_frame``
+``cfg_base_shift``     in     4       kb, taken with ``seq_frame``
+``cfg_threshold``      in     16      touch threshold, 12.4, taken with ``seq_frame``
+``cfg_var_start``      in     16      start variance, 12.4, taken with ``seq_frame``
+``cfg_init``           in     1       1 for an initialisation frame, taken with ``seq_frame``
+``res_valid``          out    1       one result
+``res_node``           out    9       16 T + c
+``res_delta``          out    16      fused delta, 12.4 signed
+``res_touch``          out    1       touch flag
+``test_mode``          in     1       as at the top
+``scan_en``            in     1       as at the top
+``scan_in``            in     2       chain inputs
+``scan_out``           out    2       chain outputs
+=====================  =====  ======  ===========================================================================================
+
+The configuration of a frame is taken at its first step and used for the whole frame, including the node update of row 31, which
+runs during the next frame's first step.
+
+APB protocol
+------------
+
+The register file is an APB slave with no wait states. ``prdata`` and ``pslverr`` are registered at the end of the setup phase and
+valid in the access phase. An access is an error (``pslverr`` = 1) if its address is not one of the registers below, is not word
+aligned, writes a read-only register, or writes ``STEP`` with s outside 6 to 11. An access in error changes nothing and reads 0.
+While ``presetn`` is asserted, and for two ``pclk`` cycles after it is released, ``pready`` is 0 and no access completes.
+Outside the access phase ``prdata`` and ``pslverr`` are 0.
+
+Registers
+---------
+
+=========  ======  ======================================================================  =======  ===========
+address    name    fields                                                                  access   reset
+=========  ======  ======================================================================  =======  ===========
+0x000      CTRL    0 ``run``, 1 ``init`` (reads 0), 8 ``irq_en``                            rw       0
+0x004      STEP    3:0 s (6 to 11), 15:8 D (window delay)                                  rw       0x0000_0006
+0x008      FREQ1   31:0 phase increment of f1                                              rw       0
+0x00C      FREQ2   31:0 phase increment of f2                                              rw       0
+0x010      AMP     8:0 A1, 24:16 A2                                                        rw       0
+0x014      FILTER  3:0 kv, 7:4 kb                                                          rw       0x0000_0044
+0x018      THRESH  15:0 touch threshold, 12.4                                              rw       0x0000_0320
+0x01C      VSTART  15:0 start variance, 12.4                                               rw       0x0000_0010
+0x020      STATUS  0 ``busy``, 1 ``running``, 2 ``init_done``, 3 ``overrun``, 4 ``irq``     r, w1c   0
+0x024      FRAMES  15:0 delivered frames, 31:16 dropped frames                             r        0
+0x028      TOUCH   11:0 touched nodes in the last delivered frame                          r        0
+0x02C      ID      0x5453_4301                                                             r        0x5453_4301
+=========  ======  ======================================================================  =======  ===========
+
+``STATUS.busy`` is 1 while a configuration transfer is in flight or pending, and ``running`` is 1 while a scan runs in
+``clk_core``. ``init_done``, ``overrun`` and ``irq`` are sticky and cleared by writing 1. ``irq`` is set when a frame is
+complete in its bank, and ``irq_frame`` is ``irq`` and ``irq_en``, from a register. ``init_done`` is set when every node of an
+initialisation frame has been written, and ``overrun`` when a frame is dropped. ``FRAMES``, ``TOUCH`` and the running bit come from
+the last status snapshot and lag ``clk_core`` by about 30 ``pclk`` cycles. The counters wrap.
+
+Configuration fields in ``STEP``, ``FREQ1``, ``FREQ2``, ``AMP``, ``FILTER``, ``THRESH`` and ``VSTART`` take effect only through a
+write of ``CTRL``, which transfers them with ``run`` and ``init`` to ``clk_core``. The sequencer applies a transferred word at the
+next frame start, or at once when no scan runs.
+
+Where requests meet
+-------------------
+
+===================================================  ===================================================================
+case                                                 outcome
+===================================================  ===================================================================
+results of two partitions for one frame SRAM in       both are written, the lower partition's first, one cycle apart;
+one cycle                                             they are different words, so the order is free
+a write of a configuration register during a         the staged register changes; the transfer in flight carries the
+transfer                                             values of its start
+a write of ``CTRL`` during a transfer                one pending transfer, which carries the values at its own start
+                                                     and the init requests of every such write
+several transfers within one frame                   the last one taken is applied at the next frame start; their init
+                                                     requests are combined
+a read of a status register during a snapshot        the value of the previous complete snapshot
+the DMA still streams the bank that a new frame      the new frame is dropped whole, the dropped count and
+would fill                                           ``STATUS.overrun`` are set, and the next frame tries the same bank
+a frame complete while the DMA streams the other     the frame waits in its full bank and is streamed next
+bank
+a write that clears a sticky bit in the cycle that   the bit stays set
+sets it
+``core_rst_n`` during a configuration transfer       the transfer is taken when the reset ends
+``presetn`` during a configuration transfer          the transfer is taken whole or not at all
+``core_rst_n`` during a DMA frame                    ``dma_valid`` falls at the next ``clk_core`` edge and the frame
+                                                     is abandoned without ``dma_last``
+===================================================  ===================================================================
+
+Timing at the pins
+------------------
+
+=====================================================  ===========================================================================
+event                                                   cycle
+=====================================================  ===========================================================================
+frame start F                                           first cycle of ``tx_sel`` = 0 and ``tx_en`` = 1
+``tx_sel`` = T                                          F + 8 N T to F + 8 N (T + 1) - 1
+word k of the window of row T at ``adcK_data``          F + D + 8 N T + k
+frame period in continuous scanning                     256 N cycles of ``clk_core``
+first frame start after a ``CTRL`` write with run       within 20 ``clk_core`` cycles after the transfer completes
+results of a frame in the bank                          before F + 256 N + D + 8 N + 64, where F is the frame's start
+=====================================================  ===========================================================================
