@@ -6,20 +6,33 @@ orientation R0 with one pin order, and the ADC buses enter on the south edge und
 ``adc3`` in the east, followed by the TX code and select. APB, the DMA stream, the clocks, the resets, the test ports and the frame
 interrupt are on the north edge, APB in the west part, the DMA in the east part and ``clk_core`` at the centre.
 
-The partition's size comes from its cell area. About 3,200 flip-flops (2,048 in the integrators, 512 in the magnitude buffer)
-and 12,800 other cells come to about 0.42 mm2 after scan, tree and repair, and the two SRAMs add 0.16 mm2. At the required 53%
-utilization that is about 1.09 mm2, so the first outline is 880 x 1,240 um. Inside it the two SRAMs stand as vertical strips,
-turned a quarter (R90 and R270), at the west and east edges of the north half, with their pins facing the node update between them.
-The ADC input, the mixers and the integrators fill the south half above the ADC pins. Signals route on Metal1 to Metal5, and Metal5
-is the only signal layer that crosses an SRAM.
+The partition's size comes from its cell area. The plan's estimate of 0.42 mm2 of cells gave a first outline of 880 x 1,240 um.
+The first synthesis at ``LANES`` = 2 has 21,081 cells (4,289 flip-flops, ABC's buffers left out) of 367,200 um2. After scan
+replacement and repair the placed cells cover 442,100 um2, and with the two SRAMs (159,440 um2) the required 53% needs a core of
+1,135,000 um2. The outline is therefore 912.00 x 1,285.20 um, with a core of 901.44 x 1,270.08 um (1,878 sites by 336 rows) inside
+a margin of 5.28 um east and west and 7.56 um north and south. The placed partition reads 52.5%.
 
-The top is 3,780 x 1,718 um (6.49 mm2). The partitions sit 30 um above the south edge, 30 um from the west edge and 40 um apart, and
-a 110 um corridor east of ``u_rx3`` carries the TX outputs to their pins. The region north of the partitions is about 450 um tall.
+Inside the partition the two SRAMs stand as vertical strips, turned a quarter, flush with the west and east edges of the north
+half: the first node SRAM in R90 and the second in R270, so that both pin edges face the node update between them. Standard cell
+rows are cut 15.12 um around each SRAM. The ADC input, the mixers and the integrators fill the south half above the ADC pins.
+Signals route on Metal1 to Metal5, and Metal5 is the only signal layer that crosses an SRAM.
+
+The partition's pins lie on Metal4 at a pitch of 1.92 um. ``clk_core`` and ``core_rst_n`` sit at the centre of the north edge,
+``adc_sync`` and ``adc_data[23:0]`` at the centre of the south edge. Every other port is on the north edge in one order, west of
+the clock ``ref_data``, ``seq_*`` and ``cfg_*``, east of it ``res_*`` and the test ports. The order is written once, in the
+floorplan script, and serves all four instances.
+
+The top's width follows from the partition's: 30 um, four partitions of 912.00 um, three channels of 40 um and a 110 um corridor
+east of ``u_rx3`` for the TX outputs come to 3,908 um, so the top is 3,908.16 x 1,772.82 um (6.93 mm2, 2.20:1). The partitions
+sit 30.24 um above the south edge and 30.24 um from the west edge, on the row and site grid, and the channels between them carry no
+cells. The region north of the partitions is 457 um tall.
 The four frame SRAMs stand in R0 in two pairs either side of a central channel, pins facing south towards frame assembly. The
 clock trunk, the oscillators and the sequencer use the central channel, the APB file is placed north-west of it and the DMA
 north-east. Every top register that drives a partition or receives from one is placed by that partition's north edge.
 
-These figures are the plan. The measured ones are in the run records.
+Each ADC bus enters on Metal4 straight under the ADC pins of its partition, and the TX pins follow 20 um east of ``u_rx3``. The
+frame SRAMs stand flush with the north edge of the core, 240 um apart across the central channel, with 20 um between the two of a
+pair, and rows are cut 10.08 um around every macro. Timing and the other measured figures are in the run records.
 
 Clock tree
 ~~~~~~~~~~
@@ -47,14 +60,18 @@ Power grid
 =========  ==============  ===============================================================================  =============
 level      signal layers   grid                                                                             IR drop limit
 =========  ==============  ===============================================================================  =============
-tsc_rx     Metal1-Metal5   Metal1 rails, Metal5 and TopMetal1 straps, TopMetal1 supply pins; the turned     2.0%
-                           SRAMs' Metal4 supply stripes joined from TopMetal1 by stacked vias
+tsc_rx     Metal1-Metal5   Metal1 rails, TopMetal1 straps and supply pins, Metal5 straps over the turned    2.0%
+                           SRAMs, whose Metal4 supply stripes join TopMetal1 by stacked vias
 tsc_top    Metal1-TopMet2  Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 across the frame SRAMs'      1.0%
                            stripes, TopMetal2 joined to the partitions' TopMetal1
 =========  ==============  ===============================================================================  =============
 
-The drops of the two levels add, so together they stay within 3%. No TopMetal2 line is wider than 5 um, which keeps the kit's
-wide-line spacing rule TM2.bR out of play.
+The drops of the two levels add, so together they stay within 3%.
+
+The rails join TopMetal1 directly, with straps of 2.2 um at a pitch of 75.6 um at both levels. In the partition the Metal5 straps
+stay over the SRAMs, because across the standard cell rows they block the rails' stacked vias to TopMetal1 and pdngen then stops
+with PDN-0179 (unable to repair all channels). The top's TopMetal2 straps are 4.0 um wide at the same pitch. No TopMetal2 line is
+wider than 5 um, which keeps the kit's wide-line spacing rule TM2.bR out of play.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -73,8 +90,23 @@ partition ports             max (ns)     min (ns)     derivation
 ``ref_data``, ``seq_*``,    2.0          0.1          clock to output of a top register (0.5 ns slow) and up to 150 um
 ``cfg_*``                                             of wire with one buffer (0.5 ns), with margin for skew between levels
 ``res_*`` (output)          2.0          0.0          setup of the top register by the north edge and the wire to it
-``scan_in``, ``scan_out``   10 (shift)   0.0          20% of the 50 ns shift period, as at the top
+``scan_in``, ``scan_out``   2.5          0.0          the top's 1.7 ns and up to 0.8 ns of wire and buffers from the north
+                                                      edge, since the chains pass through the top without a register
 ==========================  ===========  ===========  ===============================================================
 
-In ``capture`` and ``shift`` both clocks run at 50 ns, ``test_mode`` is 1, and ``scan_en`` is 1 in shift. Scan ports take 10 ns
-each way at both levels.
+The scan ports have no function in ``func``, but the flow times them there because ``scan_en`` is left free. At the top they
+take 20% of the period of the chain's clock, which is 1.7 ns for chains 0 to 8 on ``clk_core`` and 4.0 ns for chain 9 on
+``pclk``.
+
+In ``capture`` and ``shift`` both clocks run at 50 ns, ``test_mode`` is 1, and ``scan_en`` is 1 in shift. Every clocked port
+then takes 20% of the tester period, 10 ns each way with a minimum of 0, at both levels. The partition's internal paths already
+close at 8.68 ns, so the tester's budget leaves them more than 30 ns of slack.
+
+The resets have no clock. ``core_rst_n`` and ``presetn`` are bounded by a maximum delay of 8.68 ns (one ``clk_core`` period)
+from the pin, without clock latency, and have no hold check. They release through their synchronizers, so the bound only has
+to keep the ``test_mode`` bypass of the synchronizers short enough for every register to leave reset on one edge. The flow reads
+the ``func`` constraints with ``test_mode`` and ``scan_en`` free, so that it repairs hold on the shift paths, and bounds both
+pins in the same way. Sign-off holds them at 0 in ``func``, as in functional operation.
+
+Every path between ``pclk`` and ``clk_core`` has the same bound of 8.68 ns and no hold check. It ends at a synchronizer's first
+stage, or at a register that takes a handshake-held word at least two ``clk_core`` cycles after the word has settled.

@@ -1,0 +1,209 @@
+# Brill-TSC implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+NUM_CORES ?= 4
+export NUM_CORES
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+BUILD := build
+LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+TIME = /usr/bin/time -f "%e s elapsed, %M KB peak" -o $(1).time
+
+# A stage reruns when the content of its inputs, its scripts or its settings changes: its stamp
+# is named by a hash of all of them and of the stage before it
+hash = $(shell { echo '$(1)'; cat $(2) /dev/null 2>/dev/null; } | sha256sum | cut -c1-16)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Write a stage's stamp and drop those of older inputs
+define stamp
+rm -f $(dir $@)$(firstword $(subst ., ,$(notdir $@))).*
+echo "$(notdir $@)" > $@
+endef
+
+# ORFS synthesis of a level into build/LEVEL/orfs
+define orfs_synth
+$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2)/orfs) \
+  FLOW_VARIANT=$(3) TSC_FILES="$(abspath $(4))" SDC_FILE=$(abspath flow/$(1)/synth.sdc) $(5) clean_synth \
+  $(abspath $(2)/orfs)/results/ihp-sg13g2/$(1)/$(3)/1_2_yosys.v
+endef
+
+# Receive partition
+# ---------------------------------------------------------------------------------------------------
+
+RX := $(BUILD)/tsc_rx
+RX_FILES ?= $(call design_files,tsc_rx)
+RX_SDC ?= constraints/tsc_rx.func.sdc
+RX_ENV = DESIGN=tsc_rx RESULTS=$(RX) NETLIST=$(RX)/1_synth.v SDC=$(RX_SDC) MAX_LAYER=Metal5 \
+  PLACE_DENSITY=$(RX_DENSITY)
+RX_DENSITY ?= 0.60
+RX_ORFS := $(RX)/orfs/results/ihp-sg13g2/tsc_rx/base
+
+RX_SYNTH := $(RX)/stamps/synth.$(call hash,,$(RX_FILES) designs/tsc_rx.json flow/tsc_rx/config.mk flow/tsc_rx/synth.sdc)
+RX_FLOORPLAN := $(RX)/stamps/floorplan.$(call hash,$(RX_SYNTH),flow/setup.tcl flow/tracks.tcl flow/floorplan_rx.tcl $(RX_SDC) constraints/tsc_rx.common.sdc)
+RX_SCAN := $(RX)/stamps/scan.$(call hash,$(RX_FLOORPLAN),flow/scan.tcl)
+RX_PDN := $(RX)/stamps/pdn.$(call hash,$(RX_SCAN),flow/pdn_rx.tcl)
+RX_GPL := $(RX)/stamps/gpl.$(call hash,$(RX_PDN) $(RX_DENSITY),flow/place_global.tcl)
+RX_DPL := $(RX)/stamps/dpl.$(call hash,$(RX_GPL),flow/place_detail.tcl flow/image.py)
+RX_ABSTRACT := $(RX)/stamps/abstract.$(call hash,$(RX_DPL),flow/abstract.tcl)
+
+.PHONY: synth-rx floorplan-rx scan-rx pdn-rx gpl-rx place-rx abstract-rx
+synth-rx: $(RX_SYNTH)
+floorplan-rx: $(RX_PDN)
+scan-rx: $(RX_SCAN)
+pdn-rx: $(RX_PDN)
+gpl-rx: $(RX_GPL)
+place-rx: $(RX_DPL)
+abstract-rx: $(RX_ABSTRACT)
+
+$(RX_SYNTH):
+	@echo "== synthesis of tsc_rx"
+	mkdir -p $(RX)/stamps $(RX)/logs
+	$(call orfs_synth,tsc_rx,$(RX),base,$(RX_FILES)) > $(RX)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(RX)/logs/1_synth.log; exit 1; }
+	cp $(RX_ORFS)/1_2_yosys.v $(RX)/1_synth.v
+	$(stamp)
+
+$(RX_FLOORPLAN): | $(RX_SYNTH)
+	@echo "== floorplan of tsc_rx"
+	$(call TIME,$(RX)/logs/2_1_floorplan) env $(RX_ENV) $(OPENROAD) flow/floorplan_rx.tcl 2>&1 | tee $(RX)/logs/2_1_floorplan.log
+	$(stamp)
+
+$(RX_SCAN): | $(RX_FLOORPLAN)
+	@echo "== scan flops of tsc_rx"
+	$(call TIME,$(RX)/logs/2_2_scan) env $(RX_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(RX)/logs/2_2_scan.log
+	$(stamp)
+
+$(RX_PDN): | $(RX_SCAN)
+	@echo "== power grid of tsc_rx"
+	$(call TIME,$(RX)/logs/2_3_pdn) env $(RX_ENV) $(OPENROAD) flow/pdn_rx.tcl 2>&1 | tee $(RX)/logs/2_3_pdn.log
+	$(stamp)
+
+$(RX_GPL): | $(RX_PDN)
+	@echo "== global placement of tsc_rx"
+	$(call TIME,$(RX)/logs/3_1_global_place) env $(RX_ENV) $(OPENROAD) flow/place_global.tcl 2>&1 \
+	  | tee $(RX)/logs/3_1_global_place.log
+	$(stamp)
+
+$(RX_DPL): | $(RX_GPL)
+	@echo "== detailed placement of tsc_rx"
+	$(call TIME,$(RX)/logs/3_2_detail_place) env $(RX_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 \
+	  | tee $(RX)/logs/3_2_detail_place.log
+	python3 flow/image.py $(RX)/3_2_detail_place.def runs/tsc_rx_place.png $(LEFS) > $(RX)/logs/3_3_image.log 2>&1
+	$(stamp)
+
+# Views of the placed partition for the top, one session a corner
+$(RX_ABSTRACT): | $(RX_DPL)
+	@echo "== abstract of tsc_rx"
+	for corner in slow typ fast; do \
+	  env $(RX_ENV) CORNERS=$$corner $(OPENROAD) flow/abstract.tcl > $(RX)/logs/3_4_abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(RX)/logs/3_4_abstract_$$corner.log; exit 1; }; \
+	done
+	$(stamp)
+
+# Top level
+# ---------------------------------------------------------------------------------------------------
+
+TOP := $(BUILD)/tsc_top
+TOP_FILES ?= $(call design_files,tsc_top)
+TOP_SDC ?= constraints/tsc_top.func.sdc
+TOP_ENV = DESIGN=tsc_top RESULTS=$(TOP) NETLIST=$(TOP)/1_synth.v SDC=$(TOP_SDC) MAX_LAYER=TopMetal2 \
+  PLACE_DENSITY=$(TOP_DENSITY) BLOCK_LEFS=$(RX)/tsc_rx.lef BLOCK_SLOW_LIBS=$(RX)/tsc_rx_slow.lib \
+  BLOCK_FAST_LIBS=$(RX)/tsc_rx_fast.lib
+TOP_DENSITY ?= 0.60
+TOP_ORFS := $(TOP)/orfs/results/ihp-sg13g2/tsc_top/base
+
+TOP_SYNTH := $(TOP)/stamps/synth.$(call hash,,$(TOP_FILES) designs/tsc_top.json flow/tsc_top/config.mk flow/tsc_top/keep.tcl flow/tsc_top/synth.sdc)
+TOP_FLOORPLAN := $(TOP)/stamps/floorplan.$(call hash,$(TOP_SYNTH) $(RX_ABSTRACT),flow/setup.tcl flow/tracks.tcl flow/floorplan_top.tcl $(TOP_SDC) constraints/tsc_top.common.sdc)
+TOP_SCAN := $(TOP)/stamps/scan.$(call hash,$(TOP_FLOORPLAN),flow/scan.tcl)
+TOP_PDN := $(TOP)/stamps/pdn.$(call hash,$(TOP_SCAN),flow/pdn_top.tcl)
+TOP_GPL := $(TOP)/stamps/gpl.$(call hash,$(TOP_PDN) $(TOP_DENSITY),flow/place_global.tcl)
+TOP_DPL := $(TOP)/stamps/dpl.$(call hash,$(TOP_GPL),flow/place_detail.tcl flow/image.py)
+
+.PHONY: synth-top floorplan-top scan-top pdn-top gpl-top place-top
+synth-top: $(TOP_SYNTH)
+floorplan-top: $(TOP_PDN)
+scan-top: $(TOP_SCAN)
+pdn-top: $(TOP_PDN)
+gpl-top: $(TOP_GPL)
+place-top: $(TOP_DPL)
+
+$(TOP_SYNTH):
+	@echo "== synthesis of tsc_top"
+	mkdir -p $(TOP)/stamps $(TOP)/logs
+	$(call orfs_synth,tsc_top,$(TOP),base,$(TOP_FILES)) > $(TOP)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
+	cp $(TOP_ORFS)/1_2_yosys.v $(TOP)/1_synth.v
+	$(stamp)
+
+$(TOP_FLOORPLAN): | $(TOP_SYNTH) $(RX_ABSTRACT)
+	@echo "== floorplan of tsc_top"
+	$(call TIME,$(TOP)/logs/2_1_floorplan) env $(TOP_ENV) $(OPENROAD) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
+	$(stamp)
+
+$(TOP_SCAN): | $(TOP_FLOORPLAN)
+	@echo "== scan flops of tsc_top"
+	$(call TIME,$(TOP)/logs/2_2_scan) env $(TOP_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(TOP)/logs/2_2_scan.log
+	$(stamp)
+
+$(TOP_PDN): | $(TOP_SCAN)
+	@echo "== power grid of tsc_top"
+	$(call TIME,$(TOP)/logs/2_3_pdn) env $(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl 2>&1 | tee $(TOP)/logs/2_3_pdn.log
+	$(stamp)
+
+$(TOP_GPL): | $(TOP_PDN)
+	@echo "== global placement of tsc_top"
+	$(call TIME,$(TOP)/logs/3_1_global_place) env $(TOP_ENV) $(OPENROAD) flow/place_global.tcl 2>&1 \
+	  | tee $(TOP)/logs/3_1_global_place.log
+	$(stamp)
+
+$(TOP_DPL): | $(TOP_GPL)
+	@echo "== detailed placement of tsc_top"
+	$(call TIME,$(TOP)/logs/3_2_detail_place) env $(TOP_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 \
+	  | tee $(TOP)/logs/3_2_detail_place.log
+	python3 flow/image.py $(TOP)/3_2_detail_place.def runs/tsc_top_place.png $(LEFS) $(RX)/tsc_rx.lef \
+	  > $(TOP)/logs/3_3_image.log 2>&1
+	$(stamp)
+
+# Trial synthesis: cell counts of the partition at one and two lanes, and of the top's own logic
+# ---------------------------------------------------------------------------------------------------
+
+COUNT := $(BUILD)/count
+COUNT_LANES1 := $(COUNT)/stamps/lanes1.$(call hash,,$(RX_FILES) designs/tsc_rx.json flow/tsc_rx/config.mk flow/tsc_rx/synth.sdc)
+
+.PHONY: count count-lanes1
+count-lanes1: $(COUNT_LANES1)
+count: $(COUNT)/tsc_rx_lanes1.txt $(COUNT)/tsc_rx_lanes2.txt $(COUNT)/tsc_top.txt
+	cat $^
+
+$(COUNT_LANES1):
+	@echo "== trial synthesis of tsc_rx at LANES = 1"
+	mkdir -p $(COUNT)/stamps
+	$(call orfs_synth,tsc_rx,$(COUNT),lanes1,$(RX_FILES),VERILOG_TOP_PARAMS="LANES 1") \
+	  > $(COUNT)/lanes1_synth.log 2>&1 || { tail -30 $(COUNT)/lanes1_synth.log; exit 1; }
+	$(stamp)
+
+$(COUNT)/tsc_rx_lanes1.txt: $(COUNT_LANES1) flow/count.py
+	python3 flow/count.py --label "tsc_rx, LANES = 1" --lef $(LEFS) --report $@ \
+	  --netlist $(COUNT)/orfs/results/ihp-sg13g2/tsc_rx/lanes1/1_2_yosys.v
+
+$(COUNT)/tsc_rx_lanes2.txt: $(RX_SYNTH) flow/count.py
+	mkdir -p $(COUNT)
+	python3 flow/count.py --label "tsc_rx, LANES = 2" --lef $(LEFS) --report $@ --netlist $(RX)/1_synth.v
+
+$(COUNT)/tsc_top.txt: $(TOP_SYNTH) flow/count.py
+	mkdir -p $(COUNT)
+	python3 flow/count.py --label "tsc_top, own logic" --lef $(LEFS) --report $@ --netlist $(TOP)/1_synth.v
+
+.PHONY: place clean
+place: place-rx place-top
+
+clean:
+	rm -rf $(RX) $(TOP) $(COUNT)

@@ -1,0 +1,3 @@
+# Clocks for mapping; the flow stages read the mode constraints
+create_clock -name clk_core -period 8.68 [get_ports clk_core]
+create_clock -name pclk -period 20.0 [get_ports pclk]
