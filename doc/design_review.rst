@@ -15,7 +15,7 @@ R1    two partitions deliver in one cycle and one result is lost  high      no r
       behind a registered ready; a held DMA stalls integrators              partition; whole frames dropped and counted
 R2    a swap at the frame start puts row 31 of frame k into       high      swap, DMA start and interrupt when all 2,048      bench ``frames``
       frame k+1's bank                                                      results of the frame are written
-R3    the cell count picks one lane and the frame takes 9.10 ms   high      ``LANES`` = 2, set by throughput                   bench ``workload``
+R3    the cell count picks one lane and the frame takes 9.10 ms   high      ``LANES`` = 2, set by throughput                  bench ``workload``
                                                                                                                               (frame cycle ratio),
                                                                                                                               trial synthesis counts
 R4    variances start from random SRAM words; 0/0 weight; a       high      initialisation writes baseline and a start        bench ``node_limits``

@@ -7,9 +7,9 @@ is in the specification (`plan.rst`). All times are cycles of the port's clock, 
 Ports of tsc_top
 ----------------
 
-===================  =====  ======  ==========  ===========================================================================
+===================  =====  ======  ==========  ==============================================================================
 port                 dir    width   clock       function
-===================  =====  ======  ==========  ===========================================================================
+===================  =====  ======  ==========  ==============================================================================
 ``clk_core``         in     1                   core clock, 115.2 MHz
 ``core_rst_n``       in     1                   core reset, active low, asynchronous assertion
 ``pclk``             in     1                   APB clock, 50 MHz, asynchronous to ``clk_core``
@@ -37,7 +37,7 @@ port                 dir    width   clock       function
 ``scan_en``          in     1                   1 in shift
 ``scan_in``          in     10                  chain inputs: 0 to 7 the partitions, 8 ``clk_core``, 9 ``pclk``
 ``scan_out``         out    10                  chain outputs
-===================  =====  ======  ==========  ===========================================================================
+===================  =====  ======  ==========  ==============================================================================
 
 Ports of tsc_rx
 ---------------
@@ -92,7 +92,7 @@ Registers
 =========  ======  ======================================================================  =======  ===========
 address    name    fields                                                                  access   reset
 =========  ======  ======================================================================  =======  ===========
-0x000      CTRL    0 ``run``, 1 ``init`` (reads 0), 8 ``irq_en``                            rw       0
+0x000      CTRL    0 ``run``, 1 ``init`` (reads 0), 8 ``irq_en``                           rw       0
 0x004      STEP    3:0 s (6 to 11), 15:8 D (window delay)                                  rw       0x0000_0006
 0x008      FREQ1   31:0 phase increment of f1                                              rw       0
 0x00C      FREQ2   31:0 phase increment of f2                                              rw       0
@@ -100,13 +100,14 @@ address    name    fields                                                       
 0x014      FILTER  3:0 kv, 7:4 kb                                                          rw       0x0000_0044
 0x018      THRESH  15:0 touch threshold, 12.4                                              rw       0x0000_0320
 0x01C      VSTART  15:0 start variance, 12.4                                               rw       0x0000_0010
-0x020      STATUS  0 ``busy``, 1 ``running``, 2 ``init_done``, 3 ``overrun``, 4 ``irq``     r, w1c   0
+0x020      STATUS  0 ``busy``, 1 ``running``, 2 ``init_done``, 3 ``overrun``, 4 ``irq``    r, w1c   0
 0x024      FRAMES  15:0 delivered frames, 31:16 dropped frames                             r        0
 0x028      TOUCH   11:0 touched nodes in the last delivered frame                          r        0
 0x02C      ID      0x5453_4301                                                             r        0x5453_4301
 =========  ======  ======================================================================  =======  ===========
 
-``STATUS.busy`` is 1 while a configuration transfer is in flight or pending, and ``running`` is 1 while a scan runs in
+``STATUS.busy`` is 1 from a write of ``CTRL`` until its transfer is complete (confirmed by a status snapshot, about 40 ``pclk``
+cycles), and while one is pending, and ``running`` is 1 while a scan runs in
 ``clk_core``. ``init_done``, ``overrun`` and ``irq`` are sticky and cleared by writing 1. ``irq`` is set when a frame is
 complete in its bank, and ``irq_frame`` is ``irq`` and ``irq_en``, from a register. ``init_done`` is set when every node of an
 initialisation frame has been written, and ``overrun`` when a frame is dropped. ``FRAMES``, ``TOUCH`` and the running bit come from
@@ -122,8 +123,8 @@ Where requests meet
 ===================================================  ===================================================================
 case                                                 outcome
 ===================================================  ===================================================================
-results of two partitions for one frame SRAM in       both are written, the lower partition's first, one cycle apart;
-one cycle                                             they are different words, so the order is free
+results of two partitions for one frame SRAM in      both are written, the lower partition's first, one cycle apart;
+one cycle                                            they are different words, so the order is free
 a write of a configuration register during a         the staged register changes; the transfer in flight carries the
 transfer                                             values of its start
 a write of ``CTRL`` during a transfer                one pending transfer, which carries the values at its own start
@@ -137,7 +138,7 @@ a frame complete while the DMA streams the other     the frame waits in its full
 bank
 a write that clears a sticky bit in the cycle that   the bit stays set
 sets it
-``core_rst_n`` during a configuration transfer       the transfer is taken when the reset ends
+``core_rst_n`` while ``STATUS.busy`` is 1            the transfer is taken, or taken again, when the reset ends
 ``presetn`` during a configuration transfer          the transfer is taken whole or not at all
 ``core_rst_n`` during a DMA frame                    ``dma_valid`` falls at the next ``clk_core`` edge and the frame
                                                      is abandoned without ``dma_last``
@@ -147,12 +148,12 @@ Timing at the pins
 ------------------
 
 =====================================================  ===========================================================================
-event                                                   cycle
+event                                                  cycle
 =====================================================  ===========================================================================
-frame start F                                           first cycle of ``tx_sel`` = 0 and ``tx_en`` = 1
-``tx_sel`` = T                                          F + 8 N T to F + 8 N (T + 1) - 1
-word k of the window of row T at ``adcK_data``          F + D + 8 N T + k
-frame period in continuous scanning                     256 N cycles of ``clk_core``
-first frame start after a ``CTRL`` write with run       within 20 ``clk_core`` cycles after the transfer completes
-results of a frame in the bank                          before F + 256 N + D + 8 N + 64, where F is the frame's start
+frame start F                                          first cycle of ``tx_sel`` = 0 and ``tx_en`` = 1
+``tx_sel`` = T                                         F + 8 N T to F + 8 N (T + 1) - 1
+word k of the window of row T at ``adcK_data``         F + D + 8 N T + k
+frame period in continuous scanning                    256 N cycles of ``clk_core``
+first frame start after a ``CTRL`` write with run      within 20 ``clk_core`` cycles after the transfer completes
+results of a frame in the bank                         before F + 256 N + D + 8 N + 64, where F is the frame's start
 =====================================================  ===========================================================================

@@ -136,19 +136,19 @@ the baseline B (bits 31:16) and the variance V (bits 15:0), both unsigned in 12.
 takes the nodes of a step in channel order 0 to 15, reads both words of a node at once, and writes both back. With ``thr`` the touch
 threshold (12.4), ``kv`` and ``kb`` the variance and baseline shifts (0 to 15) and ``h(k) = 2^(k - 1)`` for k >= 1, h(0) = 0:
 
-============  ===============================================================  ==================================================
-step          value                                                            width and rounding
-============  ===============================================================  ==================================================
-residual      ``rf = Mf - Bf``                                                 17-bit signed, 12.4
-square        ``qf = (rf x rf) >> 4``                                          29-bit unsigned, 12.4 in counts squared, floor
-hold          ``hold = (r1 <= -thr) and (r2 <= -thr)``                         both frequencies see a touch
-variance      ``Vf' = Vf`` if hold, else ``clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``   round half up, clamped to 0 to 65535
+============  =================================================================================  ==================================================
+step          value                                                                              width and rounding
+============  =================================================================================  ==================================================
+residual      ``rf = Mf - Bf``                                                                   17-bit signed, 12.4
+square        ``qf = (rf x rf) >> 4``                                                            29-bit unsigned, 12.4 in counts squared, floor
+hold          ``hold = (r1 <= -thr) and (r2 <= -thr)``                                           both frequencies see a touch
+variance      ``Vf' = Vf`` if hold, else ``clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``            round half up, clamped to 0 to 65535
 weight        ``w = 128`` if ``V1' + V2' = 0``, else ``min(255, floor(256 V2' / (V1' + V2')))``  17-bit sum, 8-bit weight
-fused         ``F = (w r1 + (256 - w) r2 + 128) >>> 8``                        round half up
-delta         ``delta = sat16(F)``                                             16-bit signed, 12.4
-touch         ``touch = (delta <= -thr)``                                      a touch lowers the magnitude
-baseline      ``Bf' = Bf`` if touch, else ``clamp16(Bf + ((rf + h(kb)) >>> kb))``   round half up
-============  ===============================================================  ==================================================
+fused         ``F = (w r1 + (256 - w) r2 + 128) >>> 8``                                          round half up
+delta         ``delta = sat16(F)``                                                               16-bit signed, 12.4
+touch         ``touch = (delta <= -thr)``                                                        a touch lowers the magnitude
+baseline      ``Bf' = Bf`` if touch, else ``clamp16(Bf + ((rf + h(kb)) >>> kb))``                round half up
+============  =================================================================================  ==================================================
 
 The weight of f1 is ``v2 / (v1 + v2)``, its inverse-variance weight. A touch changes both magnitudes by far more than the noise, and
 its squared residual would drive both variances to their ceiling and the weight to 128 for as long as the finger stays. The hold
@@ -201,8 +201,14 @@ Software writes the configuration registers at any time. A write of ``CTRL`` sta
 registers as one word of 136 bits to ``clk_core``. The ``pclk`` side loads a holding register, raises a request, and the
 ``clk_core`` side takes the word when its synchronized request rises and answers with an acknowledge (a four-phase handshake).
 A write of ``CTRL`` while a transfer is in flight makes one transfer pending, which starts when the current one completes and
-carries the values of that moment and every init request written since. ``STATUS.busy`` is 1 while a transfer is in flight or
-pending.
+carries the values of that moment and every init request written since.
+
+A transfer is not complete when the handshake ends, because a reset of ``clk_core`` alone can clear the word just after the
+``clk_core`` side took it. The ``clk_core`` side therefore keeps a flag that its reset sets and that taking a word clears, and sends
+it with every status snapshot. After the handshake the ``pclk`` side waits for a snapshot requested after the acknowledge fell. If
+the flag in it is 0 the transfer is complete. If it is 1 the word was lost to a reset, and the ``pclk`` side sends the same word
+again from its holding register. ``STATUS.busy`` is 1 from the write of ``CTRL`` until the transfer is complete, and while a
+transfer is pending.
 
 The sequencer applies the last word taken at the next frame start, or at once while no scan runs. Init requests taken since the
 last frame start are combined. Clearing ``CTRL.run`` ends the scan after the current frame.
@@ -230,8 +236,10 @@ presetn       4 ``pclk``          likewise for the ``pclk`` domain
 
 A reset of ``clk_core`` alone stops the scan, clears the sequencer, the partitions' pipelines, frame assembly, the DMA and the
 counters, and empties both banks. A frame partly sent on the stream is abandoned without ``dma_last``. The ``pclk`` registers keep
-their values. A configuration transfer in flight is taken once the reset ends, since its request is still raised, so a scan that
-software had started restarts then, with an initialisation frame. A status snapshot in flight completes with the copy of before
+their values. A configuration transfer that is not complete (``STATUS.busy`` at 1) is never lost: it is taken once the reset
+ends, or taken again if the reset cleared it, so a scan that software had started restarts then, with an initialisation frame. A
+reset after the transfer is complete clears the configuration with the rest of ``clk_core``, and the scan stays stopped until
+software writes ``CTRL`` again. A status snapshot in flight completes with the copy of before
 the reset, and the next one is marked as following a reset, so that the ``pclk`` side takes the cleared counters without raising
 an event.
 

@@ -1,0 +1,93 @@
+{
+  "top": "tsc_top",
+  "files": [
+    "rtl/tsc_sram_512x32.sv",
+    "rtl/tsc_clock_gate.sv",
+    "rtl/tsc_sync.sv",
+    "rtl/tsc_reset_sync.sv",
+    "rtl/tsc_rx_input.sv",
+    "rtl/tsc_rx_mixer.sv",
+    "rtl/tsc_rx_integrator.sv",
+    "rtl/tsc_rx_magnitude.sv",
+    "rtl/tsc_rx_node_update.sv",
+    "rtl/tsc_rx.sv",
+    "rtl/tsc_sine_table.sv",
+    "rtl/tsc_nco.sv",
+    "rtl/tsc_tx_drive.sv",
+    "rtl/tsc_ref_bcast.sv",
+    "rtl/tsc_sequencer.sv",
+    "rtl/tsc_frame_asm.sv",
+    "rtl/tsc_dma.sv",
+    "rtl/tsc_apb_regs.sv",
+    "rtl/tsc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tsc_tb",
+    "files": [
+      "tb/tsc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +pclk_phase_ns=11.7",
+      "+test=apb +pclk_phase_ns=7.9",
+      "+test=long",
+      "+test=sync",
+      "+test=overrun +pclk_phase_ns=16.1",
+      "+test=config +pclk_phase_ns=0.4",
+      "+test=frames",
+      "+test=node_limits",
+      "+test=settle"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tsc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "tsc_rx"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tsc_top/config.mk",
+    "sdc": [
+      "constraints/tsc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles_per_step_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

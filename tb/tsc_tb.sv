@@ -1,0 +1,848 @@
+// Brill-TSC top-level testbench
+
+`timescale 1ns/1ps
+
+module tsc_tb;
+
+  // Operations of the case program
+  localparam int OP_WR       = 1;
+  localparam int OP_RD       = 2;
+  localparam int OP_WAITF    = 3;
+  localparam int OP_WAITC    = 4;
+  localparam int OP_WAITP    = 5;
+  localparam int OP_CRST     = 6;
+  localparam int OP_PRST     = 7;
+  localparam int OP_BRST     = 8;
+  localparam int OP_DMAR     = 9;
+  localparam int OP_NEXTF    = 10;
+  localparam int OP_IDLE     = 11;
+  localparam int OP_AFE      = 12;
+  localparam int OP_PIN      = 13;
+  localparam int OP_MARK     = 14;
+  localparam int OP_SWEEP    = 16;
+  localparam int OP_END      = 17;
+  localparam int OP_WAITIRQ  = 19;
+  localparam int OP_POLLBUSY = 20;
+  localparam int OP_STARTED  = 21;
+
+  localparam int PROGRAM_WORDS = 65536;
+  localparam int TABLE_ENTRIES = 1024;
+  localparam int EVENT_ENTRIES = 256;
+  localparam int EXPECT_WORDS  = 1 << 19;
+  localparam int EXPECT_FRAMES = 400;
+  localparam int HISTORY       = 1024;
+  localparam int MAX_ERRORS    = 40;
+  localparam int DMA_LATENCY   = 8;
+
+  // Clocks and resets
+  real    period_ns = 8.68;
+  real    pclk_period_ns = 20.0;
+  real    pclk_phase_ns = 3.3;
+  logic   clk_core = 1'b0;
+  logic   pclk = 1'b0;
+  logic   core_rst_n = 1'b1;
+  logic   presetn = 1'b1;
+  bit     bench_started = 1'b0;
+  string  test_name;
+  longint watchdog_cycles = 3000000;
+
+  // DUT pins
+  logic [23:0] adc_data [4];
+  logic [3:0]  adc_sync;
+  logic [9:0]  tx_code;
+  logic [4:0]  tx_sel;
+  logic        tx_en;
+  logic [11:0] paddr = '0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        irq_frame;
+  logic [31:0] dma_data;
+  logic        dma_valid;
+  logic        dma_last;
+  logic        dma_ready = 1'b0;
+  logic [9:0]  scan_out;
+
+  tsc_top dut (
+    .clk_core   (clk_core),
+    .core_rst_n (core_rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .adc0_data  (adc_data[0]),
+    .adc0_sync  (adc_sync[0]),
+    .adc1_data  (adc_data[1]),
+    .adc1_sync  (adc_sync[1]),
+    .adc2_data  (adc_data[2]),
+    .adc2_sync  (adc_sync[2]),
+    .adc3_data  (adc_data[3]),
+    .adc3_sync  (adc_sync[3]),
+    .tx_code    (tx_code),
+    .tx_sel     (tx_sel),
+    .tx_en      (tx_en),
+    .paddr      (paddr),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .irq_frame  (irq_frame),
+    .dma_data   (dma_data),
+    .dma_valid  (dma_valid),
+    .dma_last   (dma_last),
+    .dma_ready  (dma_ready),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (10'd0),
+    .scan_out   (scan_out)
+  );
+
+  // Case data
+  logic [31:0] program_mem [PROGRAM_WORDS];
+  logic [31:0] table_mem [TABLE_ENTRIES * 16];
+  logic [31:0] event_mem [EVENT_ENTRIES * 3];
+  logic [31:0] expect_raw [EXPECT_WORDS + EXPECT_FRAMES * 64];
+  logic [31:0] expect_data [EXPECT_WORDS];
+  logic [31:0] expect_mask [EXPECT_WORDS];
+  int          expect_kind [EXPECT_FRAMES];
+  int          expect_entry [EXPECT_FRAMES];
+  int          expect_count = 0;
+  logic signed [7:0] sine [256];
+
+  int errors = 0;
+  int dump_frame = -1;
+  longint cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == MAX_ERRORS) $display("ERROR further errors not printed");
+  endtask
+
+  function automatic logic signed [7:0] cos8(input int p);
+    return sine[(p + 64) & 255];
+  endfunction
+
+  function automatic int phase_of(input longint index, input logic [31:0] freq);
+    longint product;
+    product = (index * longint'(freq)) & 64'hFFFF_FFFF;
+    return int'(product >> 24);
+  endfunction
+
+  function automatic int drive_code(input longint index, input logic [31:0] f1, input logic [31:0] f2,
+                                    input int a1, input int a2);
+    int sum;
+    sum = (a1 * int'(cos8(phase_of(index, f1))) + a2 * int'(cos8(phase_of(index, f2)))) >>> 7;
+    if (sum > 511) sum = 511;
+    if (sum < -512) sum = -512;
+    return sum;
+  endfunction
+
+  function automatic logic [31:0] fmix32(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h85EB_CA6B;
+    x = x ^ (x >> 13);
+    x = x * 32'hC2B2_AE35;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int uniform(input logic [31:0] u, input int half_range);
+    longint scaled;
+    if (half_range == 0) return 0;
+    scaled = (longint'(u & 32'hFFFF) * longint'(2 * half_range + 1)) >>> 16;
+    return int'(scaled) - half_range;
+  endfunction
+
+  // Load the case
+  initial begin
+    int position;
+    int frames;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("dump=%d", dump_frame));
+    foreach (program_mem[i]) program_mem[i] = 32'h1100_0000;
+    foreach (table_mem[i]) table_mem[i] = '0;
+    foreach (event_mem[i]) event_mem[i] = 32'hFFFF_FFFF;
+    foreach (expect_raw[i]) expect_raw[i] = '0;
+    $readmemh("tests/cases/sine.hex", sine);
+    $readmemh({"tests/cases/", test_name, ".prog.hex"}, program_mem);
+    $readmemh({"tests/cases/", test_name, ".table.hex"}, table_mem);
+    $readmemh({"tests/cases/", test_name, ".events.hex"}, event_mem);
+    $readmemh({"tests/cases/", test_name, ".expect.hex"}, expect_raw);
+
+    // Unpack expected frames and their masks
+    position = 0;
+    frames = 0;
+    while (expect_raw[position][31:28] == 4'hF && frames < EXPECT_FRAMES) begin
+      int masks;
+      masks = int'(expect_raw[position][15:0]);
+      expect_kind[frames] = int'(expect_raw[position][23:16]);
+      expect_entry[frames] = int'(expect_raw[position + 1]);
+      for (int w = 0; w < 1024; w++) expect_mask[frames * 1024 + w] = 32'hFFFF_FFFF;
+      for (int m = 0; m < masks; m++)
+        expect_mask[frames * 1024 + int'(expect_raw[position + 2 + 2 * m])] = expect_raw[position + 3 + 2 * m];
+      position += 2 + 2 * masks;
+      for (int w = 0; w < 1024; w++) expect_data[frames * 1024 + w] = expect_raw[position + w];
+      position += 1024;
+      frames++;
+    end
+    expect_count = frames;
+    $display("case %s: %0d expected frames, clk_core %0.3f ns, pclk phase %0.1f ns", test_name, expect_count,
+             period_ns, pclk_phase_ns);
+  end
+
+  // Generate the clocks
+  initial begin
+    #1;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(pclk_phase_ns);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // Stop a hung run
+  always @(posedge clk_core) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: %0d cycles", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Edge times for the pin checks
+  realtime core_edge_time = -1.0;
+  realtime pclk_edge_time = -1.0;
+  int      core_reset_edges = 0;
+  int      pclk_reset_edges = 0;
+  int      pclk_since_release = 1000;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    if (!core_rst_n) core_reset_edges++;
+    else core_reset_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+    if (!presetn) begin
+      pclk_reset_edges++;
+      pclk_since_release = 0;
+    end else begin
+      pclk_reset_edges = 0;
+      if (pclk_since_release < 1000) pclk_since_release++;
+    end
+  end
+
+  // Check that outputs change only at their clock edges
+  always @(dma_valid or dma_last or dma_data or tx_en or tx_code or tx_sel) begin
+    if (bench_started && $realtime != core_edge_time)
+      fail($sformatf("clk_core output changed between edges at %0.3f ns (last edge %0.3f ns)", $realtime,
+                     core_edge_time));
+  end
+
+  always @(prdata or pready or pslverr or irq_frame) begin
+    if (bench_started && $realtime != pclk_edge_time)
+      fail($sformatf("pclk output changed between edges at %0.3f ns (last edge %0.3f ns)", $realtime,
+                     pclk_edge_time));
+  end
+
+  // Frame table and pin timing
+  int          next_entry = 0;
+  int          frames_started = 0;
+  int          current_entry = -1;
+  bit          frame_active = 1'b0;
+  bit          in_gap = 1'b0;
+  longint      frame_start [TABLE_ENTRIES];
+  bit          entry_started [TABLE_ENTRIES];
+  int          entry_log2 [TABLE_ENTRIES];
+  int          entry_delay [TABLE_ENTRIES];
+  longint      last_frame_start = -1;
+  int          last_frame_entry = -1;
+  longint      frame_period_seen = 0;
+  longint      drive_index = 0;
+  logic        previous_en = 1'b0;
+  logic [4:0]  previous_sel = '0;
+  bit          reset_cut = 1'b0;
+  longint      idle_cycles = 0;
+  int          gain [2][2][2048];
+  int          drive_errors = 0;
+
+  // AFE state
+  int          latency = 0;
+  int          settle = 0;
+  bit          history_en [HISTORY];
+  int          history_entry [HISTORY];
+  longint      history_index [HISTORY];
+  int          afe_pair [4];
+  longint      align_at = -1;
+  longint      suppress_until [4];
+  int          event_next = 0;
+
+  // Stream sink
+  int          dma_mode = 1;
+  logic [31:0] dma_random = 32'h1234_5678;
+  int          expect_frame = 0;
+  int          expect_word = 0;
+  int          frame_mismatches = 0;
+  int          frames_received = 0;
+  longint      stream_free_at = 0;
+  bit          offer_seen [EXPECT_FRAMES];
+  logic        core_rst_seen = 1'b1;
+
+  function automatic int entry_word(input int entry, input int index);
+    return int'(table_mem[entry * 16 + index]);
+  endfunction
+
+  task automatic load_gains(input int entry);
+    int bank;
+    logic [31:0] seed;
+    int depth [2][2048];
+    int touches;
+    bank = entry & 1;
+    seed = table_mem[entry * 16 + 7];
+    foreach (depth[f, n]) depth[f][n] = 0;
+    touches = int'(table_mem[entry * 16 + 6][31:16]);
+    for (int t = 0; t < touches && t < 8; t++) begin
+      logic [31:0] touch;
+      touch = table_mem[entry * 16 + 8 + t];
+      for (int f = 0; f < 2; f++)
+        if (touch[11 + f]) depth[f][touch[10:0]] += int'(touch[31:16]);
+    end
+    for (int f = 0; f < 2; f++) begin
+      int amp;
+      int scale;
+      int jitter;
+      amp = f == 0 ? int'(table_mem[entry * 16 + 3][8:0]) : int'(table_mem[entry * 16 + 3][24:16]);
+      scale = f == 0 ? int'(table_mem[entry * 16 + 4][15:0]) : int'(table_mem[entry * 16 + 4][31:16]);
+      jitter = f == 0 ? int'(table_mem[entry * 16 + 5][15:0]) : int'(table_mem[entry * 16 + 5][31:16]);
+      for (int n = 0; n < 2048; n++) begin
+        int base;
+        int coupling;
+        int value;
+        logic [31:0] key;
+        key = (32'(n) << 1) | 32'(f);
+        coupling = 160 + int'(fmix32(32'h5EED_0000 ^ key) & 32'd63);
+        base = (((amp * coupling) >>> 8) * scale) >>> 8;
+        value = base + uniform(fmix32(fmix32(seed ^ 32'hA5A5_0000) ^ key), jitter) - depth[f][n];
+        if (value < 0) value = 0;
+        if (value > 2047) value = 2047;
+        gain[bank][f][n] = value;
+      end
+    end
+  endtask
+
+  function automatic int afe_sample(input int entry, input longint index, input int partition, input int channel,
+                                    input int cos1, input int cos2);
+    int bank;
+    int log2;
+    int words;
+    int row;
+    int node;
+    int g1;
+    int g2;
+    int tone;
+    int noise;
+    int white;
+    int value;
+    logic [31:0] seed;
+    logic [31:0] key;
+    bank = entry & 1;
+    log2 = int'(table_mem[entry * 16][3:0]);
+    words = 8 << log2;
+    row = int'(index / longint'(words));
+    node = 512 * partition + 16 * row + channel;
+    g1 = gain[bank][0][node];
+    g2 = gain[bank][1][node];
+    if (settle > 0 && row >= 1 && int'(index % longint'(words)) < settle) begin
+      g1 = (gain[bank][0][node - 16] + g1) >>> 1;
+      g2 = (gain[bank][1][node - 16] + g2) >>> 1;
+    end
+    tone = (g1 * cos1 + g2 * cos2) >>> 7;
+    seed = table_mem[entry * 16 + 7];
+    white = int'(table_mem[entry * 16 + 6][15:0]);
+    key = 32'h100 | (32'(partition) << 4) | 32'(channel);
+    noise = uniform(fmix32(fmix32(seed ^ 32'(index)) ^ key), white);
+    value = tone + noise;
+    if (value > 2047) value = 2047;
+    if (value < -2048) value = -2048;
+    return value;
+  endfunction
+
+  // Per-cycle checks, AFE and stream sink
+  always @(negedge clk_core) begin
+    int log2;
+    longint frame_cycles;
+    cycle++;
+
+    // Check outputs held clear in reset
+    if (bench_started && !core_rst_n && core_reset_edges >= 1) begin
+      if (dma_valid || dma_last || dma_data != 0 || tx_en || tx_code != 0 || tx_sel != 0)
+        fail("clk_core outputs not clear after the first edge of core_rst_n");
+    end
+
+    // Abandon the streamed frame on core reset
+    if (!core_rst_n && core_rst_seen) begin
+      core_rst_seen = 1'b0;
+      if (frame_active) reset_cut = 1'b1;
+      frame_active = 1'b0;
+      while (expect_frame < expect_count && expect_kind[expect_frame] == 2) begin
+        if (expect_word > 0) $display("stream: frame %0d abandoned at word %0d by core_rst_n", expect_frame,
+                                      expect_word);
+        expect_frame++;
+        expect_word = 0;
+      end
+      if (expect_word > 0) begin
+        fail($sformatf("core_rst_n cut frame %0d at word %0d, which the model delivers whole", expect_frame,
+                       expect_word));
+        expect_frame++;
+        expect_word = 0;
+      end
+    end
+    if (core_rst_n) core_rst_seen = 1'b1;
+
+    // Detect frame starts
+    if (bench_started && tx_en && tx_sel == 0 && (!previous_en || previous_sel != 0)) begin
+      int entry;
+      bit contiguous;
+      entry = next_entry;
+      next_entry++;
+      if (entry >= TABLE_ENTRIES || !table_mem[entry * 16][31]) begin
+        fail($sformatf("frame start with no table entry (entry %0d)", entry));
+        entry = TABLE_ENTRIES - 2;
+      end
+      contiguous = table_mem[entry * 16][16];
+      in_gap = 1'b0;
+      if (contiguous) begin
+        frame_cycles = (longint'(256) << entry_log2[last_frame_entry < 0 ? 0 : last_frame_entry])
+                     + longint'(table_mem[entry * 16][30:23]);
+        if (last_frame_entry != entry - 1 || !previous_en)
+          fail($sformatf("frame of entry %0d should follow entry %0d without a gap", entry, entry - 1));
+        else if (cycle - last_frame_start != frame_cycles)
+          fail($sformatf("frame period %0d cycles, expected %0d", cycle - last_frame_start, frame_cycles));
+        else frame_period_seen = cycle - last_frame_start;
+      end else if (previous_en) begin
+        fail($sformatf("frame of entry %0d should start a new scan", entry));
+      end
+      entry_started[entry] = 1'b1;
+      frame_start[entry] = cycle;
+      entry_log2[entry] = int'(table_mem[entry * 16][3:0]);
+      entry_delay[entry] = int'(table_mem[entry * 16][15:8]);
+      last_frame_start = cycle;
+      last_frame_entry = entry;
+      current_entry = entry;
+      frame_active = 1'b1;
+      reset_cut = 1'b0;
+      frames_started++;
+      align_at = cycle + longint'(entry_delay[entry]);
+      load_gains(entry);
+      $display("frame %0d: start at cycle %0d, N = %0d, D = %0d", entry, cycle, 1 << entry_log2[entry],
+               entry_delay[entry]);
+    end
+
+    // Check the drive pins
+    if (!core_rst_n || !bench_started) begin
+      idle_cycles = 0;
+    end else if (tx_en) begin
+      if (in_gap) begin
+        drive_index++;
+      end else if (!frame_active) begin
+        fail("tx_en without a frame start");
+      end else begin
+        int expected_code;
+        int expected_sel;
+        log2 = entry_log2[current_entry];
+        drive_index = cycle - frame_start[current_entry];
+        if (drive_index >= (longint'(256) << log2)) begin
+          // Let the drive wait when the next frame's lower D delays its start
+          frame_active = 1'b0;
+          if (table_mem[next_entry * 16][16] && table_mem[next_entry * 16][30:23] != 0) begin
+            in_gap = 1'b1;
+            $display("frame %0d: drive waits for the next window from cycle %0d, tx_sel %0d, tx_code %0d", current_entry,
+                     cycle, tx_sel, $signed(tx_code));
+          end else begin
+            fail($sformatf("frame of entry %0d longer than 256 N cycles", current_entry));
+          end
+        end else begin
+          expected_sel = int'(drive_index >> (log2 + 3));
+          expected_code = drive_code(drive_index, table_mem[current_entry * 16 + 1],
+                                     table_mem[current_entry * 16 + 2],
+                                     int'(table_mem[current_entry * 16 + 3][8:0]),
+                                     int'(table_mem[current_entry * 16 + 3][24:16]));
+          if (int'(tx_sel) != expected_sel || int'($signed(tx_code)) != expected_code) begin
+            drive_errors++;
+            if (drive_errors <= 8)
+              fail($sformatf("entry %0d drive index %0d: tx_sel %0d tx_code %0d, expected %0d and %0d",
+                             current_entry, drive_index, tx_sel, $signed(tx_code), expected_sel, expected_code));
+          end
+        end
+      end
+      idle_cycles = 0;
+    end else begin
+      if (tx_code != 0 || tx_sel != 0) fail("tx_code or tx_sel not 0 while tx_en is 0");
+      if (previous_en && in_gap) fail("tx_en fell while the next frame of the scan waited");
+      in_gap = 1'b0;
+      if (previous_en && frame_active) begin
+        log2 = entry_log2[current_entry];
+        if (drive_index != (longint'(256) << log2) - 1 && !reset_cut)
+          fail($sformatf("tx_en fell at drive index %0d of entry %0d", drive_index, current_entry));
+        frame_active = 1'b0;
+      end
+      idle_cycles++;
+    end
+    history_en[cycle % HISTORY] = tx_en && frame_active;
+    history_entry[cycle % HISTORY] = current_entry;
+    history_index[cycle % HISTORY] = drive_index;
+    previous_en = tx_en;
+    previous_sel = tx_sel;
+
+    // Step the AFE channel multiplexers
+    for (int p = 0; p < 4; p++) begin
+      if (cycle == align_at) afe_pair[p] = 0;
+      else afe_pair[p] = (afe_pair[p] + 1) & 7;
+    end
+    while (event_mem[event_next * 3] != 32'hFFFF_FFFF && event_next < EVENT_ENTRIES) begin
+      int entry;
+      longint at;
+      logic [31:0] detail;
+      entry = int'(event_mem[event_next * 3]);
+      if (!entry_started[entry]) break;
+      at = frame_start[entry] + longint'(entry_delay[entry]) + longint'(event_mem[event_next * 3 + 1]);
+      if (at > cycle) break;
+      detail = event_mem[event_next * 3 + 2];
+      if (at < cycle) fail($sformatf("AFE event %0d missed", event_next));
+      for (int p = 0; p < 4; p++) begin
+        if (detail[16 + p]) begin
+          if (detail[31:24] == 1) suppress_until[p] = cycle + longint'(detail[15:0]);
+          if (detail[31:24] == 2) afe_pair[p] = (afe_pair[p] + int'(detail[15:0])) & 7;
+        end
+      end
+      $display("afe: event %0d (kind %0d, partitions %b, value %0d) at cycle %0d", event_next, detail[31:24],
+               detail[19:16], detail[15:0], cycle);
+      event_next++;
+    end
+
+    // Drive the ADC words
+    begin
+      longint source;
+      bit driven;
+      int entry;
+      longint index;
+      int cos1;
+      int cos2;
+      source = cycle - longint'(latency);
+      driven = source >= 1 && history_en[source % HISTORY];
+      entry = history_entry[source % HISTORY];
+      index = history_index[source % HISTORY];
+      cos1 = driven ? int'(cos8(phase_of(index, table_mem[entry * 16 + 1]))) : 0;
+      cos2 = driven ? int'(cos8(phase_of(index, table_mem[entry * 16 + 2]))) : 0;
+      for (int p = 0; p < 4; p++) begin
+        int x0;
+        int x1;
+        x0 = driven ? afe_sample(entry, index, p, 2 * afe_pair[p], cos1, cos2) : 0;
+        x1 = driven ? afe_sample(entry, index, p, 2 * afe_pair[p] + 1, cos1, cos2) : 0;
+        adc_data[p] = {x1[11:0], x0[11:0]};
+        adc_sync[p] = afe_pair[p] == 0 && cycle >= suppress_until[p];
+      end
+    end
+
+    // Drive dma_ready
+    dma_random = dma_random ^ (dma_random << 13);
+    dma_random = dma_random ^ (dma_random >> 17);
+    dma_random = dma_random ^ (dma_random << 5);
+    case (dma_mode)
+      0: dma_ready = dma_random[7];
+      1: dma_ready = 1'b1;
+      2: dma_ready = 1'b0;
+      default: dma_ready = dma_random[9:7] == 0;
+    endcase
+
+    // Check that a frame is offered in time when the stream was free
+    if (bench_started && dma_valid && expect_word == 0 && expect_frame < expect_count && !offer_seen[expect_frame]) begin
+      int entry;
+      longint deadline;
+      entry = expect_entry[expect_frame];
+      offer_seen[expect_frame] = 1'b1;
+      if (entry_started[entry]) begin
+        deadline = frame_start[entry] + (longint'(264) << entry_log2[entry]) + longint'(entry_delay[entry]) + 64
+                   + DMA_LATENCY;
+        $display("stream: frame %0d offered at cycle %0d, %0d cycles before the limit", expect_frame, cycle,
+                 deadline - cycle);
+        if (cycle > deadline && stream_free_at < deadline - DMA_LATENCY)
+          fail($sformatf("frame %0d (entry %0d) offered at cycle %0d, after %0d", expect_frame, entry, cycle,
+                         deadline));
+      end
+    end
+
+    // Check the stream
+    if (bench_started && !dma_valid) begin
+      if (dma_data != 0 || dma_last) fail("dma_data or dma_last not 0 while dma_valid is 0");
+    end else if (bench_started && dma_ready) begin
+      if (expect_frame >= expect_count) begin
+        fail($sformatf("stream word %0d with no expected frame left", expect_word));
+      end else begin
+        logic [31:0] expected;
+        logic [31:0] mask;
+        int base;
+        base = expect_frame * 1024 + expect_word;
+        expected = expect_data[base];
+        mask = expect_mask[base];
+        if (((dma_data ^ expected) & mask) != 0) begin
+          frame_mismatches++;
+          if (frame_mismatches <= 6)
+            fail($sformatf("frame %0d word %0d (nodes %0d, %0d): seen %08h, expected %08h, mask %08h",
+                           expect_frame, expect_word, 2 * expect_word, 2 * expect_word + 1, dma_data, expected,
+                           mask));
+        end
+        if (dump_frame == expect_frame) $display("dump: %0d %08h %08h", expect_word, dma_data, expected);
+        if (dma_last != (expect_word == 1023))
+          fail($sformatf("dma_last %0d on word %0d of frame %0d", dma_last, expect_word, expect_frame));
+        expect_word++;
+        if (expect_word == 1024) begin
+          $display("stream: frame %0d received at cycle %0d, %0d words differ", expect_frame, cycle,
+                   frame_mismatches);
+          if (frame_mismatches > 0) fail($sformatf("frame %0d: %0d words differ", expect_frame, frame_mismatches));
+          frame_mismatches = 0;
+          frames_received++;
+          stream_free_at = cycle;
+          expect_frame++;
+          expect_word = 0;
+        end
+      end
+    end
+  end
+
+  // APB master
+  realtime apb_done_time = 0.0;
+  bit      apb_after_reset = 1'b0;
+
+  task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output bit error);
+    int waits;
+    @(negedge pclk);
+    if (prdata != 0 || pslverr) fail("prdata or pslverr not 0 outside the access phase");
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'd0;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    while (!pready) begin
+      if (pclk_since_release >= 3 && presetn)
+        fail($sformatf("pready 0 in the access phase of %03h outside reset", address));
+      @(negedge pclk);
+      waits++;
+      if (waits > 200) begin
+        fail("APB access never completed");
+        break;
+      end
+    end
+    if (pready && pclk_since_release < 2)
+      fail($sformatf("pready 1 only %0d pclk edges after presetn release", pclk_since_release));
+    if (waits > 0) $display("apb: access to %03h waited %0d cycles, %0d edges after presetn release", address,
+                            waits, pclk_since_release);
+    read_data = prdata;
+    error = pslverr;
+    @(posedge pclk);
+    apb_done_time = $realtime;
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  endtask
+
+  task automatic wait_core(input longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) @(posedge clk_core);
+  endtask
+
+  task automatic pulse_reset(input int kind, input int length_ps, input int delay_ps);
+    #(delay_ps * 1ps);
+    if (kind != 1) core_rst_n = 1'b0;
+    if (kind != 0) presetn = 1'b0;
+    #(length_ps * 1ps);
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // Run the case program
+  initial begin
+    int pc;
+    int op;
+    int argc;
+    logic [31:0] argument [8];
+    logic [31:0] read_data;
+    bit error;
+
+    foreach (adc_data[p]) adc_data[p] = '0;
+    adc_sync = '0;
+    foreach (suppress_until[p]) suppress_until[p] = 0;
+    foreach (afe_pair[p]) afe_pair[p] = 0;
+    foreach (entry_started[e]) entry_started[e] = 1'b0;
+    foreach (offer_seen[f]) offer_seen[f] = 1'b0;
+    foreach (history_en[h]) history_en[h] = 1'b0;
+
+    // Assert both resets after the clocks run, so that every asynchronous reset sees an edge
+    #(70.0);
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(100.0);
+    core_rst_n = 1'b1;
+    #(7.0);
+    presetn = 1'b1;
+    bench_started = 1'b1;
+    wait_core(8);
+
+    pc = 0;
+    forever begin
+      op = int'(program_mem[pc][31:24]);
+      argc = int'(program_mem[pc][7:0]);
+      for (int a = 0; a < 8; a++) argument[a] = a < argc ? program_mem[pc + 1 + a] : 32'd0;
+      pc += 1 + argc;
+      case (op)
+        OP_WR: begin
+          apb(1'b1, argument[0][11:0], argument[1], read_data, error);
+          if (error != argument[2][0])
+            fail($sformatf("write %03h = %08h: pslverr %0d, expected %0d", argument[0][11:0], argument[1], error,
+                           argument[2][0]));
+        end
+        OP_RD: begin
+          apb(1'b0, argument[0][11:0], 32'd0, read_data, error);
+          if (error != argument[3][0] || ((read_data ^ argument[1]) & argument[2]) != 0)
+            fail($sformatf("read %03h: %08h pslverr %0d, expected %08h (mask %08h) pslverr %0d", argument[0][11:0],
+                           read_data, error, argument[1], argument[2], argument[3][0]));
+          else $display("apb: read %03h = %08h", argument[0][11:0], read_data);
+        end
+        OP_WAITF: begin
+          int entry;
+          longint limit;
+          entry = int'(argument[0]);
+          limit = cycle + 4000000;
+          while (!entry_started[entry] && cycle < limit) @(posedge clk_core);
+          if (!entry_started[entry]) fail($sformatf("frame of entry %0d never started", entry));
+          else wait_cycle(frame_start[entry] + (longint'(argument[1]) << (entry_log2[entry] + 3))
+                          + longint'($signed(argument[2])) - 1);
+        end
+        OP_WAITC: wait_core(longint'(argument[0]));
+        OP_WAITP: repeat (argument[0]) @(posedge pclk);
+        OP_CRST, OP_PRST, OP_BRST: begin
+          $display("reset: %s for %0d ps at cycle %0d", op == OP_CRST ? "core_rst_n" : op == OP_PRST ? "presetn" :
+                   "both", argument[0], cycle);
+          pulse_reset(op - OP_CRST, int'(argument[0]), int'(argument[1]));
+        end
+        OP_DMAR: dma_mode = int'(argument[0]);
+        OP_NEXTF: next_entry = int'(argument[0]);
+        OP_IDLE: begin
+          longint limit;
+          limit = cycle + longint'(argument[0]);
+          while ((tx_en || idle_cycles < 64 || expect_frame < int'(argument[1]) || dma_valid) && cycle < limit)
+            @(posedge clk_core);
+          if (cycle >= limit) fail($sformatf("scan or stream not idle: %0d of %0d frames received", expect_frame,
+                                             argument[1]));
+          else $display("idle at cycle %0d, %0d frames received", cycle, expect_frame);
+        end
+        OP_AFE: begin
+          latency = int'(argument[0]);
+          settle = int'(argument[1]);
+          $display("afe: latency %0d, settling %0d", latency, settle);
+        end
+        OP_PIN: begin
+          logic value;
+          value = argument[0] == 0 ? irq_frame : tx_en;
+          if (value != argument[1][0]) fail($sformatf("pin %0d is %0d, expected %0d", argument[0], value,
+                                                      argument[1][0]));
+        end
+        OP_MARK: begin
+          $display("phase %0d at cycle %0d", argument[0], cycle);
+        end
+        OP_WAITIRQ: begin
+          int count;
+          count = 0;
+          while (!irq_frame && count < int'(argument[0])) begin
+            @(posedge pclk);
+            count++;
+          end
+          if (!irq_frame) fail("irq_frame not raised");
+        end
+        OP_POLLBUSY: begin
+          int count;
+          count = 0;
+          do begin
+            apb(1'b0, 12'h020, 32'd0, read_data, error);
+            count++;
+          end while (read_data[0] && count < int'(argument[0]));
+          if (read_data[0]) fail("STATUS.busy stays 1");
+        end
+        OP_STARTED: begin
+          int entry;
+          longint limit;
+          longint written;
+          entry = int'(argument[0]);
+          written = cycle;
+          limit = cycle + longint'(argument[1]);
+          while (!entry_started[entry] && cycle < limit) @(posedge clk_core);
+          if (!entry_started[entry]) fail($sformatf("scan of entry %0d did not start", entry));
+          else begin
+            $display("scan: entry %0d started %0d cycles after the CTRL write", entry, frame_start[entry] - written);
+            if (frame_start[entry] - written > 60)
+              fail($sformatf("frame start %0d cycles after the CTRL write", frame_start[entry] - written));
+          end
+        end
+        OP_SWEEP: begin
+          int kind;
+          int first;
+          bit started_before;
+          bit started_after;
+          kind = int'(argument[0]);
+          first = next_entry;
+          #(argument[1] * 1ps);
+          started_before = next_entry != first;
+          pulse_reset(kind, kind == 0 ? int'(4.0 * period_ns * 1000.0) : int'(4.0 * pclk_period_ns * 1000.0), 0);
+          wait_core(400);
+          started_after = next_entry > (started_before ? first + 1 : first);
+          $display("sweep: %s at %0d ps after the CTRL write: scan started before %0d, after %0d",
+                   kind == 0 ? "core_rst_n" : "presetn", argument[1], started_before, started_after);
+          if (kind == 0 && !started_before && !started_after) fail("transfer in flight lost by core_rst_n");
+        end
+        OP_END: begin
+          if (expect_frame != expect_count)
+            fail($sformatf("%0d of %0d expected frames received", expect_frame, expect_count));
+          $display("FIGURE cycles %0d", cycle);
+          if (frame_period_seen > 0 && test_name == "workload") begin
+            $display("FIGURE frame_cycles %0d", frame_period_seen);
+            $display("FIGURE step_samples %0d", 1 << entry_log2[last_frame_entry]);
+          end
+          $display("run %s: %0d frames started, %0d frames received, %0d errors", test_name, frames_started,
+                   frames_received, errors);
+          if (errors == 0) $display("BENCH PASS");
+          else $display("BENCH FAIL");
+          $finish;
+        end
+        default: begin
+          fail($sformatf("unknown program operation %0d at %0d", op, pc));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
+  end
+
+endmodule
