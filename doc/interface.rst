@@ -138,7 +138,8 @@ a frame complete while the DMA streams the other     the frame waits in its full
 bank
 a write that clears a sticky bit in the cycle that   the bit stays set
 sets it
-``core_rst_n`` while ``STATUS.busy`` is 1            the transfer is taken, or taken again, when the reset ends
+``core_rst_n`` while ``STATUS.busy`` is 1, more      the transfer is taken, or taken again, when the reset ends
+than three ``pclk`` cycles before it falls
 ``presetn`` during a configuration transfer          the transfer is taken whole or not at all
 ``core_rst_n`` during a DMA frame                    ``dma_valid`` falls at the next ``clk_core`` edge and the frame
                                                      is abandoned without ``dma_last``

@@ -207,8 +207,9 @@ A transfer is not complete when the handshake ends, because a reset of ``clk_cor
 ``clk_core`` side took it. The ``clk_core`` side therefore keeps a flag that its reset sets and that taking a word clears, and sends
 it with every status snapshot. After the handshake the ``pclk`` side waits for a snapshot requested after the acknowledge fell. If
 the flag in it is 0 the transfer is complete. If it is 1 the word was lost to a reset, and the ``pclk`` side sends the same word
-again from its holding register. ``STATUS.busy`` is 1 from the write of ``CTRL`` until the transfer is complete, and while a
-transfer is pending.
+again from its holding register. The transfer is complete in ``clk_core`` when that snapshot is copied there.
+``STATUS.busy`` is 1 from the write of ``CTRL`` until the ``pclk`` side has taken the confirming snapshot, which is at most three
+``pclk`` cycles after the copy, and while a transfer is pending.
 
 The sequencer applies the last word taken at the next frame start, or at once while no scan runs. Init requests taken since the
 last frame start are combined. Clearing ``CTRL.run`` ends the scan after the current frame.
@@ -236,10 +237,11 @@ presetn       4 ``pclk``          likewise for the ``pclk`` domain
 
 A reset of ``clk_core`` alone stops the scan, clears the sequencer, the partitions' pipelines, frame assembly, the DMA and the
 counters, and empties both banks. A frame partly sent on the stream is abandoned without ``dma_last``. The ``pclk`` registers keep
-their values. A configuration transfer that is not complete (``STATUS.busy`` at 1) is never lost: it is taken once the reset
-ends, or taken again if the reset cleared it, so a scan that software had started restarts then, with an initialisation frame. A
-reset after the transfer is complete clears the configuration with the rest of ``clk_core``, and the scan stays stopped until
-software writes ``CTRL`` again. A status snapshot in flight completes with the copy of before
+their values. A configuration transfer that is not complete is never lost: it is taken once the reset ends, or taken again if
+the reset cleared it, so a scan that software had started restarts then, with an initialisation frame. A reset that asserts
+while ``STATUS.busy`` reads 1 and more than three ``pclk`` cycles before it falls therefore never loses the word. A reset after
+the transfer is complete clears the configuration with the rest of ``clk_core``, and the scan stays stopped until software writes
+``CTRL`` again. Because a word can be sent twice, a scan may start, stop with the reset and start again. A status snapshot in flight completes with the copy of before
 the reset, and the next one is marked as following a reset, so that the ``pclk`` side takes the cleared counters without raising
 an event.
 

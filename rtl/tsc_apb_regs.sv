@@ -86,6 +86,10 @@ module tsc_apb_regs (
   logic         pending_q;
   logic         pending_init_q;
   logic         in_flight;
+  logic         transfer_q;
+  logic         confirm_q;
+  logic         resend;
+  logic         complete;
   logic         ctrl_write;
   logic         launch;
   logic         holding_clock;
@@ -94,6 +98,7 @@ module tsc_apb_regs (
   logic         status_req_q;
   logic         status_ack_sync;
   logic [2:0]   status_wait_q;
+  logic         status_raise;
   logic         status_capture;
   logic         status_clock;
   logic         primed_q;
@@ -117,7 +122,8 @@ module tsc_apb_regs (
   logic         status_take;
   logic         status_hold_clock;
   logic         after_reset_q;
-  logic [53:0]  status_hold_q;
+  logic         config_cleared_q;
+  logic [54:0]  status_hold_q;
 
   // Decode the access
   assign word = paddr[11:2];
@@ -144,7 +150,7 @@ module tsc_apb_regs (
       WORD_FILTER: read_value = {24'd0, base_shift_q, var_shift_q};
       WORD_THRESH: read_value = {16'd0, threshold_q};
       WORD_VSTART: read_value = {16'd0, var_start_q};
-      WORD_STATUS: read_value = {27'd0, irq_q, overrun_q, init_done_q, seen_running_q, in_flight | pending_q};
+      WORD_STATUS: read_value = {27'd0, irq_q, overrun_q, init_done_q, seen_running_q, transfer_q | pending_q};
       WORD_FRAMES: read_value = {seen_dropped_q, seen_delivered_q};
       WORD_TOUCH:  read_value = {20'd0, seen_touch_q};
       WORD_ID:     read_value = ID_VALUE;
@@ -271,7 +277,26 @@ module tsc_apb_regs (
   );
 
   assign in_flight = config_req_q | config_ack_sync;
-  assign launch = ~in_flight & (pending_q | ctrl_write);
+  assign launch = ~transfer_q & ~in_flight & (pending_q | ctrl_write);
+
+  // A clk_core reset can clear the word just after it was taken, so a transfer completes only when a snapshot
+  // requested after the handshake reports no such reset. Otherwise the same word is sent again.
+  assign resend = status_capture & confirm_q & status_hold_q[54];
+  assign complete = status_capture & confirm_q & ~status_hold_q[54];
+
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      transfer_q <= 1'b0;
+      confirm_q <= 1'b0;
+    end else if (launch) begin
+      transfer_q <= 1'b1;
+    end else if (resend | complete) begin
+      transfer_q <= ~complete;
+      confirm_q <= 1'b0;
+    end else if (status_raise & transfer_q & ~in_flight) begin
+      confirm_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
@@ -284,7 +309,9 @@ module tsc_apb_regs (
         pending_q <= 1'b0;
         pending_init_q <= 1'b0;
       end else begin
-        if (config_req_q & config_ack_sync) begin
+        if (resend) begin
+          config_req_q <= 1'b1;
+        end else if (config_req_q & config_ack_sync) begin
           config_req_q <= 1'b0;
         end
         if (ctrl_write) begin
@@ -323,9 +350,13 @@ module tsc_apb_regs (
     if (!reset_n) begin
       config_ack_q <= 1'b0;
       config_taken <= 1'b0;
+      config_cleared_q <= 1'b1;
     end else begin
       config_ack_q <= config_req_sync;
       config_taken <= config_capture;
+      if (config_capture) begin
+        config_cleared_q <= 1'b0;
+      end
     end
   end
 
@@ -356,6 +387,7 @@ module tsc_apb_regs (
   );
 
   assign status_capture = status_req_q & status_ack_sync;
+  assign status_raise = ~status_req_q & ~status_ack_sync & (status_wait_q == STATUS_WAIT - 3'd1);
 
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
@@ -363,17 +395,15 @@ module tsc_apb_regs (
       status_wait_q <= 3'd0;
     end else if (status_capture) begin
       status_req_q <= 1'b0;
+    end else if (status_raise) begin
+      status_wait_q <= 3'd0;
+      status_req_q <= 1'b1;
     end else if (~status_req_q & ~status_ack_sync) begin
-      if (status_wait_q == STATUS_WAIT - 3'd1) begin
-        status_wait_q <= 3'd0;
-        status_req_q <= 1'b1;
-      end else begin
-        status_wait_q <= status_wait_q + 3'd1;
-      end
+      status_wait_q <= status_wait_q + 3'd1;
     end
   end
 
-  // Copy the counters in clk_core, marking the first copy after a reset
+  // Copy the counters in clk_core, marking the first copy after a reset and any reset since the last word taken
   tsc_sync u_status_req_sync (
     .clock    (clock),
     .reset_n  (reset_n),
@@ -403,7 +433,8 @@ module tsc_apb_regs (
   );
 
   always_ff @(posedge status_hold_clock) begin
-    status_hold_q <= {after_reset_q, running, init_frames, touch_count, frames_dropped, frames_delivered};
+    status_hold_q <= {config_cleared_q, after_reset_q, running, init_frames, touch_count, frames_dropped,
+                      frames_delivered};
   end
 
   // Take the snapshot in pclk and raise events on a count one more than before
