@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Deliberate test bug: the top's VDD drop raised past the shared 3% budget
+# Deliberate test bug: the top's VDD drop raised past the 3% budget of both levels together
 #
 # Usage: tests/faults/ir_over_budget.py [REPORT [COPY]]
 # Writes a copy of the top's sign-off report in which VDD drops 3.5%, for scripts/ir_sum.py --top COPY.
