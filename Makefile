@@ -202,8 +202,71 @@ $(COUNT)/tsc_top.txt: $(TOP_SYNTH) flow/count.py
 	mkdir -p $(COUNT)
 	python3 flow/count.py --label "tsc_top, own logic" --lef $(LEFS) --report $@ --netlist $(TOP)/1_synth.v
 
+# Project checks and back-end stages
+# ---------------------------------------------------------------------------------------------------
+
+include flow/checks.mk
+-include flow/backend.mk
+
+# Stop the back-end targets with a plain message while their fragment is missing
+BACKEND_TARGETS := stitch-rx cts-rx route-rx gds-rx views-rx stitch-top cts-top route-top gds-top views-top backend
+ifeq ($(wildcard flow/backend.mk),)
+.PHONY: $(BACKEND_TARGETS)
+$(BACKEND_TARGETS):
+	@echo "error: flow/backend.mk is missing, so '$@' and the targets built on it (views, signoff) are not defined" >&2
+	@exit 1
+endif
+
+# Continuous integration
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Hand-off views of both levels, collected by level under build/views
+VIEWS := $(BUILD)/views
+
+# Copy one level's views; $(1): level
+define collect_views
+mkdir -p $(VIEWS)/$(1)
+cp $(BUILD)/$(1)/6_final.gds $(VIEWS)/$(1)/$(1).gds
+cp $(BUILD)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).lib
+)cp $(BUILD)/$(1)/6_final.v $(VIEWS)/$(1)/$(1).v
+cp $(BUILD)/$(1)/6_final.spef $(VIEWS)/$(1)/$(1).spef
+cp $(BUILD)/$(1)/6_final.sdc $(VIEWS)/$(1)/$(1).sdc
+endef
+
+.PHONY: views
+views: views-rx views-top
+	@echo "== hand-off views into $(VIEWS)"
+	rm -rf $(VIEWS)
+	$(call collect_views,tsc_rx)
+	$(call collect_views,tsc_top)
+	ls -l $(VIEWS)/tsc_rx $(VIEWS)/tsc_top
+
+# Sign-off: both levels to GDS, the command on each level, then the project's own checks.
+# Every step runs even when one before it fails, and the target fails if any did. The
+# failures go through a file to keep the sub-make on a line of its own, because make -n
+# still runs such a line
+SIGNOFF_CHECKS := check-xsim flat-timing ir-sum check-tm2 test-tm2 check-channels
+SIGNOFF_FAILED := $(BUILD)/signoff.failed
+
+.PHONY: signoff
+signoff: gds-rx gds-top
+	rm -f $(SIGNOFF_FAILED)
+	for level in tsc_rx tsc_top; do \
+	  echo "== signoff run signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) || echo "$$level" >> $(SIGNOFF_FAILED); \
+	done
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || echo "$$check" >> $(SIGNOFF_FAILED); \
+	done
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(echo $$(cat $(SIGNOFF_FAILED)))"; exit 1; fi
+	@echo "signoff: no sign-off run or project check failed"
+
 .PHONY: place clean
 place: place-rx place-top
 
 clean:
-	rm -rf $(RX) $(TOP) $(COUNT)
+	rm -rf $(RX) $(TOP) $(COUNT) $(VIEWS)

@@ -60,18 +60,38 @@ Power grid
 =========  ==============  ===============================================================================  =============
 level      signal layers   grid                                                                             IR drop limit
 =========  ==============  ===============================================================================  =============
-tsc_rx     Metal1-Metal5   Metal1 rails, TopMetal1 straps and supply pins, Metal5 straps over the turned    2.0%
-                           SRAMs, whose Metal4 supply stripes join TopMetal1 by stacked vias
+tsc_rx     Metal1-Metal5   Metal1 rails, Metal5 and TopMetal1 straps, supply pins on TopMetal1, the turned   2.0%
+                           SRAMs' Metal4 supply stripes joined to TopMetal1 by stacked vias
 tsc_top    Metal1-TopMet2  Metal1 rails, TopMetal1 and TopMetal2 straps, Metal5 across the frame SRAMs'      1.0%
                            stripes, TopMetal2 joined to the partitions' TopMetal1
 =========  ==============  ===============================================================================  =============
 
 The drops of the two levels add, so together they stay within 3%.
 
-The rails join TopMetal1 directly, with straps of 2.2 um at a pitch of 75.6 um at both levels. In the partition the Metal5 straps
-stay over the SRAMs, because across the standard cell rows they block the rails' stacked vias to TopMetal1 and pdngen then stops
-with PDN-0179 (unable to repair all channels). The top's TopMetal2 straps are 4.0 um wide at the same pitch. No TopMetal2 line is
-wider than 5 um, which keeps the kit's wide-line spacing rule TM2.bR out of play.
+The partition's grid is built from the straps below. Offsets are measured from the west or south edge of the core to the centre
+of the first strap, which is the ground strap of its pair.
+
+===========  ===========  ========  ========  ========  ========  =====================================================
+layer        direction    width     pitch     pair gap  offset    joined to
+===========  ===========  ========  ========  ========  ========  =====================================================
+Metal1       east-west    0.44 um   3.78 um             rows      TopMetal1, by stacked vias at every crossing
+Metal5       east-west    1.60 um   45.36 um  2.18 um   1.89 um   TopMetal1, at every crossing
+TopMetal1    north-south  2.20 um   75.60 um  2.28 um   30.35 um  supply pins, the SRAMs' Metal4 stripes by stacked vias
+===========  ===========  ========  ========  ========  ========  =====================================================
+
+Metal5 runs east to west in this kit, like the rails, so its straps lie between two rails and form a mesh with TopMetal1 over
+the rows. Each strap is centred in a row, the ground strap in one row and the power strap in the next, which leaves 0.87 um to
+the rail on either side. A strap nearer to a rail of the other net takes the room of that rail's stacked via to TopMetal1, and
+pdngen then reports the unconnected rails as channels (PDN-0178) and stops with PDN-0179. The pitch is 12 rows, so every pair
+sits in the same two kinds of row. Metal5 stops short of the SRAMs and leaves them free for signals, because over a turned
+SRAM it would lie along the Metal4 stripes and block their vias.
+
+The TopMetal1 offset is set by the grid script from the SRAM pins. A turned SRAM's ``VDD!`` stripes reach only 38.8 um in from
+its pin edge, and the offset puts a power strap over that end of both SRAMs, with 4.2 um to spare. The script then requires a via
+on every stripe of every SRAM supply pin, because ``check_power_grid`` passes as soon as one stripe of a pin is joined.
+
+The top's rails also join TopMetal1 directly, with straps of 2.2 um at a pitch of 75.6 um, and its TopMetal2 straps are 4.0 um
+wide at the same pitch. No TopMetal2 line is wider than 5 um, which keeps the kit's wide-line spacing rule TM2.bR out of play.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -12,7 +12,7 @@ definition, image, *lefs = sys.argv[1:]
 # Read the placed DEF with the cell and macro abstracts
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = lefs
+config.lef_files = [os.path.abspath(lef) for lef in lefs]
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.macro_resolution_mode = 1

@@ -34,5 +34,6 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 check_supplies
+check_macro_supplies
 
 write_db $::env(RESULTS)/2_3_pdn.odb

@@ -155,6 +155,59 @@ proc check_supplies {} {
   }
 }
 
+# Stop on a macro supply stripe that no via of its net reaches. check_power_grid passes
+# as soon as one stripe of a pin is joined, since the macro's stripes count as one net
+proc check_macro_supplies {} {
+  set block [ord::get_db_block]
+  set vias {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} { continue }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} { set via [$wire getTechVia] }
+        lappend vias [list $net [[$via getBottomLayer] getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set inside {}
+    foreach via $vias {
+      lassign $via net layer x0 y0 x1 y1
+      if {$x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1} { lappend inside $via }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} { continue }
+      set net [[$iterm getNet] getName]
+      set stripes 0
+      set joined 0
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        incr stripes
+        foreach via $inside {
+          lassign $via via_net via_layer x0 y0 x1 y1
+          if {$via_net eq $net && $via_layer eq [$layer getName] &&
+              $x0 < [$rect xMax] && [$rect xMin] < $x1 && $y0 < [$rect yMax] && [$rect yMin] < $y1} {
+            incr joined
+            break
+          }
+        }
+      }
+      set pin [[$iterm getMTerm] getName]
+      puts [format "supply %-36s %-10s %d of %d stripes joined" [$inst getName] $pin $joined $stripes]
+      if {$joined < $stripes} {
+        lappend faults "[$inst getName]/$pin: [expr {$stripes - $joined}] of $stripes stripes without a via"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "macro supply stripes not joined to the grid:\n[join $faults \n]"
+  }
+}
+
 # Report cell and macro area over the core
 proc report_utilization {tag} {
   set block [ord::get_db_block]
