@@ -39,13 +39,16 @@ file             content
 ===============  ===========================================================================================
 ``NAME.prog``    the bench program: APB accesses, waits on frame, step and cycle, resets, DMA ready modes
 ``NAME.table``   one entry per frame start seen at the pins: s, D, FREQ1, FREQ2, A1, A2 and the AFE settings
-``NAME.events``  AFE events: sync marks suppressed, channel multiplexer slips
-``NAME.expect``  the expected frames in delivery order, with the kind (delivered, or abandoned by a reset) and masks
+``NAME.events``  AFE events: sync marks suppressed and restored, channel multiplexer slips
+``NAME.expect``  the expected frames in delivery order, with the kind (delivered, abandoned by a reset, or
+                 partition-symmetric) and masks
 ===============  ===========================================================================================
 
 The generator also checks the model's own results for the cases that the design review names, for example that the
 ghost of a touch appears at D = 0 and not at D equal to the loop latency, and stops with an error when one of them does not
-hold.
+hold. The leakage of tones off the grid (R13) is shown by the model alone: the magnitude of f1 spreads by 0.25% from step
+to step with tones on the grid and by 65% with tones at 1.0 and 1.3 MHz. At the pins the first frame of a scan streams only
+zeros, and a later frame repeats the same leakage, so the bench cannot show it.
 
 AFE model
 ---------
@@ -67,6 +70,10 @@ and the new row. The noise and jitter come from a murmur3 finalizer of the frame
 that no state has to be repeated. The channel multiplexer starts at pair 0 in the first word of each frame's first window
 and marks pair 0 with ``adcK_sync``.
 
+A frame can be marked partition-symmetric. Its couplings and jitter then depend on n mod 512 alone, so that all four AFE
+slices send the same words when the frame has no white noise and no touch. The bench does not compare such a frame with the
+model but checks that the four partitions' quarters of the stream are equal.
+
 Checks in every run
 -------------------
 
@@ -79,6 +86,8 @@ frame in the bank                             the first word is offered by F + 2
                                               latency) whenever the stream was free
 drive pins                                    ``tx_sel``, ``tx_code`` and ``tx_en`` in every cycle, from the drive formula
 frame period                                  256 N cycles between frames of a scan, and no frame without an expected entry
+scan restart                                  the first frame of a new scan starts no earlier than 256 N cycles after the
+                                              previous frame start plus the amount by which D was lowered
 scan start                                    a frame starts within 60 cycles after a ``CTRL`` write with run
 outputs at edges                              ``dma_*`` and ``tx_*`` change only at ``clk_core`` edges, the APB outputs and
                                               ``irq_frame`` only at ``pclk`` edges
@@ -95,47 +104,136 @@ Runs
 ----
 
 The runs are listed in the ``bench`` key of ``designs/tsc_top.json``. The cycle counts are those of ``clk_core`` at
-8.68 ns, and together the runs take about 30 s.
+8.68 ns. Together the runs take 31 s of simulation in the sign-off (up to 35 s on a loaded machine), and the long run alone
+takes a third of that. It is kept at two frames because a frame after the first one of a scan is the only one
+whose stream shows the arithmetic at N = 2,048.
 
 ===========  =========  ================================================================================  ============
 run          cycles     stimulus and checks                                                               review
 ===========  =========  ================================================================================  ============
-workload     133,825    8 frames at N = 64 with tones on the grid, noise, touches, tone amplitudes that   R2, R3, R7,
+workload     101,062    6 frames at N = 64 with tones on the grid, noise, touches, tone amplitudes that   R2, R3, R7,
                         change every frame, random ``dma_ready``. Prints ``FIGURE frame_cycles`` and      R13, R14
                         ``FIGURE step_samples``. No software initialisation.
-resets       394,545    ``core_rst_n`` while a frame streams (abandoned without ``dma_last``) and a       R1, R9
+resets       339,171    ``core_rst_n`` while a frame streams (abandoned without ``dma_last``) and a       R1, R9
                         ``CTRL`` write in the first cycle after it, ``presetn`` at its minimum length
                         during a scan (registers back to reset values, scan goes on, first access
                         waits), both resets together, ``core_rst_n`` at its minimum length at random
-                        points and in each cycle of the result cadence of the first row, and each reset
-                        at its minimum length swept in 7 ns steps over a configuration transfer
-apb          36,109     reset values, read back, unmapped, unaligned, read-only and STEP errors,
+                        points and at 16 points of the result cadence of the first row, ``core_rst_n``
+                        at its minimum length swept in 5 ns steps over the whole time that
+                        ``STATUS.busy`` is 1 and beyond, and ``presetn`` swept in 14 ns steps over a
+                        transfer
+apb          68,920     reset values, read back, unmapped, unaligned, read-only and STEP errors,
                         ``busy``, ``running``, ``init_done``, ``irq`` and W1C, ``irq_frame`` with
-                        ``irq_en``, ID
+                        ``irq_en``, ID, back-to-back clears of ``irq`` while two frames complete, and
+                        back-to-back reads of ``FRAMES``, ``TOUCH`` and ``STATUS`` while a snapshot
+                        brings a new frame
 long         1,050,306  2 frames at N = 2,048 with a tone amplitude change and touches                    R2, R3
-sync         101,062    sync marks missing for 3,000 and 400 cycles (results exact), one multiplexer
-                        slip (only that window is masked, the next frame initialises on request)
+sync         120,110    sync marks missing for 3,000 and 400 cycles (results exact), one multiplexer
+                        slip (only that window is masked, the next frame initialises on request), and
+                        sync marks missing from before a ``core_rst_n`` to the end of the next frame,
+                        with partition-symmetric inputs
 overrun      133,838    ``dma_ready`` low for three frame times, results of two partitions in one cycle,  R1, R15
                         frames 2 to 4 dropped, ``FRAMES`` and ``STATUS.overrun``, full-scale amplitudes,
                         known touches
-config       117,469    every setting written at random cycles and within two cycles of step boundaries,  R6, R13, S4
+config       133,852    every setting written at random cycles and within two cycles of step boundaries,  R6, R13, S4
                         a tone frequency change (the last row before it is checked), D raised and
                         lowered (the frame start waits for the difference), filter settings changed, two
-                        transfers in one frame with combined init
-frames       218,203    a single frame and a restart, full-scale amplitudes (saturating drive code),      R2, R14,
-                        tone amplitudes that change every frame, N changed mid-scan, both amplitudes      R15, S5
-                        lowered by 20% (the next frame initialises, no node stays touched), known
+                        transfers in one frame with combined init, and a restart with D lowered by 16
+                        whose transfer arrives in the cycles just after the stop
+frames       152,666    a single frame and a restart, full-scale amplitudes (saturating drive code),      R2, R14,
+                        tone amplitudes that change every frame, both amplitudes lowered by 20% (the      R15, S5
+                        next frame initialises, no node stays touched), N changed mid-scan, known
                         touches and the ``TOUCH`` count
-node_limits  351,857    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2
-                        f2 alone, noise of 1, 2, 4 and 8 counts, baselines 10 counts above and below, a
-                        noisy touch (40 counts at f1, 4 at f2, 400 counts deep)
-settle       143,857    loop latency 64 with a touch at D = 0 (ghost) and D = 64 (none), latency 40 with  R10, R13, S1
-                        settling 24 at D = 40 (no ghost on the row before), tones off the grid (leakage
-                        shown by the generator)
+node_limits  269,928    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2
+                        f2 alone, noise of 1, 2, 4 and 8 counts, baselines 10 counts above and below
+                        (the offset halves every frame), a noisy touch (40 counts at f1, 4 at f2, 400
+                        counts deep)
+settle       106,067    loop latency 64 with a touch at D = 0 (ghost) and D = 64 (none), latency 40 with  R10, S1
+                        settling 24 at D = 40 (no ghost on the row before)
 ===========  =========  ================================================================================  ============
 
 The review cases R5, R8, R11 and S3 concern the power grid, the clock tree, the outline and the capture patterns, and are
 covered outside this bench.
+
+Timed cases
+-----------
+
+Some cases of the interface description ("Where requests meet") last a single cycle that the bench cannot see at the pins.
+The bench aims at them by repeating an access at the shortest APB spacing (one access every two ``pclk`` cycles) over the
+time in which the cycle must fall.
+
+==================================  ==============================================  ==============================================
+case                                stimulus                                        check
+==================================  ==============================================  ==============================================
+``core_rst_n`` while                ``STATUS`` read back to back from the ``CTRL``  busy 1 at the reset: a scan starts after it
+``STATUS.busy`` is 1                write until 400 cycles after the reset, busy    and busy falls again. Busy 0: no scan starts
+                                    at the reset taken from the last read sampled   and busy stays 0. Both outcomes are accepted
+                                    before it                                       when busy falls within 5 ``pclk`` cycles after
+                                                                                    the reset (3 by the specification, plus the
+                                                                                    read spacing)
+a write that clears a sticky bit    ``STATUS`` written with ``irq`` set, back to    ``irq_frame`` rises once for every frame that
+in the cycle that sets it           back, while two frames complete, so that each   completes
+                                    setting cycle meets a write with a chance of
+                                    one half
+a status read during a snapshot     ``FRAMES``, ``TOUCH`` and ``STATUS`` read in    ``FRAMES`` steps by one and never goes back,
+                                    turn, back to back, while a frame completes     ``TOUCH`` is the old or the new frame's count
+                                                                                    and never older than a ``FRAMES`` read before
+                                                                                    it, ``running`` stays 1
+a restart right after a stop        ``CTRL`` with run written 3 cycles before the   the frame starts no earlier than the end of the
+                                    end of the last frame, with D lowered by 16,    last one plus 16 cycles (at ``pclk`` phases
+                                    so that the transfer arrives just after the     0.4 and 13.3 ns it starts exactly then)
+                                    stop decision
+==================================  ==============================================  ==============================================
+
+Of the 112 points of the ``core_rst_n`` sweep, 52 fall while busy is 1. At 13 of them busy falls within five ``pclk``
+cycles after the reset and the word is lost (a scan starts, stops with the reset and does not start again). At the other 39
+a scan starts after the reset. The bench does not check that a scan restarted after a reset begins with an
+initialisation frame, since every restarted scan is cut by the next point of the sweep.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic and runs every run on each of them:
+
+.. code-block:: sh
+
+   signoff run signoff/tsc_top.toml --only design,bench,mutants
+
+===========  =======  ==========  ==========  ========
+draw         caught   equivalent  set aside   survived
+===========  =======  ==========  ==========  ========
+all          26       1           1           4
+control      19       2           1           1
+===========  =======  ==========  ==========  ========
+
+The sync marks lost across a ``core_rst_n`` catch a reset synchronizer of one partition that releases a cycle early: that
+partition's channel-pair counter then runs one pair ahead of the others, and its quarter of the next frame differs. The
+survivors change nothing that the pins can show under the rules of the specification:
+
+==========================================  ===================================================================================
+mutant                                      why no stimulus at the pins shows it
+==========================================  ===================================================================================
+``tsc_sequencer.sv`` line 216, the window   ``seq_run`` then rises at a fresh start's decision rather than at its first window.
+bridge also set at a fresh start            It only opens the clock gate of the broadcast registers early, which then load idle
+                                            references. A partition starts a window only on ``seq_step``, which comes with the
+                                            window itself, so the first window sees the same words.
+``tsc_rx_node_update.sv`` line 97,          The capture registers load in every phase of a node instead of one. The node SRAMs'
+``at_capture`` stuck at 1                   outputs hold their words from the read to the write of the node, and the magnitude
+                                            buffer does not change while the node update runs, so the registers reload the same
+                                            values until their last use.
+``tsc_frame_asm.sv`` line 124, the result   A result waits one cycle at most, and the queue pops whenever it holds an entry. A
+queue count not reset                       count left by a reset therefore drains in the first clock edges of the reset, which
+                                            lasts at least four, while the SRAM enables are held clear.
+``tsc_frame_asm.sv`` line 268, port 3 of    The fourth frame SRAM is read in every idle cycle at a held address. The stream
+the frame SRAMs enabled for reads           takes that SRAM's data only in the cycle after the DMA reads it, so the extra reads
+                                            reach no output.
+``tsc_frame_asm.sv`` line 216, a dropped    A dropped frame's first result marks the streaming bank as filling, which changes
+frame's first result marks its bank         nothing while the bank streams, because the DMA frees it at the last word. Only a
+(control)                                   first result in the very cycle that the last word of that bank is accepted would
+                                            keep the bank busy and drop every later frame. That cycle is set by the pipeline
+                                            latency behind the ADC pins, which the specification does not give, and the bench
+                                            does not aim at it.
+==========================================  ===================================================================================
 
 Running the bench
 -----------------
@@ -153,7 +251,8 @@ To run one case by hand, build the bench with the SRAM behavioural model of the 
 Not covered
 -----------
 
-The bench does not restart a scan in the cycle after one ended, so the delayed start after a stop is not tested. A write
-that clears a sticky bit in the cycle that sets it, and a status read during a snapshot, are not timed on purpose. For
-``presetn`` during a transfer the bench accepts both outcomes that the specification allows, and checks that a scan that
-starts carries the whole new configuration. SRAM pins are inside the design and are not checked at edges.
+For ``presetn`` during a transfer the bench accepts both outcomes that the specification allows, and checks that a scan that
+starts carries the whole new configuration. SRAM pins are inside the design and are not checked at edges. The bench reads
+``STATUS`` every two ``pclk`` cycles, so it cannot tell whether a word lost to a ``core_rst_n`` between three and five cycles
+before busy falls breaks the rule of the specification. Clearing ``init_done`` or ``overrun`` in the cycle that sets them is
+not aimed at, only ``irq``.

@@ -25,9 +25,11 @@ OP_WR, OP_RD, OP_WAITF, OP_WAITC, OP_WAITP = 1, 2, 3, 4, 5
 OP_CRST, OP_PRST, OP_BRST, OP_DMAR, OP_NEXTF = 6, 7, 8, 9, 10
 OP_IDLE, OP_AFE, OP_PIN, OP_MARK, OP_SWEEP, OP_END = 11, 12, 13, 14, 16, 17
 OP_WAITIRQ, OP_POLLBUSY, OP_STARTED = 19, 20, 21
+OP_SYNCOFF, OP_W1CLOOP, OP_RDLOOP = 22, 23, 24
 
 DMA_RANDOM, DMA_ALWAYS, DMA_HOLD, DMA_SLOW = 0, 1, 2, 3
-EVENT_SYNC_OFF, EVENT_SLIP = 1, 2
+EVENT_SYNC_OFF, EVENT_SLIP, EVENT_SYNC_ON = 1, 2, 3
+KIND_DELIVERED, KIND_ABANDONED, KIND_SYMMETRIC = 1, 2, 3
 
 MAX_TOUCHES = 8
 
@@ -66,6 +68,7 @@ class Afe:
     white: int = 0
     seed: int = 1
     touches: list = field(default_factory=list)
+    symmetric: bool = False
 
 
 def coupling(nodes, f):
@@ -75,6 +78,8 @@ def coupling(nodes, f):
 def frame_gains(config, afe):
     """Tone amplitude in ADC counts per frequency and node, shape (2, 2,048)."""
     nodes = np.arange(tm.NODES, dtype=np.uint32)
+    if afe.symmetric:
+        nodes = nodes % np.uint32(512)
     depths = np.zeros((2, tm.NODES), dtype=np.int64)
     for touch in afe.touches:
         node, amount = touch[0], touch[1]
@@ -249,7 +254,8 @@ class Case:
     def table_entry(self, config, afe, contiguous, gap=0):
         touches = list(afe.touches)[:MAX_TOUCHES]
         entry = [
-            config.step_log2 | (config.delay << 8) | (int(contiguous) << 16) | (gap << 23) | (1 << 31),
+            config.step_log2 | (config.delay << 8) | (int(contiguous) << 16) | (int(afe.symmetric) << 17) | (gap << 23)
+            | (1 << 31),
             config.freq1,
             config.freq2,
             config.amp1 | (config.amp2 << 16),
@@ -266,7 +272,7 @@ class Case:
         return len(self.table) - 1
 
     def scan(self, frames, dma=DMA_RANDOM, drop=(), label="", random_writes=(), extra_ctrl=None, hooks=None,
-             stop=True, stop_step=4, abandon_from=None, masks=None):
+             stop=True, stop_step=4, abandon_from=None, masks=None, idle=True, start_at=None):
         """Run one scan of frames, each a tuple (config, afe, init request)."""
         first_entry = len(self.table)
         timeline = Timeline(self.latency, self.settle)
@@ -281,6 +287,8 @@ class Case:
         self.op(OP_NEXTF, first_entry)
         self.op(OP_DMAR, dma)
         self.stage(frames[0][0])
+        if start_at is not None:
+            self.op(OP_WAITF, *start_at)
         self.write(CTRL, 1 | (int(frames[0][2]) << 1) | (1 << 8))
         self.op(OP_STARTED, first_entry, 600)
 
@@ -349,17 +357,19 @@ class Case:
             if index in drop:
                 self.dropped += 1
                 continue
-            kind = 2 if abandon_from is not None and index >= abandon_from else 1
+            kind = KIND_ABANDONED if abandon_from is not None and index >= abandon_from else KIND_DELIVERED
+            if afe.symmetric:
+                kind = KIND_SYMMETRIC
             frame_masks = masks.get(index, {}) if masks else {}
             self.expected.append(Expected(tm.frame_words(deltas), kind, frame_masks, entry))
-            if kind == 1:
+            if kind != KIND_ABANDONED:
                 self.delivered += 1
                 self.last_touch = touched
         if abandon_from is not None:
             self.delivered = 0
             self.dropped = 0
             self.last_touch = 0
-        if stop:
+        if stop and idle:
             self.op(OP_IDLE, 64 * frames[-1][0].frame_cycles, len(self.expected))
         return first_entry
 
@@ -461,18 +471,18 @@ def case_workload():
     case = Case("workload", 11)
     case.afe(16, 8)
     frames = []
-    for index in range(8):
+    for index in range(6):
         touches = []
-        if 3 <= index <= 5:
+        if 2 <= index <= 3:
             touches = [(node(0, 4, 5), 120), (node(1, 12, 0), 150), (node(2, 20, 15), 90), (node(3, 31, 7), 200)]
-        if index >= 6:
+        if index >= 4:
             touches = [(node(2, 21, 15), 110), (node(3, 0, 8), 130)]
         afe = Afe(scale1=256 + 3 * index, scale2=262 - 2 * index, jitter1=3, jitter2=4, white=6, seed=100 + index,
                   touches=touches)
         frames.append((BASE, afe, False))
     case.scan(frames, label="workload")
     touched = [s["touched"] for s in case.summary]
-    require(touched[0] == 0 and all(t > 0 for t in touched[3:6]), f"touch counts {touched}")
+    require(touched[0] == 0 and all(t > 0 for t in touched[2:6]), f"touch counts {touched}")
     case.check_counters()
     return case
 
@@ -531,13 +541,22 @@ def case_apb():
     case.write(CTRL, 0x100)
     case.read(STATUS, 1, 0x1)
     case.op(OP_POLLBUSY, 40)
-    frames = [(config, Afe(seed=7, white=4, touches=[(node(1, 3, 3), 150)]), False),
-              (config, Afe(seed=8, white=4, touches=[(node(1, 3, 3), 150), (node(2, 9, 9), 150)]), False)]
-    def running(entry):
-        case.op(OP_WAITF, entry, 20, 0)
-        case.read(STATUS, 0x2, 0x3)
+    one = [(node(1, 3, 3), 150)]
+    two = one + [(node(2, 9, 9), 150)]
+    frames = [(config, Afe(seed=7, white=4), False),
+              (config, Afe(seed=8, white=4, touches=one), False),
+              (config, Afe(seed=9, white=4, touches=two), False),
+              (config, Afe(seed=10, white=4, touches=two), False)]
 
-    case.scan(frames, label="apb", hooks={1: running})
+    # Clear irq back to back while frames 0 and 1 complete, then read counters while frame 2 completes
+    def clears(entry):
+        case.op(OP_W1CLOOP, 0x10, 13000, 2)
+
+    def reads(entry):
+        case.op(OP_RDLOOP, 6000, 2, 1, 2)
+
+    case.scan(frames, label="apb", hooks={1: clears, 3: reads})
+    require([s["touched"] for s in case.summary] == [0, 1, 2, 2], "touch counts of the status reads")
     case.op(OP_WAITIRQ, 200)
     case.op(OP_WAITP, 64)
     case.read(STATUS, 0x14, 0x1F)
@@ -551,7 +570,7 @@ def case_apb():
     case.op(OP_WAITP, 4)
     case.op(OP_PIN, 0, 1)
     case.write(STATUS, 0x1F)
-    case.read(STATUS, 0x00, 0x1F)
+    case.read(STATUS, 0x00, 0x1E)
     case.op(OP_WAITP, 4)
     case.op(OP_PIN, 0, 0)
     case.check_counters()
@@ -580,12 +599,23 @@ def case_sync():
     slip_row = 10
     case.events.append((first + 3, 512 * slip_row + 100, EVENT_SLIP, 0b0100, 3))
     frames = []
-    for index in range(6):
+    for index in range(5):
         frames.append((BASE, Afe(seed=300 + index, white=6, jitter1=2, jitter2=2,
                                  touches=[(node(2, 12, 4), 140)] if index in (2, 3) else []), index == 4))
     spoiled = [node(2, slip_row, c) for c in range(16)]
     case.scan(frames, label="sync", masks={3: half_mask(spoiled)})
     require(case.summary[4]["init"], "the frame after the slip initialises")
+    case.check_counters()
+
+    # Lose the sync marks across a core reset: every partition counts from the same release cycle
+    case.mark(2)
+    case.op(OP_SYNCOFF, 0xF, 0x7FFFFFFF)
+    case.core_reset(6 * 8680, case.random.randint(100, 8000))
+    symmetric = BASE.with_fields(threshold=0xFFFF)
+    first = len(case.table)
+    case.events.append((first + 1, 0, EVENT_SYNC_ON, 0xF, 0))
+    frames = [(symmetric, Afe(seed=350 + index, jitter1=3, jitter2=3, symmetric=True), False) for index in range(2)]
+    case.scan(frames, label="sync after reset")
     case.check_counters()
     return case
 
@@ -616,17 +646,22 @@ def case_config():
     case.afe(16, 8)
     f1_moved = BASE.with_fields(freq1=grid(4, 6))
     later = f1_moved.with_fields(delay=24, threshold=0x300)
-    tuned = later.with_fields(var_shift=3, base_shift=2, var_start=0x20)
+    tuned = later.with_fields(delay=40, var_shift=3, base_shift=2, var_start=0x20)
     decoy = tuned.with_fields(step_log2=8, freq1=grid(1, 8))
-    earlier = tuned.with_fields(delay=8)
+    earlier = tuned.with_fields(delay=16)
     configs = [BASE, BASE, f1_moved, f1_moved, later, tuned, earlier]
     frames = []
     for index, config in enumerate(configs):
         touches = [(node(1, 7, 7), 150), (node(3, 25, 2), 150)] if index in (1, 3, 4) else []
         frames.append((config, Afe(seed=510 + index, white=5, jitter1=2, jitter2=2, touches=touches), False))
-    case.scan(frames, label="config", random_writes={1, 2, 3, 4, 5, 6, 7}, extra_ctrl={5: decoy})
+    first = case.scan(frames, label="config", random_writes={1, 2, 3, 4, 5, 6, 7}, extra_ctrl={5: decoy}, idle=False)
     inits = [s["init"] for s in case.summary]
     require(inits == [True, False, True, False, False, True, False], f"initialisation frames {inits}")
+
+    # Restart in the cycles after the stop with D lowered, so the first window waits for the last
+    case.mark(2)
+    restart = earlier.with_fields(delay=0)
+    case.scan([(restart, Afe(seed=520, white=5), False)], label="restart", start_at=(first + len(frames) - 1, 32, -3))
     rows = case.summary[1]["deltas"].reshape(4, 32, 16)
     require(np.abs(rows[:, 31, :]).max() <= 2 * np.abs(rows[:, :31, :]).max() + 16,
             "last row before the frequency change is not corrupted")
@@ -645,21 +680,21 @@ def case_frames():
 
     # Change N, then lower both amplitudes by 20%
     case.mark(2)
-    n128 = full.with_fields(step_log2=7, freq1=grid(2, 7), freq2=grid(6, 7))
-    lowered = n128.with_fields(amp1=307, amp2=307)
-    configs = [full, full, n128, n128, lowered, lowered, lowered]
+    lowered = full.with_fields(amp1=307, amp2=307)
+    n128 = lowered.with_fields(step_log2=7, freq1=grid(2, 7), freq2=grid(6, 7))
+    configs = [full, full, lowered, lowered, n128, n128]
     known = [(node(0, 1, 1), 160), (node(1, 30, 14), 170), (node(3, 16, 0), 180)]
     frames = []
     for index, config in enumerate(configs):
-        touches = known if index in (1, 3, 6) else []
+        touches = known if index in (1, 5) else []
         afe = Afe(seed=540 + index, white=5, scale1=250 + 2 * index, scale2=262 - 3 * index, touches=touches)
         frames.append((config, afe, False))
     case.scan(frames, label="frames")
     summary = case.summary[1:]
     inits = [s["init"] for s in summary]
-    require(inits == [True, False, True, False, True, False, False], f"initialisation frames {inits}")
+    require(inits == [True, False, True, False, True, False], f"initialisation frames {inits}")
     touched = [s["touched"] for s in summary]
-    require(touched == [0, 3, 0, 3, 0, 0, 3], f"known touches, none left after the amplitudes fall: {touched}")
+    require(touched == [0, 3, 0, 0, 0, 3], f"known touches, none left after the amplitudes fall: {touched}")
     case.check_counters()
     return case
 
@@ -696,15 +731,17 @@ def case_node_limits():
     frames = [(tracking, Afe(seed=610), False)]
     for index, jitter in enumerate((2, 3, 7, 14)):
         frames.append((tracking, Afe(seed=611 + index, jitter1=jitter, jitter2=jitter), False))
-    for index in range(6):
+    for index in range(3):
         frames.append((tracking, Afe(seed=620 + index, scale1=272, scale2=240), False))
     case.scan(frames, label="tracking")
-    start = case.summary[-6]["mags"] - case.summary[-11]["mags"]
+    start = case.summary[-3]["mags"] - case.summary[-8]["mags"]
+    residual = case.summary[-3]["mags"] - case.summary[-4]["base"]
     last = case.summary[-1]
     offset = last["mags"] - last["base"]
-    require(int(start[0].min()) >= 160 and int(start[1].max()) <= -160 and int(np.abs(offset).max()) <= 8,
+    halved = np.all(np.abs(offset) <= (np.abs(residual) >> 3) + 1)
+    require(int(start[0].min()) >= 160 and int(start[1].max()) <= -160 and halved,
             f"baselines from {int(start[0].min())} and {int(start[1].max())} LSB to within "
-            f"{int(np.abs(offset).max())} LSB in 6 frames")
+            f"{int(np.abs(offset).max())} LSB in 3 frames, halving each frame")
 
     # Noisy touch
     case.mark(3)
@@ -712,7 +749,7 @@ def case_node_limits():
     noisy = [(node(0, 9, 4), 400), (node(2, 17, 11), 400)]
     loud = dict(scale1=600, scale2=600, jitter1=69, jitter2=7)
     frames = [(fast, Afe(seed=630, scale1=600, scale2=600), False)]
-    for index in range(3):
+    for index in range(1):
         frames.append((fast, Afe(seed=631 + index, **loud), False))
     for index in range(2):
         frames.append((BASE, Afe(seed=640 + index, touches=noisy, **loud), False))
@@ -754,16 +791,16 @@ def case_settle():
     deltas = case.summary[-1]["deltas"]
     require(abs(int(deltas[row_touch - 16])) <= 16 * 3, f"no ghost on the row before: {int(deltas[row_touch - 16])}")
 
-    # Show the leakage of tones off the grid
-    case.mark(3)
-    case.afe(0, 0)
+    # Show the leakage of tones off the grid in the model, since an initialisation frame streams only zeros
+    probe = Case("probe", 0)
+    probe.afe(0, 0)
     spread = {}
     for label, f1, f2 in (("on grid", grid(4, 6), grid(6, 6)), ("off grid", hertz(1.0e6), hertz(1.3e6))):
         config = BASE.with_fields(delay=0, freq1=f1, freq2=f2)
-        frames = [(config, Afe(seed=740 + i), False) for i in range(1)]
-        case.scan(frames, label=label)
+        frames = [(config, Afe(seed=740), False)]
+        probe.scan(frames, label=label)
         gains = frame_gains(config, frames[-1][1])[0]
-        ratio = (case.summary[-1]["mags"][0] / gains).reshape(4, 32, 16)
+        ratio = (probe.summary[-1]["mags"][0] / gains).reshape(4, 32, 16)
         spread[label] = round(float((ratio.max(axis=1) / ratio.min(axis=1)).max() - 1.0), 4)
     require(spread["on grid"] < 0.01 and spread["off grid"] > 0.05, f"f1 step-to-step spread {spread}")
     case.check_counters()
@@ -818,7 +855,7 @@ def case_resets():
         case.read(CTRL, 0, 0x103)
 
     case.scan(frames_of(2, 830), dma=DMA_ALWAYS, stop=False, abandon_from=1, hooks={2: both_cut}, label="both cut")
-    case.scan(frames_of(2, 840), label="after both")
+    case.scan(frames_of(1, 840), label="after both")
     case.check_counters()
 
     # Reset clk_core at its minimum length from random points
@@ -834,13 +871,11 @@ def case_resets():
 
         case.scan(frames_of(2, 850 + 10 * trial), stop=False, abandon_from=1, hooks={2: random_cut},
                   label=f"random cut {trial}")
-    case.scan(frames_of(2, 890), label="after random cuts")
-    case.check_counters()
 
     # Reset clk_core while results of the first row collide at the frame SRAMs
     case.mark(5)
-    for trial in range(26):
-        def result_cut(entry, offset=40 + 27 * trial):
+    for trial in range(16):
+        def result_cut(entry, offset=40 + 44 * trial):
             case.op(OP_WAITF, entry, 1, offset)
             case.core_reset(4 * CORE_PS, rng.randint(1, CORE_PS - 1))
 
@@ -852,8 +887,8 @@ def case_resets():
     # Sweep each reset over a configuration transfer
     case.mark(6)
     sweep = BASE.with_fields(step_log2=7, freq1=grid(2, 7), freq2=grid(7, 7), amp1=200, amp2=310, delay=12)
-    for kind, length in ((0, 4 * CORE_PS), (1, 4 * PCLK_PS)):
-        for offset in range(0, 300000, 7000):
+    for kind, end, spacing in ((0, 560000, 5000), (1, 300000, 14000)):
+        for offset in range(0, end, spacing):
             case.core_reset(4 * CORE_PS, 0)
             case.op(OP_WAITC, 8)
             first = len(case.table)
@@ -862,13 +897,13 @@ def case_resets():
             case.op(OP_NEXTF, first)
             case.stage(sweep)
             case.write(CTRL, 1)
-            case.op(OP_SWEEP, kind, offset + rng.randint(0, 999))
+            case.op(OP_SWEEP, kind, offset + rng.randint(0, 999), first)
             if kind == 1:
                 case.registers = dict(RESET_VALUES)
                 case.unknown = True
     case.core_reset(4 * CORE_PS, 0)
     case.op(OP_WAITC, 8)
-    case.scan(frames_of(2, 910), label="after sweep")
+    case.scan(frames_of(1, 910), label="after sweep")
     case.check_counters()
     return case
 

@@ -24,6 +24,9 @@ module tsc_tb;
   localparam int OP_WAITIRQ  = 19;
   localparam int OP_POLLBUSY = 20;
   localparam int OP_STARTED  = 21;
+  localparam int OP_SYNCOFF  = 22;
+  localparam int OP_W1CLOOP  = 23;
+  localparam int OP_RDLOOP   = 24;
 
   localparam int PROGRAM_WORDS = 65536;
   localparam int TABLE_ENTRIES = 1024;
@@ -275,6 +278,7 @@ module tsc_tb;
   logic        previous_en = 1'b0;
   logic [4:0]  previous_sel = '0;
   bit          reset_cut = 1'b0;
+  bit          reset_since_frame = 1'b1;
   longint      idle_cycles = 0;
   int          gain [2][2][2048];
   int          drive_errors = 0;
@@ -299,6 +303,7 @@ module tsc_tb;
   int          frames_received = 0;
   longint      stream_free_at = 0;
   bit          offer_seen [EXPECT_FRAMES];
+  logic [31:0] symmetric_words [1024];
   logic        core_rst_seen = 1'b1;
 
   function automatic int entry_word(input int entry, input int index);
@@ -310,8 +315,10 @@ module tsc_tb;
     logic [31:0] seed;
     int depth [2][2048];
     int touches;
+    bit symmetric;
     bank = entry & 1;
     seed = table_mem[entry * 16 + 7];
+    symmetric = table_mem[entry * 16][17];
     foreach (depth[f, n]) depth[f][n] = 0;
     touches = int'(table_mem[entry * 16 + 6][31:16]);
     for (int t = 0; t < touches && t < 8; t++) begin
@@ -332,7 +339,7 @@ module tsc_tb;
         int coupling;
         int value;
         logic [31:0] key;
-        key = (32'(n) << 1) | 32'(f);
+        key = ((32'(symmetric ? n % 512 : n)) << 1) | 32'(f);
         coupling = 160 + int'(fmix32(32'h5EED_0000 ^ key) & 32'd63);
         base = (((amp * coupling) >>> 8) * scale) >>> 8;
         value = base + uniform(fmix32(fmix32(seed ^ 32'hA5A5_0000) ^ key), jitter) - depth[f][n];
@@ -343,38 +350,20 @@ module tsc_tb;
     end
   endtask
 
-  function automatic int afe_sample(input int entry, input longint index, input int partition, input int channel,
-                                    input int cos1, input int cos2);
-    int bank;
-    int log2;
-    int words;
-    int row;
-    int node;
+  function automatic int afe_sample(input int bank, input int node, input bit settling, input int cos1,
+                                    input int cos2, input logic [31:0] index_hash, input logic [31:0] key,
+                                    input int white);
     int g1;
     int g2;
-    int tone;
-    int noise;
-    int white;
     int value;
-    logic [31:0] seed;
-    logic [31:0] key;
-    bank = entry & 1;
-    log2 = int'(table_mem[entry * 16][3:0]);
-    words = 8 << log2;
-    row = int'(index / longint'(words));
-    node = 512 * partition + 16 * row + channel;
     g1 = gain[bank][0][node];
     g2 = gain[bank][1][node];
-    if (settle > 0 && row >= 1 && int'(index % longint'(words)) < settle) begin
+    if (settling) begin
       g1 = (gain[bank][0][node - 16] + g1) >>> 1;
       g2 = (gain[bank][1][node - 16] + g2) >>> 1;
     end
-    tone = (g1 * cos1 + g2 * cos2) >>> 7;
-    seed = table_mem[entry * 16 + 7];
-    white = int'(table_mem[entry * 16 + 6][15:0]);
-    key = 32'h100 | (32'(partition) << 4) | 32'(channel);
-    noise = uniform(fmix32(fmix32(seed ^ 32'(index)) ^ key), white);
-    value = tone + noise;
+    value = (g1 * cos1 + g2 * cos2) >>> 7;
+    if (white != 0) value += uniform(fmix32(index_hash ^ key), white);
     if (value > 2047) value = 2047;
     if (value < -2048) value = -2048;
     return value;
@@ -395,6 +384,7 @@ module tsc_tb;
     // Abandon the streamed frame on core reset
     if (!core_rst_n && core_rst_seen) begin
       core_rst_seen = 1'b0;
+      reset_since_frame = 1'b1;
       if (frame_active) reset_cut = 1'b1;
       frame_active = 1'b0;
       while (expect_frame < expect_count && expect_kind[expect_frame] == 2) begin
@@ -434,7 +424,20 @@ module tsc_tb;
         else frame_period_seen = cycle - last_frame_start;
       end else if (previous_en) begin
         fail($sformatf("frame of entry %0d should start a new scan", entry));
+      end else if (last_frame_entry >= 0 && !reset_since_frame) begin
+        // Check that the first window of a new scan follows the last window of the previous one
+        longint earliest;
+        int lowered;
+        lowered = entry_delay[last_frame_entry] - int'(table_mem[entry * 16][15:8]);
+        earliest = last_frame_start + (longint'(256) << entry_log2[last_frame_entry]) + (lowered > 0 ? lowered : 0);
+        if (cycle < earliest)
+          fail($sformatf("scan of entry %0d starts at cycle %0d, before %0d, so its first window overlaps the last",
+                         entry, cycle, earliest));
+        else if (cycle - earliest < 100)
+          $display("scan: entry %0d starts %0d cycles after the earliest start %0d (D lowered by %0d)", entry,
+                   cycle - earliest, earliest, lowered);
       end
+      reset_since_frame = !core_rst_n;
       entry_started[entry] = 1'b1;
       frame_start[entry] = cycle;
       entry_log2[entry] = int'(table_mem[entry * 16][3:0]);
@@ -526,6 +529,7 @@ module tsc_tb;
         if (detail[16 + p]) begin
           if (detail[31:24] == 1) suppress_until[p] = cycle + longint'(detail[15:0]);
           if (detail[31:24] == 2) afe_pair[p] = (afe_pair[p] + int'(detail[15:0])) & 7;
+          if (detail[31:24] == 3) suppress_until[p] = cycle;
         end
       end
       $display("afe: event %0d (kind %0d, partitions %b, value %0d) at cycle %0d", event_next, detail[31:24],
@@ -547,14 +551,32 @@ module tsc_tb;
       index = history_index[source % HISTORY];
       cos1 = driven ? int'(cos8(phase_of(index, table_mem[entry * 16 + 1]))) : 0;
       cos2 = driven ? int'(cos8(phase_of(index, table_mem[entry * 16 + 2]))) : 0;
-      for (int p = 0; p < 4; p++) begin
-        int x0;
-        int x1;
-        x0 = driven ? afe_sample(entry, index, p, 2 * afe_pair[p], cos1, cos2) : 0;
-        x1 = driven ? afe_sample(entry, index, p, 2 * afe_pair[p] + 1, cos1, cos2) : 0;
-        adc_data[p] = {x1[11:0], x0[11:0]};
-        adc_sync[p] = afe_pair[p] == 0 && cycle >= suppress_until[p];
+      if (driven) begin
+        int log2;
+        int row;
+        int white;
+        bit settling;
+        logic [31:0] index_hash;
+        log2 = int'(table_mem[entry * 16][3:0]);
+        row = int'(index >> (log2 + 3));
+        settling = settle > 0 && row >= 1 && int'(index & ((longint'(8) << log2) - 1)) < settle;
+        white = int'(table_mem[entry * 16 + 6][15:0]);
+        index_hash = white != 0 ? fmix32(table_mem[entry * 16 + 7] ^ 32'(index)) : 32'd0;
+        for (int p = 0; p < 4; p++) begin
+          int x0;
+          int x1;
+          int channel;
+          channel = 2 * afe_pair[p];
+          x0 = afe_sample(entry & 1, 512 * p + 16 * row + channel, settling, cos1, cos2, index_hash,
+                          32'h100 | (32'(p) << 4) | 32'(channel), white);
+          x1 = afe_sample(entry & 1, 512 * p + 16 * row + channel + 1, settling, cos1, cos2, index_hash,
+                          32'h100 | (32'(p) << 4) | 32'(channel + 1), white);
+          adc_data[p] = {x1[11:0], x0[11:0]};
+        end
+      end else begin
+        for (int p = 0; p < 4; p++) adc_data[p] = '0;
       end
+      for (int p = 0; p < 4; p++) adc_sync[p] = afe_pair[p] == 0 && cycle >= suppress_until[p];
     end
 
     // Drive dma_ready
@@ -598,7 +620,8 @@ module tsc_tb;
         base = expect_frame * 1024 + expect_word;
         expected = expect_data[base];
         mask = expect_mask[base];
-        if (((dma_data ^ expected) & mask) != 0) begin
+        if (expect_kind[expect_frame] == 3) symmetric_words[expect_word] = dma_data;
+        if (expect_kind[expect_frame] != 3 && ((dma_data ^ expected) & mask) != 0) begin
           frame_mismatches++;
           if (frame_mismatches <= 6)
             fail($sformatf("frame %0d word %0d (nodes %0d, %0d): seen %08h, expected %08h, mask %08h",
@@ -609,6 +632,26 @@ module tsc_tb;
         if (dma_last != (expect_word == 1023))
           fail($sformatf("dma_last %0d on word %0d of frame %0d", dma_last, expect_word, expect_frame));
         expect_word++;
+        if (expect_word == 1024 && expect_kind[expect_frame] == 3) begin
+          // Compare the four partitions of a frame from partition-symmetric inputs
+          int differ;
+          int nonzero;
+          differ = 0;
+          nonzero = 0;
+          for (int w = 0; w < 256; w++) begin
+            if (symmetric_words[w] != 0) nonzero++;
+            for (int p = 1; p < 4; p++) begin
+              if (symmetric_words[256 * p + w] != symmetric_words[w]) begin
+                differ++;
+                if (differ <= 4)
+                  fail($sformatf("frame %0d word %0d: partition %0d has %08h, partition 0 %08h", expect_frame,
+                                 256 * p + w, p, symmetric_words[256 * p + w], symmetric_words[w]));
+              end
+            end
+          end
+          $display("stream: frame %0d from symmetric inputs, %0d words differ between partitions, %0d nonzero",
+                   expect_frame, differ, nonzero);
+        end
         if (expect_word == 1024) begin
           $display("stream: frame %0d received at cycle %0d, %0d words differ", expect_frame, cycle,
                    frame_mismatches);
@@ -664,6 +707,40 @@ module tsc_tb;
     pwrite = 1'b0;
     paddr = '0;
     pwdata = '0;
+  endtask
+
+  // Read STATUS back to back, recording busy at each sampling edge
+  localparam int POLL_SAMPLES = 256;
+  realtime poll_time [POLL_SAMPLES];
+  bit      poll_busy [POLL_SAMPLES];
+  int      poll_count = 0;
+  bit      poll_stop = 1'b0;
+  bit      poll_done = 1'b1;
+
+  task automatic poll_status();
+    poll_done = 1'b0;
+    poll_count = 0;
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'h020;
+    forever begin
+      @(negedge pclk);
+      penable = 1'b1;
+      if (!pready) fail("pready 0 while polling STATUS");
+      if (poll_count < POLL_SAMPLES) begin
+        poll_time[poll_count] = $realtime - pclk_period_ns / 2.0;
+        poll_busy[poll_count] = prdata[0];
+        poll_count++;
+      end
+      @(negedge pclk);
+      penable = 1'b0;
+      if (poll_stop) break;
+    end
+    psel = 1'b0;
+    paddr = '0;
+    poll_done = 1'b1;
   endtask
 
   task automatic wait_core(input longint count);
@@ -811,16 +888,140 @@ module tsc_tb;
           int first;
           bit started_before;
           bit started_after;
+          realtime reset_time;
           kind = int'(argument[0]);
-          first = next_entry;
+          first = int'(argument[2]);
+          poll_stop = 1'b0;
+          if (kind == 0) fork poll_status(); join_none
           #(argument[1] * 1ps);
           started_before = next_entry != first;
+          reset_time = $realtime;
           pulse_reset(kind, kind == 0 ? int'(4.0 * period_ns * 1000.0) : int'(4.0 * pclk_period_ns * 1000.0), 0);
           wait_core(400);
           started_after = next_entry > (started_before ? first + 1 : first);
-          $display("sweep: %s at %0d ps after the CTRL write: scan started before %0d, after %0d",
-                   kind == 0 ? "core_rst_n" : "presetn", argument[1], started_before, started_after);
-          if (kind == 0 && !started_before && !started_after) fail("transfer in flight lost by core_rst_n");
+          if (kind == 1) begin
+            $display("sweep: presetn at %0d ps after the CTRL write: scan started before %0d, after %0d",
+                     argument[1], started_before, started_after);
+          end else begin
+            // Classify by busy at the reset. A word may be lost when busy falls within three pclk cycles after
+            // the reset, which is five after it at the two-cycle read interval.
+            int last_before;
+            bit busy_at_reset;
+            bit rose_again;
+            realtime fall;
+            string outcome;
+            poll_stop = 1'b1;
+            wait (poll_done);
+            last_before = -1;
+            for (int i = 0; i < poll_count; i++) if (poll_time[i] < reset_time) last_before = i;
+            busy_at_reset = last_before < 0 ? 1'b1 : poll_busy[last_before];
+            fall = -1.0;
+            rose_again = 1'b0;
+            for (int i = last_before + 1; i < poll_count; i++) begin
+              if (!poll_busy[i] && fall < 0.0) fall = poll_time[i];
+              if (poll_busy[i] && !busy_at_reset) rose_again = 1'b1;
+            end
+            if (!busy_at_reset) outcome = "complete";
+            else if (fall >= 0.0 && fall <= reset_time + 5.0 * pclk_period_ns) outcome = "busy fell at the reset";
+            else outcome = "busy";
+            $display("sweep: core_rst_n at %0d ps after the CTRL write, %s: scan started before %0d, after %0d%s",
+                     argument[1], outcome, started_before, started_after,
+                     busy_at_reset ? $sformatf(", busy fell %0.1f ns after the reset", fall - reset_time) : "");
+            if (outcome == "complete" && started_after)
+              fail("scan restarted after a core_rst_n that followed the completed transfer");
+            if (outcome == "complete" && rose_again) fail("STATUS.busy rose again after core_rst_n");
+            if (outcome == "busy" && !started_after)
+              fail($sformatf("transfer lost by core_rst_n at %0d ps with STATUS.busy at 1", argument[1]));
+            if (outcome == "busy" && fall < 0.0) fail("STATUS.busy stays 1 after core_rst_n");
+          end
+        end
+        OP_SYNCOFF: begin
+          for (int p = 0; p < 4; p++) if (argument[0][p]) suppress_until[p] = cycle + longint'(argument[1]);
+          $display("afe: sync marks off for partitions %b from cycle %0d", argument[0][3:0], cycle);
+        end
+        OP_W1CLOOP: begin
+          // Write STATUS back to back, so that one write meets the cycle that sets a sticky bit
+          int rises;
+          logic last_irq;
+          rises = 0;
+          last_irq = irq_frame;
+          @(negedge pclk);
+          psel = 1'b1;
+          penable = 1'b0;
+          pwrite = 1'b1;
+          paddr = 12'h020;
+          pwdata = argument[0];
+          for (int c = 0; c < int'(argument[1]); c += 2) begin
+            @(negedge pclk);
+            penable = 1'b1;
+            if (!pready || pslverr) fail("STATUS write not accepted");
+            if (irq_frame && !last_irq) rises++;
+            last_irq = irq_frame;
+            @(negedge pclk);
+            penable = 1'b0;
+            if (irq_frame && !last_irq) rises++;
+            last_irq = irq_frame;
+          end
+          psel = 1'b0;
+          pwrite = 1'b0;
+          paddr = '0;
+          pwdata = '0;
+          $display("apb: %0d STATUS writes of %02h, irq_frame rose %0d times", int'(argument[1]) / 2, argument[0],
+                   rises);
+          if (rises != int'(argument[2]))
+            fail($sformatf("irq_frame rose %0d times under back-to-back clears, expected %0d", rises, argument[2]));
+        end
+        OP_RDLOOP: begin
+          // Read FRAMES, TOUCH and STATUS back to back while snapshots arrive
+          int slot;
+          int frames_seen;
+          bit after_seen;
+          int reads;
+          logic [11:0] addresses [3];
+          addresses = '{12'h024, 12'h028, 12'h020};
+          slot = 0;
+          frames_seen = int'(argument[1]);
+          after_seen = 1'b0;
+          reads = 0;
+          @(negedge pclk);
+          psel = 1'b1;
+          penable = 1'b0;
+          pwrite = 1'b0;
+          paddr = addresses[0];
+          for (int c = 0; c < int'(argument[0]); c += 2) begin
+            logic [31:0] value;
+            @(negedge pclk);
+            penable = 1'b1;
+            value = prdata;
+            reads++;
+            case (slot)
+              0: begin
+                if (value[31:16] != 0 || (int'(value[15:0]) != int'(argument[1]) &&
+                                          int'(value[15:0]) != int'(argument[1]) + 1))
+                  fail($sformatf("FRAMES read %08h, expected %0d or %0d", value, argument[1], argument[1] + 1));
+                else if (int'(value[15:0]) < frames_seen) fail("FRAMES went back");
+                else if (after_seen && int'(value[15:0]) != int'(argument[1]) + 1)
+                  fail("FRAMES older than a TOUCH read before it");
+                frames_seen = int'(value[15:0]);
+              end
+              1: begin
+                if (int'(value) == int'(argument[3])) after_seen = 1'b1;
+                else if (int'(value) != int'(argument[2]))
+                  fail($sformatf("TOUCH read %0d, expected %0d or %0d", value, argument[2], argument[3]));
+                if (frames_seen == int'(argument[1]) + 1 && int'(value) != int'(argument[3]))
+                  fail($sformatf("TOUCH read %0d after FRAMES showed the new frame", value));
+              end
+              default: if (!value[1]) fail("STATUS.running 0 while the scan runs");
+            endcase
+            @(negedge pclk);
+            penable = 1'b0;
+            slot = (slot + 1) % 3;
+            paddr = addresses[slot];
+          end
+          psel = 1'b0;
+          paddr = '0;
+          $display("apb: %0d back-to-back status reads, FRAMES from %0d to %0d", reads, argument[1], frames_seen);
+          if (frames_seen != int'(argument[1]) + 1) fail("the frame completed during the reads was not seen");
         end
         OP_END: begin
           if (expect_frame != expect_count)
