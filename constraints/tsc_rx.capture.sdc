@@ -1,0 +1,24 @@
+# Partition tsc_rx, scan capture
+
+source /opt/signoff/sdc.tcl
+
+# Tester clock
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+
+# Test mode
+# test_mode is 1 in every scan pattern, which bypasses the reset synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+# The tester holds scan_en at 0 through every capture pattern.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] tsc_rx.common.sdc]
+
+set core [at_mean_arrival clk_core]
+
+# Tester inputs and outputs
+set inputs [get_ports {adc_data[*] adc_sync ref_data[*] seq_* cfg_* scan_in[*]}]
+set_input_delay {*}$core -max 10.0 $inputs
+set_input_delay {*}$core -min 0.0 $inputs
+set outputs [get_ports {res_* scan_out[*]}]
+set_output_delay {*}$core -max 10.0 $outputs
+set_output_delay {*}$core -min 0.0 $outputs

@@ -1,0 +1,94 @@
+include = "signoff/tsc_top.limits.toml"
+design = "designs/tsc_top.json"
+patience = 3
+
+[files]
+synth = "build/tsc_top/1_synth.v"
+odb = "build/tsc_top/6_final.odb"
+gds = "build/tsc_top/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Receive partition, hardened once and placed four times
+[[macro]]
+name = "tsc_rx"
+lef = "build/tsc_rx/tsc_rx.lef"
+gds = "build/tsc_rx/6_final.gds"
+lib = { slow = "build/tsc_rx/tsc_rx_slow.lib", typical = "build/tsc_rx/tsc_rx_typ.lib", fast = "build/tsc_rx/tsc_rx_fast.lib" }
+
+# Modes
+# The flow reads the func SDC with the test pins free; sign-off holds them as in functional operation
+[[mode]]
+name = "func"
+sdc = ["constraints/tsc_top.func.sdc"]
+vars = { TEST_PINS = "held" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tsc_top.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsc_top.shift.sdc"]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan chains in func, at 20% of the chain's clock period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.7]
+output_ns = [0.0, 1.7]
+
+# Every clocked port at 20% of the tester period
+[[timing.port]]
+name = ["adc*", "tx_*", "dma_*", "paddr*", "psel", "penable", "pwrite", "pwdata*", "prdata*", "pready", "pslverr", "irq_frame", "scan_in*", "scan_out*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Configuration transfer and status snapshot between pclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs*config_req_q", "u_apb_regs*status_req_q"]
+reason = "four-phase requests of the configuration transfer and of the status snapshot, each into a tsc_sync in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs*config_ack_q", "u_apb_regs*status_ack_q"]
+reason = "four-phase acknowledges back to pclk, each into a tsc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs*holding_q"]
+reason = "the 136-bit configuration word, held from the request until the acknowledge and taken through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs*status_hold_q"]
+reason = "the counter snapshot, held from the acknowledge until the next request and taken through a clock gate enabled by the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only with the clocks stopped"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones at the floorplan and the top's chains 8 and 9 are stitched after placement; the RTL ties scan_out[9:8] low"
