@@ -14,11 +14,11 @@ step() {
     echo "== $* ($(date -u +%H:%M:%S))"
 }
 
-step "sources and bench of tsc_rx"
-signoff run signoff/tsc_rx.toml --only lock,design,bench -j "$CORES" --out "$OUT/rx"
+step "sources, bench, coverage and mutants of tsc_rx"
+signoff run signoff/tsc_rx.toml --only lock,design,bench,coverage,mutants -j "$CORES" --out "$OUT/rx"
 
-step "sources and bench of tsc_top"
-signoff run signoff/tsc_top.toml --only lock,design,bench -j "$CORES" --out "$OUT/top"
+step "sources, bench, coverage and mutants of tsc_top"
+signoff run signoff/tsc_top.toml --only lock,design,bench,coverage,mutants -j "$CORES" --out "$OUT/top"
 
 step "flow of tsc_rx through global placement"
 make gpl-rx
