@@ -6,11 +6,12 @@ orientation R0 with one pin order, and the ADC buses enter on the south edge und
 ``adc3`` in the east, followed by the TX code and select. APB, the DMA stream, the clocks, the resets, the test ports and the frame
 interrupt are on the north edge, APB in the west part, the DMA in the east part and ``clk_core`` at the centre.
 
-The partition's size comes from its cell area. The plan's estimate of 0.42 mm2 of cells gave a first outline of 880 x 1,240 um.
-The first synthesis at ``LANES`` = 2 has 21,081 cells (4,289 flip-flops, ABC's buffers left out) of 367,200 um2. After scan
-replacement and repair the placed cells cover 442,100 um2, and with the two SRAMs (159,440 um2) the required 53% needs a core of
-1,135,000 um2. The outline is therefore 912.00 x 1,285.20 um, with a core of 901.44 x 1,270.08 um (1,878 sites by 336 rows) inside
-a margin of 5.28 um east and west and 7.56 um north and south. The placed partition reads 52.5%.
+The partition's size comes from its cell area at the end of routing. The plan's estimate of 0.42 mm2 of cells gave a first
+outline of 880 x 1,240 um. The first synthesis at ``LANES`` = 2 has 21,081 cells (4,289 flip-flops, ABC's buffers left out) of
+367,200 um2. After scan replacement and repair the placed cells cover 442,100 um2, and the clock tree, hold repair and antenna
+repair bring them to 491,600 um2 in the routed partition, 11.2% more. With the two SRAMs (159,440 um2) the required 53% needs a
+core of 1,228,400 um2, so the outline is 944.64 x 1,330.56 um, with a core of 934.08 x 1,315.44 um inside a margin of 5.28 um east
+and west and 7.56 um north and south. A placed partition therefore reads about 49%, and the routed one 53%.
 
 Inside the partition the two SRAMs stand as vertical strips, turned a quarter, flush with the west and east edges of the north
 half: the first node SRAM in R90 and the second in R270, so that both pin edges face the node update between them. Standard cell

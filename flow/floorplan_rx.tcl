@@ -6,9 +6,10 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_constraints
 
-# Outline and rows
-set die_width 912.00
-set die_height 1285.20
+# Size the core for 53% at the end of routing, from the routed partition's 491,628 um2 of cells
+# and the SRAMs' 159,440 um2, on the site and row grid
+set die_width 944.64
+set die_height 1330.56
 set margin_x 5.28
 set margin_y 7.56
 initialize_floorplan -site CoreSite \

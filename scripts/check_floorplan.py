@@ -10,11 +10,13 @@ import odb
 SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 PARTITION = "tsc_rx"
 
-# Utilization of the partition: cells and SRAMs over the core
-# The outline is fixed from a synthesis, so the placed figure moves with the RTL and with the buffers of repair (2.5% of
-# the cell area at global placement). A drift of more than three points means the outline must be recomputed.
+# Utilization of the partition: cells and SRAMs over the core, at the end of routing
+# The tree, hold repair and antenna repair added 11.2% to the placed cell area of the partition (442,118 to 491,628 um2),
+# so an unrouted database is judged on its cell area grown by that factor. A drift of more than two points means the
+# outline must be recomputed.
 UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE_PCT = 3.0
+UTILIZATION_TOLERANCE_PCT = 2.0
+ROUTED_GROWTH = 1.112
 
 # Clearance between an SRAM and the nearest standard cell
 SRAM_KEEPOUT_UM = 10.0
@@ -155,10 +157,13 @@ def check_utilization(layout):
             macro_area += area
         else:
             cell_area += area
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    routed = any(net.getWire() is not None for net in layout.block.getNets() if not net.isSpecial())
+    growth = 1.0 if routed else ROUTED_GROWTH
+    utilization = 100.0 * (cell_area * growth + macro_area) / core_area
     passed = abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    stage = "routed" if routed else f"placed, cells grown by {ROUTED_GROWTH} to the routed area"
     report("utilization", passed,
-           f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2), "
+           f"{utilization:.1f}% ({stage}; cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2), "
            f"target {UTILIZATION_PCT:.0f}% +- {UTILIZATION_TOLERANCE_PCT:.0f}")
 
 
