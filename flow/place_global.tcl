@@ -11,6 +11,9 @@ set clock_gates [get_cells -hier -filter "ref_name == sg13g2_slgcp_1"]
 set gate_names [lsort [lmap gate $clock_gates { get_full_name $gate }]]
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -pad_left 1 -pad_right 1
 
+# Buffer every port that switches, so that a port meets no logic directly
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
