@@ -206,6 +206,7 @@ $(COUNT)/tsc_top.txt: $(TOP_SYNTH) flow/count.py
 # ---------------------------------------------------------------------------------------------------
 
 include flow/checks.mk
+include flow/scan.mk
 -include flow/backend.mk
 
 # Stop the back-end targets with a plain message while their fragment is missing
@@ -248,7 +249,7 @@ views: views-rx views-top
 # Every step runs even when one before it fails, and the target fails if any did. The
 # failures go through a file to keep the sub-make on a line of its own, because make -n
 # still runs such a line
-SIGNOFF_CHECKS := check-xsim flat-timing ir-sum check-tm2 test-tm2 check-channels
+SIGNOFF_CHECKS := check-xsim check-scan flat-timing ir-sum check-tm2 test-tm2 check-channels
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 .PHONY: signoff
