@@ -92,3 +92,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan and the top's chains 8 and 9 are stitched after placement; the RTL ties scan_out[9:8] low"
+
+# Four-state reset simulation with a reset synchronizer that ignores its reset
+[[fault]]
+name = "xsim_reset_sync_stuck"
+build = "bash tests/faults/xsim_reset_sync_stuck.sh rtl/tsc_reset_sync.sv"
+command = "make check-xsim-rtl"
+says = "xsim: FAIL rtl view"
+
+# Channel check with one partition moved 20 um east
+[[fault]]
+name = "move_partition"
+build = "openroad -no_init -no_splash -python -exit tests/faults/move_partition.py build/tsc_top/3_2_detail_place.odb build/tsc_top/3_2_detail_place.odb"
+command = "make check-channels"
+says = "FAIL channel u_rx2-u_rx3"
+needs = ["build/tsc_top/3_2_detail_place.odb", "build/tsc_rx/3_2_detail_place.odb"]
+
+# TopMetal2 spacing check with a close wide line added to the top's GDS
+[[fault]]
+name = "tm2_close_wide_line"
+build = "/opt/eda/bin/python3 tests/faults/tm2_close_wide_line.py build/tsc_top/6_final.gds --from build/tsc_top/6_final.gds"
+command = "make check-tm2"
+says = "TM2.bR spacing markers"
+needs = ["build/tsc_top/6_final.gds"]
+
+# Flat timing with 6 ns of source latency on clk_core; it reads the sign-off output of both levels
+[[fault]]
+name = "flat_source_latency"
+build = "bash tests/faults/flat_source_latency.sh constraints"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow"
+says = "clk_core u_rx0: insertion"
+needs = ["build/signoff/tsc_rx/layout/final.v", "build/signoff/tsc_top/layout/final.v", "build/signoff/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/signoff/tsc_top/parasitics/slow_1p08V_125C.spef"]
+release = true
+
+# IR sum with the top's drop raised past the share of both levels
+[[fault]]
+name = "ir_over_budget"
+build = "python3 tests/faults/ir_over_budget.py build/signoff/tsc_top/report.json build/signoff/tsc_top/report.json"
+command = "make ir-sum"
+says = "ir: FAIL VDD"
+release = true
