@@ -1,0 +1,114 @@
+# Back-end stages
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
+VIEW_CORNERS := slow typ fast
+
+# Write a level's views, one corner a session, then the constraints view
+# $(1): level, $(2): results folder, $(3): environment
+define write_views
+for corner in $(VIEW_CORNERS); do \
+  env $(3) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(2)/logs/6_3_views_$$corner.log 2>&1 \
+    || { tail -20 $(2)/logs/6_3_views_$$corner.log; exit 1; }; \
+  grep '^VIEWS' $(2)/logs/6_3_views_$$corner.log; \
+done
+env $(3) VIEW_CORNER=slow VIEW_SDC=1 $(OPENROAD) flow/views.tcl > $(2)/logs/6_3_views_sdc.log 2>&1 \
+  || { tail -20 $(2)/logs/6_3_views_sdc.log; exit 1; }
+endef
+
+# Receive partition
+# ---------------------------------------------------------------------------------------------------
+
+RX_STITCH := $(RX)/stamps/stitch.$(call hash,$(RX_DPL),flow/stitch_scan.tcl)
+RX_CTS := $(RX)/stamps/cts.$(call hash,$(RX_STITCH),flow/cts.tcl flow/backend_reports.tcl)
+RX_ROUTE := $(RX)/stamps/route.$(call hash,$(RX_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
+RX_GDS := $(RX)/stamps/gds.$(call hash,$(RX_ROUTE),flow/gds.py)
+RX_VIEWS := $(RX)/stamps/views.$(call hash,$(RX_GDS),flow/views.tcl)
+
+.PHONY: stitch-rx cts-rx route-rx gds-rx views-rx
+stitch-rx: $(RX_STITCH)
+cts-rx: $(RX_CTS)
+route-rx: $(RX_ROUTE)
+gds-rx: $(RX_GDS)
+views-rx: $(RX_VIEWS)
+
+$(RX_STITCH): | $(RX_DPL)
+	@echo "== scan chains of tsc_rx"
+	$(call TIME,$(RX)/logs/3_5_stitch) env $(RX_ENV) $(OPENROAD) flow/stitch_scan.tcl 2>&1 | tee $(RX)/logs/3_5_stitch.log
+	$(stamp)
+
+$(RX_CTS): | $(RX_STITCH)
+	@echo "== clock tree of tsc_rx"
+	$(call TIME,$(RX)/logs/4_1_cts) env $(RX_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RX)/logs/4_1_cts.log
+	$(stamp)
+
+$(RX_ROUTE): | $(RX_CTS)
+	@echo "== routing of tsc_rx"
+	$(call TIME,$(RX)/logs/5_route) env $(RX_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(RX)/logs/5_route.log
+	python3 flow/image.py $(RX)/6_final.def $(BUILD)/tsc_rx_route.png $(LEFS) > $(RX)/logs/5_route_image.log 2>&1
+	$(stamp)
+
+$(RX_GDS): | $(RX_ROUTE)
+	@echo "== GDS of tsc_rx"
+	$(call TIME,$(RX)/logs/6_1_gds) python3 flow/gds.py --def $(RX)/6_final.def --top tsc_rx --map $(GDS_MAP) \
+	  --lef $(LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --out $(RX)/6_final.gds 2>&1 | tee $(RX)/logs/6_1_gds.log
+	$(stamp)
+
+# Write the routed views under the names of the placed abstract, which the top reads
+$(RX_VIEWS): | $(RX_GDS)
+	@echo "== views of tsc_rx"
+	$(call write_views,tsc_rx,$(RX),$(RX_ENV))
+	$(stamp)
+
+# Top level
+# ---------------------------------------------------------------------------------------------------
+
+TOP_STITCH := $(TOP)/stamps/stitch.$(call hash,$(TOP_DPL),flow/stitch_scan.tcl)
+TOP_CTS := $(TOP)/stamps/cts.$(call hash,$(TOP_STITCH) $(RX_VIEWS),flow/cts.tcl flow/backend_reports.tcl)
+TOP_ROUTE := $(TOP)/stamps/route.$(call hash,$(TOP_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
+TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_ROUTE) $(RX_GDS),flow/gds.py)
+TOP_VIEWS := $(TOP)/stamps/views.$(call hash,$(TOP_GDS),flow/views.tcl)
+TOP_VIEW_ENV = $(TOP_ENV) BLOCK_TYP_LIBS=$(RX)/tsc_rx_typ.lib
+
+.PHONY: stitch-top cts-top route-top gds-top views-top
+stitch-top: $(TOP_STITCH)
+cts-top: $(TOP_CTS)
+route-top: $(TOP_ROUTE)
+gds-top: $(TOP_GDS)
+views-top: $(TOP_VIEWS)
+
+$(TOP_STITCH): | $(TOP_DPL)
+	@echo "== scan chains of tsc_top"
+	$(call TIME,$(TOP)/logs/3_5_stitch) env $(TOP_ENV) $(OPENROAD) flow/stitch_scan.tcl 2>&1 | tee $(TOP)/logs/3_5_stitch.log
+	$(stamp)
+
+# Wait for the routed partition, since the tree balances the top's registers against
+# the partition's own latency as its timing view gives it
+$(TOP_CTS): | $(TOP_STITCH) $(RX_VIEWS)
+	@echo "== clock tree of tsc_top"
+	$(call TIME,$(TOP)/logs/4_1_cts) env $(TOP_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/4_1_cts.log
+	$(stamp)
+
+$(TOP_ROUTE): | $(TOP_CTS)
+	@echo "== routing of tsc_top"
+	$(call TIME,$(TOP)/logs/5_route) env $(TOP_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	python3 flow/image.py $(TOP)/6_final.def $(BUILD)/tsc_top_route.png $(LEFS) $(RX)/tsc_rx.lef \
+	  > $(TOP)/logs/5_route_image.log 2>&1
+	$(stamp)
+
+$(TOP_GDS): | $(TOP_ROUTE) $(RX_GDS)
+	@echo "== GDS of tsc_top"
+	$(call TIME,$(TOP)/logs/6_1_gds) python3 flow/gds.py --def $(TOP)/6_final.def --top tsc_top --map $(GDS_MAP) \
+	  --lef $(LEFS) $(RX)/tsc_rx.lef --gds $(CELL_GDS) $(SRAM_GDS) $(RX)/6_final.gds --out $(TOP)/6_final.gds \
+	  2>&1 | tee $(TOP)/logs/6_1_gds.log
+	$(stamp)
+
+$(TOP_VIEWS): | $(TOP_GDS)
+	@echo "== views of tsc_top"
+	$(call write_views,tsc_top,$(TOP),$(TOP_VIEW_ENV))
+	$(stamp)
+
+.PHONY: backend
+backend: views-rx views-top

@@ -1,0 +1,130 @@
+# Routing
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/backend_reports.tcl
+read_db $::env(RESULTS)/4_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set top_layer $::env(MAX_LAYER)
+
+# Place a diode on a net beside a point, for the placer to legalise
+proc add_diode {net x y name} {
+  global block diode
+  set core [$block getCoreArea]
+  set inst [odb::dbInst_create $block $diode $name]
+  [$inst findITerm A] connect $net
+  set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], $y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Protect the nets that cross a partition's edge, since its abstract carries no antenna
+# areas. The partition puts a diode beside each input pin, and the top one beside each
+# gate that a partition drives
+set diodes 0
+if {$::env(DESIGN) eq "tsc_rx"} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+    set box [$bterm getBBox]
+    add_diode [$bterm getNet] [$box xMin] [$box yMin] "edge_diode_$diodes"
+    incr diodes
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tsc_rx"} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} { continue }
+        if {[[[$load getInst] getMaster] isBlock]} { continue }
+        set location [[$load getInst] getLocation]
+        add_diode [$iterm getNet] [lindex $location 0] [lindex $location 1] "edge_diode_$diodes"
+        incr diodes
+      }
+    }
+  }
+}
+puts "ANTENNA $diodes diodes at the partition edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Route signals up to the level's top layer, and clock nets on Metal4 and Metal5 as far
+# as their pins allow. Metal2 and Metal3 keep spare tracks for pin access, which
+# shortens detailed routing
+set_routing_layers -signal Metal2-$top_layer -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+pin_access
+if {[catch {global_route -congestion_iterations 100 -congestion_report_file $::env(RESULTS)/grt_congestion.rpt -verbose} message]} {
+  write_db $::env(RESULTS)/5_1_grt_failed.odb
+  error "global route overflows, see grt_congestion.rpt: $message"
+}
+
+# Repair timing on the global routes, and route the changed nets again
+# The hold margin of 0.15 ns covers sign-off's own extraction at the SRAM data pins and the 0 ns
+# minimum input delay of capture and shift, which this func-mode repair does not see
+estimate_parasitics -global_routing
+report_corners grt_before_repair
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/grt_congestion_repair.rpt
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+
+# Judge the global route before detailed routing
+estimate_parasitics -global_routing
+report_corners grt
+report_insertion grt
+write_db $::env(RESULTS)/5_1_grt.odb
+set setup_wns [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+puts [format "GRT no overflow, slow setup wns %.3f ns" $setup_wns]
+if {$setup_wns < -0.43} {
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+  error "setup wns $setup_wns ns at global route is below -0.43 ns: stopping before detailed routing"
+}
+
+# Route in detail, then repair antennas that the routes left
+detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "ANTENNA round $round: $violations nets over the ratio"
+  if {$violations == 0} { break }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  global_connect
+  detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
+}
+set antennas [check_antennas -report_file $::env(RESULTS)/5_2_antenna.rpt]
+report_utilization route
+
+# Fill the rows with plain fill cells; decap cells break Metal1 spacing on this kit
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Report the routed level
+set markers 0
+if {[file exists $::env(RESULTS)/5_2_route_drc.rpt]} {
+  set drc [open $::env(RESULTS)/5_2_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "ROUTE $markers router markers, $antennas antenna nets"
+estimate_parasitics -global_routing
+report_corners route
+report_insertion route
+
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def
