@@ -16,9 +16,14 @@ source [file join [file dirname [info script]] tsc_rx.common.sdc]
 set core [at_mean_arrival clk_core]
 
 # Tester inputs and outputs
-set inputs [get_ports {adc_data[*] adc_sync ref_data[*] seq_* cfg_* scan_in[*]}]
+set inputs [get_ports {adc_data[*] adc_sync scan_in[*]}]
 set_input_delay {*}$core -max 10.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
+
+# Inputs from the top's registers by the north edge, as in func
+set inputs [get_ports {ref_data[*] seq_* cfg_*}]
+set_input_delay {*}$core -max 10.0 $inputs
+set_input_delay {*}$core -min 0.1 $inputs
 set outputs [get_ports {res_* scan_out[*]}]
 set_output_delay {*}$core -max 10.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs

@@ -52,12 +52,17 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# Every clocked port at 20% of the tester period
+# Every clocked port at 20% of the tester period; inputs from the top's registers keep their func minimum
 [[timing.port]]
-name = ["adc_data*", "adc_sync", "ref_data*", "seq_*", "cfg_*", "res_*", "scan_in*", "scan_out*"]
+name = ["adc_data*", "adc_sync", "res_*", "scan_in*", "scan_out*"]
 modes = ["capture", "shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["ref_data*", "seq_*", "cfg_*"]
+modes = ["capture", "shift"]
+input_ns = [0.1, 10.0]
 
 # Crossings
 [[crossing]]
