@@ -8,9 +8,9 @@ described in the verification guide (`verification.rst`).
 First review
 ------------
 
-====  ==========================================================  ========  ================================================  ======================
+====  ==========================================================  ========  ================================================  =========================================
 case  failing case                                                severity  fix                                               covered by
-====  ==========================================================  ========  ================================================  ======================
+====  ==========================================================  ========  ================================================  =========================================
 R1    two partitions deliver in one cycle and one result is lost  high      no ready on results; a two-entry queue per        bench ``overrun``
       behind a registered ready; a held DMA stalls integrators              partition; whole frames dropped and counted
 R2    a swap at the frame start puts row 31 of frame k into       high      swap, DMA start and interrupt when all 2,048      bench ``frames``
@@ -21,7 +21,7 @@ R3    the cell count picks one lane and the frame takes 9.10 ms   high      ``LA
 R4    variances start from random SRAM words; 0/0 weight; a       high      initialisation writes baseline and a start        bench ``node_limits``
       weight of 256 does not fit 8 bits                                     variance; 17-bit sum; ``min(255, ...)``, 128
                                                                             when the sum is 0
-R5    the grid crosses none of the turned SRAMs' Metal4 stripes   high      stacked vias from TopMetal1 in the partitions;    ``check_power_grid``
+R5    the grid crosses none of the turned SRAMs' Metal4 stripes   high      stacked vias from TopMetal1 in the partitions;    ``check_power_grid`` and the stripe check
                                                                             Metal5 across the frame SRAMs                     in the grid stage
 R6    configuration crossing as raw levels, applied mid-step      medium    one handshaked transfer applied at frame starts   bench ``config``
 R7    step sums overwritten before the node update reads them     medium    hand-over at each channel's last sample through   bench ``workload``
@@ -30,7 +30,7 @@ R8    insertion and skew leave no room for 5% OCV                 medium    4.0 
 R9    a reset edge between clock edges reaches SRAM pins and      medium    SRAM control and output registers clear at a      bench ``resets``
       outputs                                                               clock edge
 R10   the window starts before the new row has reached the ADC    medium    a programmable window delay D                     bench ``settle``
-R11   the first partition outline is slightly over 53%            low       outline from the synthesized area                 placement report
+R11   the first partition outline is slightly over 53%            low       outline from the routed cell area                 routed utilization
 R12   integer state and round-down averages leave a dead band     high      12.4 state, rounding to nearest, magnitude        model tracking table,
                                                                             scaled by N                                       bench ``node_limits``
 R13   tones off the step's grid leak into each other              medium    the frequency rule ``FREQ = k x 2^(29 - s)``      bench ``workload``,
@@ -38,7 +38,7 @@ R13   tones off the step's grid leak into each other              medium    the 
 R14   stale node state at power-up and after a change of N or     medium    automatic initialisation frames; each partition   bench ``frames``
       frequency; first and last step of a run                               counts N and hands over at the window's end
 R15   touch flags unused; the drive code wraps                    low       per-frame touch count; saturating drive code      bench ``frames``
-====  ==========================================================  ========  ================================================  ======================
+====  ==========================================================  ========  ================================================  =========================================
 
 Second review
 -------------

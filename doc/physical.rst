@@ -23,10 +23,10 @@ The partition's pins lie on Metal4 at a pitch of 1.92 um. ``clk_core`` and ``cor
 the clock ``ref_data``, ``seq_*`` and ``cfg_*``, east of it ``res_*`` and the test ports. The order is written once, in the
 floorplan script, and serves all four instances.
 
-The top's width follows from the partition's: 30 um, four partitions of 912.00 um, three channels of 40 um and a 110 um corridor
-east of ``u_rx3`` for the TX outputs come to 3,908 um, so the top is 3,908.16 x 1,772.82 um (6.93 mm2, 2.20:1). The partitions
+The top's width follows from the partition's: 30 um, four partitions of 944.64 um, three channels of 40 um and a 110 um corridor
+east of ``u_rx3`` for the TX outputs come to 4,039 um, so the top is 4,038.72 x 1,833.30 um (7.40 mm2, 2.20:1). The partitions
 sit 30.24 um above the south edge and 30.24 um from the west edge, on the row and site grid, and the channels between them carry no
-cells. The region north of the partitions is 457 um tall.
+cells. The region north of the partitions is 465 um tall.
 The four frame SRAMs stand in R0 in two pairs either side of a central channel, pins facing south towards frame assembly. The
 clock trunk, the oscillators and the sequencer use the central channel, the APB file is placed north-west of it and the DMA
 north-east. Every top register that drives a partition or receives from one is placed by that partition's north edge.

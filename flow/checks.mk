@@ -53,10 +53,9 @@ test-tm2:
 	  echo "tm2: FAIL the failing pair was not found"; exit 1; fi
 	@echo "tm2: PASS the check keeps the passing lines and finds the failing pair"
 
-# Partition channels and orientation in the top, and the partition's utilization; the newest placed
-# databases unless named
-CHANNELS_TOP_DB ?=
-CHANNELS_RX_DB ?=
+# Partition channels and orientation in the top, and the routed partition's utilization
+CHANNELS_TOP_DB ?= $(BUILD)/tsc_top/6_final.odb
+CHANNELS_RX_DB ?= $(BUILD)/tsc_rx/6_final.odb
 
 .PHONY: check-channels
 check-channels:

@@ -103,10 +103,10 @@ says = "xsim: FAIL rtl view"
 # Channel check with one partition moved 20 um east
 [[fault]]
 name = "move_partition"
-build = "openroad -no_init -no_splash -python -exit tests/faults/move_partition.py build/tsc_top/3_2_detail_place.odb build/tsc_top/3_2_detail_place.odb"
+build = "openroad -no_init -no_splash -python -exit tests/faults/move_partition.py build/tsc_top/6_final.odb build/tsc_top/6_final.odb"
 command = "make check-channels"
 says = "FAIL channel u_rx2-u_rx3"
-needs = ["build/tsc_top/3_2_detail_place.odb", "build/tsc_rx/3_2_detail_place.odb"]
+needs = ["build/tsc_top/6_final.odb", "build/tsc_rx/6_final.odb"]
 
 # TopMetal2 spacing check with a close wide line added to the top's GDS
 [[fault]]
