@@ -95,7 +95,7 @@ needs = ["build/tsc_rx/3_1_global_place.odb"]
 # Scan shift simulation on a partition netlist with one flop dropped from chain 0
 [[fault]]
 name = "scan_chain_one_flop_short"
-build = "python3 tests/faults/scan_break_chain.py build/tsc_rx/6_final.v build/scan/faults/tsc_rx/6_final.v"
-command = "env RX_NETLIST=build/scan/faults/tsc_rx/6_final.v SCAN_OUT=build/scan/faults scripts/scan_shift.sh rx"
+build = "python3 tests/faults/scan_break_chain.py build/tsc_rx/6_final.v build/tsc_rx/6_final.v"
+command = "scripts/scan_shift.sh rx"
 says = "SCAN FAIL 1 of 2 chains"
 needs = ["build/tsc_rx/6_final.v", "build/tsc_rx/logs/3_5_stitch.log"]

@@ -76,7 +76,9 @@ def main():
     log = os.path.join(os.path.dirname(arguments.netlist), "logs", "3_5_stitch.log")
     if os.path.isfile(log):
         os.makedirs(os.path.join(os.path.dirname(arguments.copy), "logs"), exist_ok=True)
-        shutil.copy(log, os.path.join(os.path.dirname(arguments.copy), "logs", "3_5_stitch.log"))
+        target = os.path.join(os.path.dirname(arguments.copy), "logs", "3_5_stitch.log")
+        if not os.path.exists(target) or not os.path.samefile(log, target):
+            shutil.copy(log, target)
         print(f"copied {log}")
 
 
