@@ -299,12 +299,15 @@ for mode in modes:
     for corner in corners:
         session = os.path.join(args.out, mode, corner)
         os.makedirs(session)
+
+        # Hold the test pins in func, as the sign-off configuration's func mode does
+        held = {"TEST_PINS": "held"} if mode == "func" else {}
         say(f"timing {mode} at the {corner} corner")
         log = os.path.join(session, "timing.log")
         with open(log, "w") as stream:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", threads,
                                      "scripts/flat_timing.tcl"], stdout=stream, stderr=subprocess.STDOUT,
-                                    env=dict(environment, FLAT_OUT=session, FLAT_MODE=mode, FLAT_CORNER=corner,
+                                    env=dict(environment, **held, FLAT_OUT=session, FLAT_MODE=mode, FLAT_CORNER=corner,
                                              FLAT_ESTIMATED=str(int(estimated)), FLAT_RX_NETLIST=rx_netlist,
                                              FLAT_TOP_NETLIST=top_netlist, FLAT_SPEF=spefs[corner]))
         with open(log) as stream:
