@@ -5,16 +5,25 @@ Each row is one run of the flow or of sign-off. Setup and hold are the worst sla
 0.30 ns of setup uncertainty. Before the clock tree, hold is with ideal clocks and only shows what the tree's repair must fix.
 The records beside this page give the cause and the fix of each run that decided something.
 
-======  ========  ========  =====================  ==========  =======  ==========  ========  ======  ====================
+======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 run     commit    level     stage                  setup (ns)  TNS      hold (ns)   overflow  DRC     area
-======  ========  ========  =====================  ==========  =======  ==========  ========  ======  ====================
+======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 P1      76870f0   tsc_rx    detailed placement     +0.812      0        -0.539      n/a       n/a     52.5%, 912 x 1,285 um
 P1      76870f0   tsc_top   detailed placement     +1.321      0        -0.570      n/a       n/a     76.4%, 3,908 x 1,773 um
 P2      0aea2da   tsc_rx    detailed placement     +0.812      0        -0.539      n/a       n/a     52.5%, grid on Metal5
 R1      0aea2da   tsc_rx    detailed route         +0.520      0        +0.051      0         0       56.9% routed
 R2      80e2a1d   tsc_rx    detailed route         +0.131      0        +0.051      0         0       53.1%, 945 x 1,331 um
 S1      80e2a1d   tsc_rx    sign-off               +0.766      0        -0.021      0         0       53.1%
-======  ========  ========  =====================  ==========  =======  ==========  ========  ======  ====================
+rel     06758f2   tsc_rx    detailed route         +0.128      0        +0.048      0         0       53.2%
+rel     06758f2   tsc_top   detailed route         +0.185      0        +0.050      0         0       76.6%, 4,039 x 1,833 um
+rel     0d1278c   tsc_rx    sign-off, PASS         +0.772      0        +0.042      0         0       53.2%
+rel     ff66887   tsc_top   sign-off, open         +2.410      0        +0.003      0         n/a     DRC not finished
+rel     4399e13   both      flat timing            +0.209      0        +0.003      n/a       n/a     skew 0.952 ns
+======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
+
+Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
+configurations of the later commits named, which changed no input of the build. The top's sign-off setup is timed with the
+partitions' Liberty views, and the flat row with both netlists and the extracted parasitics of both levels.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
