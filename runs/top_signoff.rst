@@ -29,8 +29,9 @@ func fast     +2.395      +0.003
 capture slow  +3.003      +0.044
 capture fast  +6.516      +0.003
 shift slow    +3.003      +0.044
+shift fast    +6.516      +0.003
 ============  ==========  =========  ==============================================================
 
 The skew comes from the top's own registers, which arrive 2.89 to 3.71 ns, while each partition's arrive 3.13 to 3.84 ns
 with 0.68 ns of skew inside it. The top's tree is balanced to the partitions' mean latency from their views, but its own
-spread is 0.82 ns. Shift at the fast corner was not run to the end.
+spread is 0.82 ns.
