@@ -132,3 +132,8 @@ build = "python3 tests/faults/ir_over_budget.py build/signoff/tsc_top/report.jso
 command = "make ir-sum"
 says = "ir: FAIL VDD"
 release = true
+
+# Run the kit's main rules only, as a release run does above 10,000 cells: the extra rules had not finished after 40 minutes
+# on the 7.4 mm2 top
+[decks]
+extra_rules = false
