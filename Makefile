@@ -18,9 +18,14 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 TIME = /usr/bin/time -f "%e s elapsed, %M KB peak" -o $(1).time
 
 # A stage reruns when the content of its inputs, its scripts or its settings changes: its stamp
-# is named by a hash of all of them and of the stage before it
-hash = $(shell { echo '$(1)'; cat $(2) /dev/null 2>/dev/null; } | sha256sum | cut -c1-16)
+# is named by a hash of all of them and of the stage before it. Stamps enter by file name only,
+# so that a build folder can be copied or moved
+hash = $(shell { echo '$(notdir $(1))'; cat $(2) /dev/null 2>/dev/null; } | sha256sum | cut -c1-16)
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# The part of a design's description that synthesis reads, so that a new bench run does not start a new build
+design_key = $(shell python3 -c 'import hashlib, json, sys; d = json.load(open(sys.argv[1])); \
+  print(hashlib.sha256(json.dumps([d["top"], d["files"], d.get("inc", [])]).encode()).hexdigest()[:16])' designs/$(1).json)
 
 # Write a stage's stamp and drop those of older inputs
 define stamp
@@ -46,7 +51,7 @@ RX_ENV = DESIGN=tsc_rx RESULTS=$(RX) NETLIST=$(RX)/1_synth.v SDC=$(RX_SDC) MAX_L
 RX_DENSITY ?= 0.60
 RX_ORFS := $(RX)/orfs/results/ihp-sg13g2/tsc_rx/base
 
-RX_SYNTH := $(RX)/stamps/synth.$(call hash,,$(RX_FILES) designs/tsc_rx.json flow/tsc_rx/config.mk flow/tsc_rx/synth.sdc)
+RX_SYNTH := $(RX)/stamps/synth.$(call hash,$(call design_key,tsc_rx),$(RX_FILES) flow/tsc_rx/config.mk flow/tsc_rx/synth.sdc)
 RX_FLOORPLAN := $(RX)/stamps/floorplan.$(call hash,$(RX_SYNTH),flow/setup.tcl flow/tracks.tcl flow/floorplan_rx.tcl $(RX_SDC) constraints/tsc_rx.common.sdc)
 RX_SCAN := $(RX)/stamps/scan.$(call hash,$(RX_FLOORPLAN),flow/scan.tcl)
 RX_PDN := $(RX)/stamps/pdn.$(call hash,$(RX_SCAN),flow/pdn_rx.tcl)
@@ -120,7 +125,7 @@ TOP_ENV = DESIGN=tsc_top RESULTS=$(TOP) NETLIST=$(TOP)/1_synth.v SDC=$(TOP_SDC) 
 TOP_DENSITY ?= 0.60
 TOP_ORFS := $(TOP)/orfs/results/ihp-sg13g2/tsc_top/base
 
-TOP_SYNTH := $(TOP)/stamps/synth.$(call hash,,$(TOP_FILES) designs/tsc_top.json flow/tsc_top/config.mk flow/tsc_top/keep.tcl flow/tsc_top/synth.sdc)
+TOP_SYNTH := $(TOP)/stamps/synth.$(call hash,$(call design_key,tsc_top),$(TOP_FILES) flow/tsc_top/config.mk flow/tsc_top/keep.tcl flow/tsc_top/synth.sdc)
 TOP_FLOORPLAN := $(TOP)/stamps/floorplan.$(call hash,$(TOP_SYNTH) $(RX_ABSTRACT),flow/setup.tcl flow/tracks.tcl flow/floorplan_top.tcl $(TOP_SDC) constraints/tsc_top.common.sdc)
 TOP_SCAN := $(TOP)/stamps/scan.$(call hash,$(TOP_FLOORPLAN),flow/scan.tcl)
 TOP_PDN := $(TOP)/stamps/pdn.$(call hash,$(TOP_SCAN),flow/pdn_top.tcl)
@@ -176,7 +181,7 @@ $(TOP_DPL): | $(TOP_GPL)
 # ---------------------------------------------------------------------------------------------------
 
 COUNT := $(BUILD)/count
-COUNT_LANES1 := $(COUNT)/stamps/lanes1.$(call hash,,$(RX_FILES) designs/tsc_rx.json flow/tsc_rx/config.mk flow/tsc_rx/synth.sdc)
+COUNT_LANES1 := $(COUNT)/stamps/lanes1.$(call hash,$(call design_key,tsc_rx),$(RX_FILES) flow/tsc_rx/config.mk flow/tsc_rx/synth.sdc)
 
 .PHONY: count count-lanes1
 count-lanes1: $(COUNT_LANES1)

@@ -66,7 +66,8 @@
       "+test=config +pclk_phase_ns=0.4",
       "+test=frames",
       "+test=node_limits",
-      "+test=settle"
+      "+test=settle",
+      "+test=bank_edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,8 +52,25 @@ levels
 ==========================================  =======  =======  =================
 
 With OCV the skew is the latest late arrival less the earliest early arrival, ``4.2 x 1.05 - 3.85 x 0.95 = 0.75`` ns at most, so
-most of the 0.8 ns goes to the derates and 0.35 ns is left to the tree. The top's own registers are balanced to the partitions'
-latency as their timing views give it.
+most of the 0.8 ns goes to the derates and 0.35 ns is left to the tree. Of the nominal 0.35 ns the partition keeps 0.20 ns for
+its own tree. The top places its own registers and the four partition clock pins in the rest.
+
+The tree builder works on placement estimates, and the routed wires differ from them. In the first full run the top's registers
+spread over 0.49 ns once extracted against 0.28 ns estimated, and the partitions' flops arrived 0.2 ns later than their timing
+views said, so flat timing read 0.95 ns of skew. Each level is therefore balanced again after routing, in an engineering
+change on the extracted wires (``flow/eco.tcl``):
+
+- The routed level is extracted with the kit's rules and its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+  one, as sign-off does.
+- At the top, the partitions' flops are placed at their clock pin's arrival plus the partition's own latency, which
+  ``flow/rx_latency.tcl`` measures on the routed partition in the same way, not from its Liberty view.
+- Every clock leaf whose earliest sink lies below the window that the budgets leave gets one or more buffers of its driver's size
+  right after the driver. Leaves are only delayed. What each buffer adds is measured on placement estimates before and after,
+  and the leaf is given another where it still falls short.
+- Nets over a slew or capacitance limit on the extracted wires get a strong buffer by their driver, and scan inputs that reach
+  a flop straight from the pin get a buffer by the pin.
+- The changed level is routed again from the start, in a folder of its own, since the detailed router cannot read back every
+  wire that it wrote (DRT-1010 on pin access jogs).
 
 Power grid
 ~~~~~~~~~~

@@ -104,7 +104,7 @@ Runs
 ----
 
 The runs are listed in the ``bench`` key of ``designs/tsc_top.json``. The cycle counts are those of ``clk_core`` at
-8.68 ns. Together the runs take 31 s of simulation in the sign-off (up to 35 s on a loaded machine), and the long run alone
+8.68 ns. Together the eleven runs take about 33 s of simulation in the sign-off (up to 37 s on a loaded machine), and the long run alone
 takes a third of that. It is kept at two frames because a frame after the first one of a scan is the only one
 whose stream shows the arithmetic at N = 2,048.
 
@@ -150,6 +150,12 @@ node_limits  269,928    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xF
                         counts deep)
 settle       106,067    loop latency 64 with a touch at D = 0 (ghost) and D = 64 (none), latency 40 with  R10, S1
                         settling 24 at D = 40 (no ghost on the row before)
+bank_edge    117,488    power-up in test mode with both resets at their minimum length, then frames at    R1, R9
+                        N = 64 that all stream the same words. The last word of the streaming bank is
+                        held and accepted at an offset from the end of row 0's window of the frame that
+                        needs the bank. The run searches for the first offset that drops the frame
+                        (``FRAMES`` read after each try), repeats it until both banks were hit, and
+                        requires the next frame to be written. ``FRAMES`` and ``TOUCH`` = 4 at the end
 ===========  =========  ================================================================================  ============
 
 The review cases R5, R8, R11 and S3 concern the power grid, the clock tree, the outline and the capture patterns, and are
@@ -203,12 +209,17 @@ The sign-off draws 30 mutants over all modules and 20 in control logic and runs 
 draw         caught   equivalent  set aside   survived
 ===========  =======  ==========  ==========  ========
 all          26       1           1           4
-control      19       2           1           1
+control      20       2           1           0
 ===========  =======  ==========  ==========  ========
 
 The sync marks lost across a ``core_rst_n`` catch a reset synchronizer of one partition that releases a cycle early: that
-partition's channel-pair counter then runs one pair ahead of the others, and its quarter of the next frame differs. The
-survivors change nothing that the pins can show under the rules of the specification:
+partition's channel-pair counter then runs one pair ahead of the others, and its quarter of the next frame differs. Run
+``bank_edge`` catches the control mutant in ``tsc_frame_asm.sv`` line 216, where a dropped frame's first result marks its bank
+as filling: a first result in the very cycle that the last word of that bank is accepted then keeps the bank busy, and every
+later frame is dropped. The drawn mutant affects bank 0 only, so the run hits the edge on both banks. The run finds the
+offset by search (33 cycles drops, 32 writes on this RTL), so a change of the result latency of more than about 12 cycles
+makes it fail with "bank edge not found" until the generator's starting offset is moved. The survivors change nothing that
+the pins can show under the rules of the specification:
 
 ==========================================  ===================================================================================
 mutant                                      why no stimulus at the pins shows it
@@ -221,18 +232,16 @@ bridge also set at a fresh start            It only opens the clock gate of the 
 ``at_capture`` stuck at 1                   outputs hold their words from the read to the write of the node, and the magnitude
                                             buffer does not change while the node update runs, so the registers reload the same
                                             values until their last use.
-``tsc_frame_asm.sv`` line 124, the result   A result waits one cycle at most, and the queue pops whenever it holds an entry. A
-queue count not reset                       count left by a reset therefore drains in the first clock edges of the reset, which
-                                            lasts at least four, while the SRAM enables are held clear.
+``tsc_frame_asm.sv`` line 124, the result   The drawn mutant leaves the queue of partition 0 unreset. No result is pushed during
+queue count not reset                       reset, and a queue pops on every edge while it holds an entry, with at most three. A
+                                            reset lasts at least four edges in test mode and six in functional mode (four at the
+                                            pin and two in the synchronizer), so the queue is empty when it ends. This holds
+                                            only for resets of the specified length, which the sign-off's proof does not assume.
+                                            A copy with all four queues unreset and started from all ones does fail (a wider
+                                            fault than the drawn one).
 ``tsc_frame_asm.sv`` line 268, port 3 of    The fourth frame SRAM is read in every idle cycle at a held address. The stream
 the frame SRAMs enabled for reads           takes that SRAM's data only in the cycle after the DMA reads it, so the extra reads
                                             reach no output.
-``tsc_frame_asm.sv`` line 216, a dropped    A dropped frame's first result marks the streaming bank as filling, which changes
-frame's first result marks its bank         nothing while the bank streams, because the DMA frees it at the last word. Only a
-(control)                                   first result in the very cycle that the last word of that bank is accepted would
-                                            keep the bank busy and drop every later frame. That cycle is set by the pipeline
-                                            latency behind the ADC pins, which the specification does not give, and the bench
-                                            does not aim at it.
 ==========================================  ===================================================================================
 
 Running the bench

@@ -6,6 +6,14 @@ SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32
 GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
 VIEW_CORNERS := slow typ fast
 
+# Balance a level's clock leaves and repair limits on its extracted routes, then route the changed level again in a
+# folder of its own. $(1): results folder, $(2): environment, $(3): routing script
+define eco_stage
+$(call TIME,$(1)/logs/5_4_eco) env $(2) ECO_RESULTS=$(1)/eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/logs/5_4_eco.log
+$(call TIME,$(1)/logs/5_5_eco_route) env $(2) RESULTS=$(1)/eco $(OPENROAD) $(3) 2>&1 | tee $(1)/logs/5_5_eco_route.log
+cp $(1)/eco/6_final.odb $(1)/eco/6_final.def $(1)/
+endef
+
 # Write a level's views, one corner a session, then the constraints view
 # $(1): level, $(2): results folder, $(3): environment
 define write_views
@@ -24,13 +32,20 @@ endef
 RX_STITCH := $(RX)/stamps/stitch.$(call hash,$(RX_DPL),flow/stitch_scan.tcl)
 RX_CTS := $(RX)/stamps/cts.$(call hash,$(RX_STITCH),flow/cts.tcl flow/backend_reports.tcl)
 RX_ROUTE := $(RX)/stamps/route.$(call hash,$(RX_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
-RX_GDS := $(RX)/stamps/gds.$(call hash,$(RX_ROUTE),flow/gds.py)
+RX_ECO := $(RX)/stamps/eco.$(call hash,$(RX_ROUTE),flow/eco.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
+RX_GDS := $(RX)/stamps/gds.$(call hash,$(RX_ECO),flow/gds.py)
 RX_VIEWS := $(RX)/stamps/views.$(call hash,$(RX_GDS),flow/views.tcl)
+RX_LATENCY := $(RX)/stamps/latency.$(call hash,$(RX_ECO),flow/rx_latency.tcl)
 
-.PHONY: stitch-rx cts-rx route-rx gds-rx views-rx
+# The partition keeps 0.20 ns of the nominal skew budget of 0.35 ns over both levels, and the top places its own
+# registers and the partitions' clock pins in the rest
+RX_ECO_ENV = $(RX_ENV) ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.20
+
+.PHONY: stitch-rx cts-rx route-rx eco-rx gds-rx views-rx
 stitch-rx: $(RX_STITCH)
 cts-rx: $(RX_CTS)
 route-rx: $(RX_ROUTE)
+eco-rx: $(RX_ECO)
 gds-rx: $(RX_GDS)
 views-rx: $(RX_VIEWS)
 
@@ -47,10 +62,17 @@ $(RX_CTS): | $(RX_STITCH)
 $(RX_ROUTE): | $(RX_CTS)
 	@echo "== routing of tsc_rx"
 	$(call TIME,$(RX)/logs/5_route) env $(RX_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(RX)/logs/5_route.log
+	mv $(RX)/6_final.odb $(RX)/5_3_route.odb
+	mv $(RX)/6_final.def $(RX)/5_3_route.def
+	$(stamp)
+
+$(RX_ECO): | $(RX_ROUTE)
+	@echo "== engineering change of tsc_rx"
+	$(call eco_stage,$(RX),$(RX_ECO_ENV),flow/route.tcl)
 	python3 flow/image.py $(RX)/6_final.def $(BUILD)/tsc_rx_route.png $(LEFS) > $(RX)/logs/5_route_image.log 2>&1
 	$(stamp)
 
-$(RX_GDS): | $(RX_ROUTE)
+$(RX_GDS): | $(RX_ECO)
 	@echo "== GDS of tsc_rx"
 	$(call TIME,$(RX)/logs/6_1_gds) python3 flow/gds.py --def $(RX)/6_final.def --top tsc_rx --map $(GDS_MAP) \
 	  --lef $(LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --out $(RX)/6_final.gds 2>&1 | tee $(RX)/logs/6_1_gds.log
@@ -62,20 +84,31 @@ $(RX_VIEWS): | $(RX_GDS)
 	$(call write_views,tsc_rx,$(RX),$(RX_ENV))
 	$(stamp)
 
+# Clock latency inside the routed partition, for the top's clock balance
+$(RX_LATENCY): | $(RX_ECO)
+	@echo "== clock latency of tsc_rx"
+	env $(RX_ENV) CORNERS=slow $(OPENROAD) flow/rx_latency.tcl > $(RX)/logs/6_4_latency.log 2>&1 \
+	  || { tail -20 $(RX)/logs/6_4_latency.log; exit 1; }
+	grep '^LATENCY' $(RX)/logs/6_4_latency.log
+	$(stamp)
+
 # Top level
 # ---------------------------------------------------------------------------------------------------
 
 TOP_STITCH := $(TOP)/stamps/stitch.$(call hash,$(TOP_DPL),flow/stitch_scan.tcl)
 TOP_CTS := $(TOP)/stamps/cts.$(call hash,$(TOP_STITCH) $(RX_VIEWS),flow/cts.tcl flow/backend_reports.tcl)
 TOP_ROUTE := $(TOP)/stamps/route.$(call hash,$(TOP_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
-TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_ROUTE) $(RX_GDS),flow/gds.py)
+TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY),flow/eco.tcl flow/eco_route.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
+TOP_ECO_ENV = $(TOP_ENV) ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.35 RX_LATENCY=$(RX)/rx_latency.txt
+TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_ECO) $(RX_GDS),flow/gds.py)
 TOP_VIEWS := $(TOP)/stamps/views.$(call hash,$(TOP_GDS),flow/views.tcl)
 TOP_VIEW_ENV = $(TOP_ENV) BLOCK_TYP_LIBS=$(RX)/tsc_rx_typ.lib
 
-.PHONY: stitch-top cts-top route-top gds-top views-top
+.PHONY: stitch-top cts-top route-top eco-top gds-top views-top
 stitch-top: $(TOP_STITCH)
 cts-top: $(TOP_CTS)
 route-top: $(TOP_ROUTE)
+eco-top: $(TOP_ECO)
 gds-top: $(TOP_GDS)
 views-top: $(TOP_VIEWS)
 
@@ -94,11 +127,18 @@ $(TOP_CTS): | $(TOP_STITCH) $(RX_VIEWS)
 $(TOP_ROUTE): | $(TOP_CTS)
 	@echo "== routing of tsc_top"
 	$(call TIME,$(TOP)/logs/5_route) env $(TOP_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(TOP)/logs/5_route.log
+	mv $(TOP)/6_final.odb $(TOP)/5_3_route.odb
+	mv $(TOP)/6_final.def $(TOP)/5_3_route.def
+	$(stamp)
+
+$(TOP_ECO): | $(TOP_ROUTE) $(RX_LATENCY)
+	@echo "== engineering change of tsc_top"
+	$(call eco_stage,$(TOP),$(TOP_ECO_ENV),flow/eco_route.tcl)
 	python3 flow/image.py $(TOP)/6_final.def $(BUILD)/tsc_top_route.png $(LEFS) $(RX)/tsc_rx.lef \
 	  > $(TOP)/logs/5_route_image.log 2>&1
 	$(stamp)
 
-$(TOP_GDS): | $(TOP_ROUTE) $(RX_GDS)
+$(TOP_GDS): | $(TOP_ECO) $(RX_GDS)
 	@echo "== GDS of tsc_top"
 	$(call TIME,$(TOP)/logs/6_1_gds) python3 flow/gds.py --def $(TOP)/6_final.def --top tsc_top --map $(GDS_MAP) \
 	  --lef $(LEFS) $(RX)/tsc_rx.lef --gds $(CELL_GDS) $(SRAM_GDS) $(RX)/6_final.gds --out $(TOP)/6_final.gds \

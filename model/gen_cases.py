@@ -26,10 +26,11 @@ OP_CRST, OP_PRST, OP_BRST, OP_DMAR, OP_NEXTF = 6, 7, 8, 9, 10
 OP_IDLE, OP_AFE, OP_PIN, OP_MARK, OP_SWEEP, OP_END = 11, 12, 13, 14, 16, 17
 OP_WAITIRQ, OP_POLLBUSY, OP_STARTED = 19, 20, 21
 OP_SYNCOFF, OP_W1CLOOP, OP_RDLOOP = 22, 23, 24
+OP_POWERUP, OP_EDGE = 25, 26
 
-DMA_RANDOM, DMA_ALWAYS, DMA_HOLD, DMA_SLOW = 0, 1, 2, 3
+DMA_RANDOM, DMA_ALWAYS, DMA_HOLD, DMA_SLOW, DMA_AIM = 0, 1, 2, 3, 4
 EVENT_SYNC_OFF, EVENT_SLIP, EVENT_SYNC_ON = 1, 2, 3
-KIND_DELIVERED, KIND_ABANDONED, KIND_SYMMETRIC = 1, 2, 3
+KIND_DELIVERED, KIND_ABANDONED, KIND_SYMMETRIC, KIND_REPEATED = 1, 2, 3, 4
 
 MAX_TOUCHES = 8
 
@@ -329,7 +330,16 @@ class Case:
         if len(frames) in hooks:
             hooks[len(frames)](last_entry)
 
-        # Model every frame
+        self.model(frames, first_entry, timeline, drop=drop, label=label, extra_ctrl=extra_ctrl,
+                   abandon_from=abandon_from, masks=masks)
+        if stop and idle:
+            self.op(OP_IDLE, 64 * frames[-1][0].frame_cycles, len(self.expected))
+        return first_entry
+
+    def model(self, frames, first_entry, timeline, drop=(), label="", extra_ctrl=None, abandon_from=None,
+              masks=None):
+        """Model the frames of one scan and append the delivered ones to the expected stream."""
+        extra_ctrl = extra_ctrl or {}
         previous = None
         for index, (config, afe, init_request) in enumerate(frames):
             initialise = tm.init_trigger(previous, config, index == 0, init_request or index in extra_ctrl)
@@ -369,9 +379,6 @@ class Case:
             self.delivered = 0
             self.dropped = 0
             self.last_touch = 0
-        if stop and idle:
-            self.op(OP_IDLE, 64 * frames[-1][0].frame_cycles, len(self.expected))
-        return first_entry
 
     def _random_slot(self, config):
         step = self.random.randint(1, 26)
@@ -807,6 +814,43 @@ def case_settle():
     return case
 
 
+# Start the bank search at the last offset after row 0's window that still lets the frame in on this RTL, so that
+# it ends after two trials. Another start makes the search longer, and the 16 frames allow one about 12 cycles off.
+EDGE_OFFSET = 32
+
+
+def case_bank_edge():
+    case = Case("bank_edge", 21)
+    case.op(OP_POWERUP)
+    case.afe(16, 0)
+
+    # Repeat one touched frame, so that every frame after the initialisation streams the same words
+    touches = [(node(0, 3, 4), 150), (node(1, 17, 9), 160), (node(2, 26, 1), 170), (node(3, 9, 14), 180)]
+    frames = [(BASE, Afe(seed=1000), False)]
+    frames += [(BASE, Afe(seed=1001 + index, touches=touches), False) for index in range(15)]
+    first_entry = len(case.table)
+    timeline = Timeline(case.latency, case.settle)
+    for index, (config, afe, _) in enumerate(frames):
+        case.table_entry(config, afe, index > 0)
+        timeline.add(config, afe)
+    case.model(frames, first_entry, timeline, label="bank edge")
+    repeated = case.expected[-len(frames) + 1:]
+    require(all(frame.words == repeated[0].words for frame in repeated), "frames after the first stream the same words")
+    touched = case.summary[-1]["touched"]
+    require(touched == len(touches) and not case.summary[-1]["init"], f"{touched} touched nodes in the repeated frame")
+    del case.expected[-len(frames) + 2:]
+    case.expected[-1].kind = KIND_REPEATED
+
+    # Hold each frame's last word, search the cycle that frees the bank, then let one more frame through
+    case.op(OP_NEXTF, first_entry)
+    case.op(OP_DMAR, DMA_AIM)
+    case.stage(BASE)
+    case.write(CTRL, 1 | (1 << 8))
+    case.op(OP_STARTED, first_entry, 600)
+    case.op(OP_EDGE, first_entry + 2, EDGE_OFFSET, first_entry + len(frames) - 1, touched)
+    return case
+
+
 CORE_PS = 8680
 PCLK_PS = 20000
 
@@ -919,6 +963,7 @@ CASES = {
     "node_limits": case_node_limits,
     "settle": case_settle,
     "resets": case_resets,
+    "bank_edge": case_bank_edge,
 }
 
 

@@ -23,6 +23,8 @@ set corner $::env(FLAT_CORNER)
 set partitions {u_rx0 u_rx1 u_rx2 u_rx3}
 set insertion_limit_ns 5.0
 set skew_limit_ns 0.8
+# The plan's budget for the tree itself, without derates (architecture, clock tree table; review R8)
+set nominal_skew_limit_ns 0.35
 set derate 0.05
 set failures {}
 
@@ -161,14 +163,15 @@ foreach {check delay} {setup max hold min} {
   set tns [expr {1e9 * [sta::total_negative_slack_cmd $delay]}]
   puts [format "FLAT %-5s %-8s %-4s wns %8.3f tns %10.3f ns" $check $mode $corner $wns $tns]
   lappend slacks [format "%s %s %s %.3f %.3f" $check $mode $corner $wns $tns]
+  report_checks -path_delay $delay -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/${check}_paths.txt
   if {$wns < 0.0} {
     fail [format "%s %s %s: wns %.3f ns" $check $mode $corner $wns]
-    report_checks -path_delay $delay -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/${check}_paths.txt
   }
 }
 
 # Insertion and skew per instance at the slow corner, functional mode
 set arrivals {}
+set pin_arrivals {}
 if {$mode eq "func" && $corner eq "slow"} {
   set sinks [all_registers -edge_triggered -clock_pins]
   puts "FLAT insertion and skew over [llength $sinks] flop and SRAM clock pins, with derates of $derate early and late"
@@ -189,10 +192,38 @@ if {$mode eq "func" && $corner eq "slow"} {
     set key [list [get_full_name $clocks] $group]
     dict lappend arrivals $key [list $early $late]
     dict lappend arrivals [list [get_full_name $clocks] all] [list $early $late]
+    dict set pin_arrivals $name [list [get_full_name $clocks] $group $early $late]
   }
+
+  # The same arrivals without derates, for the tree's own skew
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set nominal {}
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    if {![dict exists $pin_arrivals $name]} { continue }
+    lassign [dict get $pin_arrivals $name] clock group early late
+    set nominal_early [get_property $pin arrival_min_rise]
+    set nominal_late [get_property $pin arrival_max_rise]
+    dict set pin_arrivals $name [list $clock $group $early $late $nominal_early $nominal_late]
+    foreach key [list [list $clock $group] [list $clock all]] {
+      dict lappend nominal $key [list $nominal_early $nominal_late]
+    }
+  }
+  set_timing_derate -early [expr {1.0 - $derate}]
+  set_timing_derate -late [expr {1.0 + $derate}]
+  set pin_table [open $out/clock_pins.txt w]
+  puts $pin_table "# clock group early late nominal_early nominal_late pin (ns, slow corner, func)"
+  foreach name [lsort [dict keys $pin_arrivals]] {
+    lassign [dict get $pin_arrivals $name] clock group early late nominal_early nominal_late
+    puts $pin_table [format "%-9s %-7s %7.3f %7.3f %7.3f %7.3f %s" $clock $group $early $late $nominal_early \
+      $nominal_late $name]
+  }
+  close $pin_table
   set table [open $out/insertion_skew.txt w]
   set insertion_misses {}
-  set header [format "%-9s %-7s %6s %9s %9s %9s %9s  %s" clock group pins early_min late_max late_mean skew result]
+  set header [format "%-9s %-7s %6s %9s %9s %9s %9s %9s  %s" clock group pins early_min late_max late_mean skew \
+    nom_skew result]
   puts "FLAT $header"
   puts $table $header
   foreach key [lsort [dict keys $arrivals]] {
@@ -215,8 +246,20 @@ if {$mode eq "func" && $corner eq "slow"} {
     if {$skew > $skew_limit_ns} {
       lappend misses [format "%s %s: skew %.3f ns over %.1f ns" $clock $group $skew $skew_limit_ns]
     }
-    set line [format "%-9s %-7s %6d %9.3f %9.3f %9.3f %9.3f  %s" $clock $group [llength $pins] $early_min $late_max \
-      [expr {$late_sum / [llength $pins]}] $skew [expr {[llength $misses] > 0 ? "FAIL" : "PASS"}]]
+    set nominal_min 1e9
+    set nominal_max -1e9
+    foreach pair [dict get $nominal $key] {
+      lassign $pair nominal_early nominal_late
+      set nominal_min [expr {min($nominal_min, $nominal_early)}]
+      set nominal_max [expr {max($nominal_max, $nominal_late)}]
+    }
+    set nominal_skew [expr {$nominal_max - $nominal_min}]
+    if {$nominal_skew > $nominal_skew_limit_ns} {
+      lappend misses [format "%s %s: nominal skew %.3f ns over %.2f ns" $clock $group $nominal_skew \
+        $nominal_skew_limit_ns]
+    }
+    set line [format "%-9s %-7s %6d %9.3f %9.3f %9.3f %9.3f %9.3f  %s" $clock $group [llength $pins] $early_min \
+      $late_max [expr {$late_sum / [llength $pins]}] $skew $nominal_skew [expr {[llength $misses] > 0 ? "FAIL" : "PASS"}]]
     puts "FLAT $line"
     puts $table $line
     lappend insertion_misses {*}$misses

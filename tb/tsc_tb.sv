@@ -27,6 +27,11 @@ module tsc_tb;
   localparam int OP_SYNCOFF  = 22;
   localparam int OP_W1CLOOP  = 23;
   localparam int OP_RDLOOP   = 24;
+  localparam int OP_POWERUP  = 25;
+  localparam int OP_EDGE     = 26;
+
+  localparam int KIND_REPEATED = 4;
+  localparam int DMA_AIM       = 4;
 
   localparam int PROGRAM_WORDS = 65536;
   localparam int TABLE_ENTRIES = 1024;
@@ -45,6 +50,7 @@ module tsc_tb;
   logic   pclk = 1'b0;
   logic   core_rst_n = 1'b1;
   logic   presetn = 1'b1;
+  logic   test_mode = 1'b0;
   bit     bench_started = 1'b0;
   string  test_name;
   longint watchdog_cycles = 3000000;
@@ -99,7 +105,7 @@ module tsc_tb;
     .dma_valid  (dma_valid),
     .dma_last   (dma_last),
     .dma_ready  (dma_ready),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (10'd0),
     .scan_out   (scan_out)
@@ -296,6 +302,7 @@ module tsc_tb;
 
   // Stream sink
   int          dma_mode = 1;
+  longint      aim_cycle = -1;
   logic [31:0] dma_random = 32'h1234_5678;
   int          expect_frame = 0;
   int          expect_word = 0;
@@ -587,6 +594,7 @@ module tsc_tb;
       0: dma_ready = dma_random[7];
       1: dma_ready = 1'b1;
       2: dma_ready = 1'b0;
+      DMA_AIM: dma_ready = !(dma_valid && dma_last) || cycle == aim_cycle;
       default: dma_ready = dma_random[9:7] == 0;
     endcase
 
@@ -596,7 +604,7 @@ module tsc_tb;
       longint deadline;
       entry = expect_entry[expect_frame];
       offer_seen[expect_frame] = 1'b1;
-      if (entry_started[entry]) begin
+      if (entry_started[entry] && expect_kind[expect_frame] != KIND_REPEATED) begin
         deadline = frame_start[entry] + (longint'(264) << entry_log2[entry]) + longint'(entry_delay[entry]) + 64
                    + DMA_LATENCY;
         $display("stream: frame %0d offered at cycle %0d, %0d cycles before the limit", expect_frame, cycle,
@@ -659,7 +667,7 @@ module tsc_tb;
           frame_mismatches = 0;
           frames_received++;
           stream_free_at = cycle;
-          expect_frame++;
+          if (expect_kind[expect_frame] != KIND_REPEATED) expect_frame++;
           expect_word = 0;
         end
       end
@@ -760,6 +768,36 @@ module tsc_tb;
     presetn = 1'b1;
   endtask
 
+  // Hold the last word of the streaming bank and accept it at an offset from the end of row 0's window of a frame,
+  // then tell from FRAMES whether that frame was dropped. Frames fill the banks in turn, so the bank that the frame
+  // needed is the parity of the frames written before it.
+  int edge_dropped = 0;
+
+  task automatic edge_trial(input int entry, input int offset, output bit dropped, output int bank);
+    longint limit;
+    logic [31:0] counts;
+    bit error;
+    string outcome;
+    limit = cycle + 100000;
+    while (!entry_started[entry] && cycle < limit) @(posedge clk_core);
+    if (!entry_started[entry]) begin
+      fail($sformatf("frame of entry %0d never started", entry));
+      dropped = 1'b0;
+      bank = -1;
+      return;
+    end
+    aim_cycle = frame_start[entry] + longint'(entry_delay[entry]) + (longint'(8) << entry_log2[entry])
+              + longint'(offset);
+    wait_cycle(aim_cycle + 400);
+    apb(1'b0, 12'h024, 32'd0, counts, error);
+    dropped = int'(counts[31:16]) != edge_dropped;
+    edge_dropped = int'(counts[31:16]);
+    bank = int'(counts[0]);
+    outcome = dropped ? "dropped, needing" : "written into";
+    $display("bank edge: entry %0d %s bank %0d with the last word accepted at offset %0d", entry, outcome, bank,
+             offset);
+  endtask
+
   // Run the case program
   initial begin
     int pc;
@@ -777,18 +815,44 @@ module tsc_tb;
     foreach (offer_seen[f]) offer_seen[f] = 1'b0;
     foreach (history_en[h]) history_en[h] = 1'b0;
 
-    // Assert both resets after the clocks run, so that every asynchronous reset sees an edge
-    #(70.0);
-    core_rst_n = 1'b0;
-    presetn = 1'b0;
-    #(100.0);
-    core_rst_n = 1'b1;
-    #(7.0);
-    presetn = 1'b1;
+    // Reset before the program starts
+    pc = 0;
+    #(0.5);
+    if (int'(program_mem[0][31:24]) == OP_POWERUP) begin
+      // Power up with both resets at their minimum length in test mode, where they bypass the synchronizers
+      test_mode = 1'b1;
+      #(0.5);
+      core_rst_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          repeat (4) @(posedge clk_core);
+          @(negedge clk_core);
+          core_rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge pclk);
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+      join
+      $display("reset: both for four edges in test mode at power-up");
+      wait_core(8);
+      test_mode = 1'b0;
+      pc = 1 + int'(program_mem[0][7:0]);
+    end else begin
+      // Assert both resets after the clocks run, so that every asynchronous reset sees an edge
+      #(69.5);
+      core_rst_n = 1'b0;
+      presetn = 1'b0;
+      #(100.0);
+      core_rst_n = 1'b1;
+      #(7.0);
+      presetn = 1'b1;
+    end
     bench_started = 1'b1;
     wait_core(8);
 
-    pc = 0;
     forever begin
       op = int'(program_mem[pc][31:24]);
       argc = int'(program_mem[pc][7:0]);
@@ -1023,7 +1087,96 @@ module tsc_tb;
           $display("apb: %0d back-to-back status reads, FRAMES from %0d to %0d", reads, argument[1], frames_seen);
           if (frames_seen != int'(argument[1]) + 1) fail("the frame completed during the reads was not seen");
         end
+        OP_EDGE: begin
+          // Search the offset at which the frame that needs the streaming bank is first dropped. There the last
+          // word is accepted in the cycle before the frame's first result, so repeat it until both banks met it.
+          int entry;
+          int offset;
+          int lower;
+          int upper;
+          bit have_lower;
+          bit have_upper;
+          int step;
+          int trials;
+          int last_trial;
+          int first_drop [2];
+          bit dropped;
+          int bank;
+          longint limit;
+          logic [31:0] counts;
+          entry = int'(argument[0]);
+          offset = int'($signed(argument[1]));
+          lower = 0;
+          upper = 0;
+          have_lower = 1'b0;
+          have_upper = 1'b0;
+          step = 1;
+          trials = 0;
+          last_trial = entry;
+          first_drop = '{1 << 30, 1 << 30};
+          apb(1'b0, 12'h024, 32'd0, counts, error);
+          edge_dropped = int'(counts[31:16]);
+          while (!(have_lower && have_upper && upper == lower + 1 && first_drop[0] == upper
+                   && first_drop[1] == upper)) begin
+            if (entry + 1 > int'(argument[2])) begin
+              fail($sformatf("bank edge not found in %0d trials: written up to offset %0d, dropped from %0d", trials,
+                             have_lower ? lower : -9999, have_upper ? upper : 9999));
+              break;
+            end
+            edge_trial(entry, offset, dropped, bank);
+            if (bank < 0) break;
+            trials++;
+            last_trial = entry;
+            if (dropped) begin
+              if (have_lower && offset <= lower)
+                fail($sformatf("frame dropped at offset %0d but written at %0d", offset, lower));
+              if (!have_upper || offset < upper) upper = offset;
+              have_upper = 1'b1;
+              if (offset < first_drop[bank]) first_drop[bank] = offset;
+              entry += 2;
+            end else begin
+              if (have_upper && offset >= upper)
+                fail($sformatf("frame written at offset %0d but dropped at %0d", offset, upper));
+              have_lower = 1'b1;
+              lower = offset;
+              entry += 1;
+            end
+            if (!have_upper) offset = lower + step;
+            else if (!have_lower) offset = upper - step;
+            else if (upper > lower + 1) offset = lower + (upper - lower) / 2;
+            else offset = upper;
+            step *= 2;
+          end
+          if (have_lower && have_upper && upper == lower + 1 && first_drop[0] == upper && first_drop[1] == upper)
+            $display("bank edge: both banks drop the frame at offset %0d and let it in at %0d, %0d trials", upper,
+                     lower, trials);
+
+          // Let the stream run and end the scan with the frame after the last trial, which must be written
+          dma_mode = 1;
+          limit = cycle + 100000;
+          while (!entry_started[last_trial + 1] && cycle < limit) @(posedge clk_core);
+          wait_cycle(frame_start[last_trial + 1] + (longint'(64) << entry_log2[last_trial + 1]));
+          apb(1'b1, 12'h000, 32'h100, read_data, error);
+          limit = cycle + 200000;
+          while ((tx_en || idle_cycles < (longint'(8) << entry_log2[last_trial]) + 2048 || dma_valid) && cycle < limit)
+            @(posedge clk_core);
+          repeat (64) @(posedge pclk);
+          apb(1'b0, 12'h024, 32'd0, counts, error);
+          $display("bank edge: %0d frames started, FRAMES %0d written and %0d dropped, %0d received", frames_started,
+                   counts[15:0], counts[31:16], frames_received);
+          if (int'(counts[31:16]) != edge_dropped)
+            fail($sformatf("%0d frames dropped after the last trial, so a bank stayed busy",
+                           int'(counts[31:16]) - edge_dropped));
+          if (int'(counts[15:0]) != frames_received || int'(counts[15:0]) + int'(counts[31:16]) != frames_started)
+            fail("FRAMES does not match the frames started and streamed");
+          apb(1'b0, 12'h028, 32'd0, counts, error);
+          if (int'(counts) != int'(argument[3])) fail($sformatf("TOUCH %0d, expected %0d", counts, argument[3]));
+        end
         OP_END: begin
+          // Count a repeated last frame as received once it has come whole
+          if (expect_count > 0 && expect_frame == expect_count - 1 && expect_kind[expect_frame] == KIND_REPEATED
+              && expect_word == 0 && offer_seen[expect_frame])
+            expect_frame = expect_count;
           if (expect_frame != expect_count)
             fail($sformatf("%0d of %0d expected frames received", expect_frame, expect_count));
           $display("FIGURE cycles %0d", cycle);
