@@ -98,8 +98,11 @@ $(RX_LATENCY): | $(RX_ECO)
 TOP_STITCH := $(TOP)/stamps/stitch.$(call hash,$(TOP_DPL),flow/stitch_scan.tcl)
 TOP_CTS := $(TOP)/stamps/cts.$(call hash,$(TOP_STITCH) $(RX_VIEWS),flow/cts.tcl flow/backend_reports.tcl)
 TOP_ROUTE := $(TOP)/stamps/route.$(call hash,$(TOP_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
-TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY),flow/eco.tcl flow/eco_route.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
-TOP_ECO_ENV = $(TOP_ENV) ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.35 RX_LATENCY=$(RX)/rx_latency.txt
+# The top balances to a nominal skew of 0.32 ns, 0.03 ns inside the budget, since the partition's measured latency reads
+# up to 0.04 ns off flat timing at the partitions' early edge
+TOP_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.32
+TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY) $(TOP_ECO_SKEW),flow/eco.tcl flow/eco_route.tcl flow/limits_check.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
+TOP_ECO_ENV = $(TOP_ENV) $(TOP_ECO_SKEW) RX_LATENCY=$(RX)/rx_latency.txt
 TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_ECO) $(RX_GDS),flow/gds.py)
 TOP_VIEWS := $(TOP)/stamps/views.$(call hash,$(TOP_GDS),flow/views.tcl)
 TOP_VIEW_ENV = $(TOP_ENV) BLOCK_TYP_LIBS=$(RX)/tsc_rx_typ.lib

@@ -1,33 +1,72 @@
 # Routing of the changed top
 #
 # Routes as route.tcl does, then repairs in the same session what the new routes broke. The top's long nets to clock-gate
-# enables and SRAM data pins read up to 25% slower on the extracted wires than on the global routes, so limits are
-# repaired again with a margin of 30%, and antenna rounds go on until none is left. A new session could not route again:
-# the detailed router cannot read back every wire that it wrote.
+# enables, SRAM data pins and the broadcast read up to 25% slower on the extracted wires than on the global routes, so they
+# are checked on the extracted routes and repaired where needed. A new session could not route again: the detailed router
+# cannot read back every wire that it wrote (DRT-1010).
 
 source [file dirname [info script]]/route.tcl
 
-# Repair slew and capacitance with the margin that extraction needs
-remove_fillers
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/grt_congestion_limits.rpt
-detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
-
-# Repair antennas until none is left
-for {set round 1} {$round <= 6} {incr round} {
-  set antennas [check_antennas]
-  puts "ANTENNA final round $round: $antennas nets over the ratio"
-  if {$antennas == 0} { break }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  global_connect
-  detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
+# Repair in this session the limits that the new routes broke: a strong buffer by the driver of each net, then route the
+# changed nets and their antennas. The limits are checked in a session of its own, since extraction drops the router's
+# patch wires, and the buffers are made in the database, since the resizer refuses to edit once extracted parasitics are
+# read (EST-0104)
+proc check_limits {} {
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file join $::flow_dir limits_check.tcl] \
+    > $::env(RESULTS)/limits.log 2>@1
+  puts [exec grep {^LIMITS} $::env(RESULTS)/limits.log]
+  set file [open $::env(RESULTS)/limits.txt]
+  set nets [split [string trim [read $file]] \n]
+  close $file
+  return [lsearch -all -inline -not -exact $nets ""]
 }
+
+set flow_dir [file dirname [file normalize [info script]]]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set added 0
+for {set round 1} {$round <= 4} {incr round} {
+  set nets [check_limits]
+  puts "LIMITS round $round: [llength $nets] nets to repair"
+  if {[llength $nets] == 0 || $round == 4} { break }
+  remove_fillers
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "net $name over a limit has no driver" }
+    set buffer [odb::dbInst_create $block $buffer_master limit_route_$added]
+    set output [odb::dbNet_create $block limit_route_net_$added]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} { $iterm connect $output }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "LIMITS $name: driver [[[$driver getInst] getMaster] getName] buffered"
+    incr added
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(RESULTS)/grt_congestion_limits.rpt
+  detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set antennas [check_antennas]
+    puts "ANTENNA limits round $round pass $pass: $antennas nets over the ratio"
+    if {$antennas == 0} { break }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  write_db $::env(RESULTS)/6_final.odb
+}
+if {[llength $nets] > 0} { puts "LIMITS [llength $nets] nets still over a limit after three repairs" }
 set antennas [check_antennas -report_file $::env(RESULTS)/5_2_antenna.rpt]
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
@@ -38,10 +77,5 @@ if {[file exists $::env(RESULTS)/5_2_route_drc.rpt]} {
   close $drc
 }
 puts "ROUTE final $markers router markers, $antennas antenna nets"
-estimate_parasitics -global_routing
-report_corners route_final
-report_insertion route_final
-report_utilization route_final
-
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
