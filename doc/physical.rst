@@ -53,7 +53,9 @@ levels
 
 With OCV the skew is the latest late arrival less the earliest early arrival, ``4.2 x 1.05 - 3.85 x 0.95 = 0.75`` ns at most, so
 most of the 0.8 ns goes to the derates and 0.35 ns is left to the tree. Of the nominal 0.35 ns the partition keeps 0.20 ns for
-its own tree. The top places its own registers and the four partition clock pins in the rest.
+its own tree. The top's tree must bring the four partition clock pins within the rest, and the top balances its own registers
+to the partitions' flops with a target of 0.32 ns, which leaves 0.03 ns for the difference between the measured partition
+latency and flat timing.
 
 The tree builder works on placement estimates, and the routed wires differ from them. In the first full run the top's registers
 spread over 0.49 ns once extracted against 0.28 ns estimated, and the partitions' flops arrived 0.2 ns later than their timing
@@ -65,12 +67,15 @@ change on the extracted wires (``flow/eco.tcl``):
 - At the top, the partitions' flops are placed at their clock pin's arrival plus the partition's own latency, which
   ``flow/rx_latency.tcl`` measures on the routed partition in the same way, not from its Liberty view.
 - Every clock leaf whose earliest sink lies below the window that the budgets leave gets one or more buffers of its driver's size
-  right after the driver. Leaves are only delayed. What each buffer adds is measured on placement estimates before and after,
+  right after the driver. Leaves are only delayed, and the partition clock pins are left as the tree built them. What each buffer adds is measured on placement estimates before and after,
   and the leaf is given another where it still falls short.
 - Nets over a slew or capacitance limit on the extracted wires get a strong buffer by their driver, and scan inputs that reach
   a flop straight from the pin get a buffer by the pin.
 - The changed level is routed again from the start, in a folder of its own, since the detailed router cannot read back every
   wire that it wrote (DRT-1010 on pin access jogs).
+- At the top, the routing session then checks the limits again on an extraction of its own (capacitance x1.19, 6% inside
+  sign-off's scaling) and buffers the nets over them, up to three times, with their antennas. Extraction runs in a separate
+  session, because inside the routing session it drops the router's patch wires.
 
 Power grid
 ~~~~~~~~~~

@@ -19,11 +19,21 @@ rel     06758f2   tsc_top   detailed route         +0.185      0        +0.050  
 rel     0d1278c   tsc_rx    sign-off, PASS         +0.772      0        +0.042      0         0       53.2%
 rel     ff66887   tsc_top   sign-off, open         +2.410      0        +0.003      0         n/a     DRC not finished
 rel     4399e13   both      flat timing            +0.209      0        +0.003      n/a       n/a     skew 0.952 ns
+eco     0cddc48   tsc_rx    clock balance, route   +0.134      0        +0.051      0         0       53.4%
+eco     0cddc48   tsc_top   clock balance, route   n/a         n/a      n/a         0         0       76.7%
+eco     0cddc48   tsc_rx    sign-off, PASS         +0.707      0        +0.043      0         0       53.4%
+eco     0cddc48   tsc_top   sign-off, PASS         +0.408      0        +0.024      0         0       76.7%
+eco     0cddc48   both      flat timing            +0.214      0        +0.024      n/a       n/a     skew 0.702 ns, 0.351 nominal
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
 configurations of the later commits named, which changed no input of the build. The top's sign-off setup is timed with the
 partitions' Liberty views, and the flat row with both netlists and the extracted parasitics of both levels.
+
+Run ``eco`` started from run ``rel``'s databases up to routing, whose inputs are unchanged, and ran the clock balance stage
+and everything after it at both levels with the flow of commit 0cddc48. The top's route row has no slack of its own, since its
+routing session ends with the limit repair and reports no timing after it; sign-off and flat timing give the top's slack. See
+``clock_balance.rst``.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
