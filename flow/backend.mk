@@ -32,14 +32,15 @@ endef
 RX_STITCH := $(RX)/stamps/stitch.$(call hash,$(RX_DPL),flow/stitch_scan.tcl)
 RX_CTS := $(RX)/stamps/cts.$(call hash,$(RX_STITCH),flow/cts.tcl flow/backend_reports.tcl)
 RX_ROUTE := $(RX)/stamps/route.$(call hash,$(RX_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
-RX_ECO := $(RX)/stamps/eco.$(call hash,$(RX_ROUTE),flow/eco.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
+RX_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.20
+RX_ECO := $(RX)/stamps/eco.$(call hash,$(RX_ROUTE) $(RX_ECO_SKEW),flow/eco.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
 RX_GDS := $(RX)/stamps/gds.$(call hash,$(RX_ECO),flow/gds.py)
 RX_VIEWS := $(RX)/stamps/views.$(call hash,$(RX_GDS),flow/views.tcl)
 RX_LATENCY := $(RX)/stamps/latency.$(call hash,$(RX_ECO),flow/rx_latency.tcl)
 
 # The partition keeps 0.20 ns of the nominal skew budget of 0.35 ns over both levels, and the top places its own
 # registers and the partitions' clock pins in the rest
-RX_ECO_ENV = $(RX_ENV) ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.20
+RX_ECO_ENV = $(RX_ENV) $(RX_ECO_SKEW)
 
 .PHONY: stitch-rx cts-rx route-rx eco-rx gds-rx views-rx
 stitch-rx: $(RX_STITCH)

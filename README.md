@@ -54,7 +54,9 @@ Closed:
 - the project's own checks on run `eco`: the scan shift simulation through all 12 chain ends (2,144 to 2,200 flops a chain and
   379 on `pclk`), the four-state reset simulation on the RTL and the final netlists, TopMetal2 wide-line spacing on the top's GDS,
   the channel and utilization check, the IR sum, and flat timing in func, capture and shift at the slow and fast corners
-  (setup and hold met, insertion and skew with OCV met).
+  (setup and hold met, insertion and skew with OCV met). The constraints set no limit on clock-path slew, so the project has no
+  check of its own for it; sign-off's clock-pin slew at the typical corner is 63 ps in the partition and 54 ps at the top,
+  against its 150 ps.
 
 Open (each stands in `signoff/pending` with its figure):
 - `flat_timing`: nominal skew over both levels is 0.351 ns against the plan's 0.35 ns. The partitions alone span 0.348 ns,
@@ -66,8 +68,6 @@ Open (each stands in `signoff/pending` with its figure):
 Known weaknesses:
 - The partition's routed views overwrite its placed abstract under the same names, so an incremental rerun of the top's
   placement reads the routed views. A build from an empty folder is right.
-- The partition's clock balance settings (`RX_ECO_ENV` in `flow/backend.mk`) are not part of its stamp, so a change of them
-  alone does not rerun the stage. The top's are.
 - The top runs the kit's main DRC rules only, as sign-off allows above 10,000 cells, and density was not checked.
 - Four mutants of the top survive; three change nothing at the pins and the fourth only with a reset shorter than the
   specification allows (see the verification document).
