@@ -104,13 +104,16 @@ $(RX_DPL): | $(RX_GPL)
 	python3 flow/image.py $(RX)/3_2_detail_place.def runs/tsc_rx_place.png $(LEFS) > $(RX)/logs/3_3_image.log 2>&1
 	$(stamp)
 
-# Views of the placed partition for the top, one session a corner
+# Views of the placed partition for the top, one session a corner. The top's placement reads the copies in abstract/,
+# since the routed views take over the names in the partition's folder later
 $(RX_ABSTRACT): | $(RX_DPL)
 	@echo "== abstract of tsc_rx"
 	for corner in slow typ fast; do \
 	  env $(RX_ENV) CORNERS=$$corner $(OPENROAD) flow/abstract.tcl > $(RX)/logs/3_4_abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(RX)/logs/3_4_abstract_$$corner.log; exit 1; }; \
 	done
+	mkdir -p $(RX)/abstract
+	cp $(RX)/tsc_rx.lef $(RX)/tsc_rx_slow.lib $(RX)/tsc_rx_typ.lib $(RX)/tsc_rx_fast.lib $(RX)/abstract/
 	$(stamp)
 
 # Top level
@@ -119,8 +122,12 @@ $(RX_ABSTRACT): | $(RX_DPL)
 TOP := $(BUILD)/tsc_top
 TOP_FILES ?= $(call design_files,tsc_top)
 TOP_SDC ?= constraints/tsc_top.func.sdc
-TOP_ENV = DESIGN=tsc_top RESULTS=$(TOP) NETLIST=$(TOP)/1_synth.v SDC=$(TOP_SDC) MAX_LAYER=TopMetal2 \
-  PLACE_DENSITY=$(TOP_DENSITY) BLOCK_LEFS=$(RX)/tsc_rx.lef BLOCK_SLOW_LIBS=$(RX)/tsc_rx_slow.lib \
+# The top is placed on the placed partition's abstract, and built from the clock tree on with the routed partition's views
+TOP_BASE_ENV = DESIGN=tsc_top RESULTS=$(TOP) NETLIST=$(TOP)/1_synth.v SDC=$(TOP_SDC) MAX_LAYER=TopMetal2 \
+  PLACE_DENSITY=$(TOP_DENSITY)
+TOP_PLACE_ENV = $(TOP_BASE_ENV) BLOCK_LEFS=$(RX)/abstract/tsc_rx.lef BLOCK_SLOW_LIBS=$(RX)/abstract/tsc_rx_slow.lib \
+  BLOCK_FAST_LIBS=$(RX)/abstract/tsc_rx_fast.lib
+TOP_ENV = $(TOP_BASE_ENV) BLOCK_LEFS=$(RX)/tsc_rx.lef BLOCK_SLOW_LIBS=$(RX)/tsc_rx_slow.lib \
   BLOCK_FAST_LIBS=$(RX)/tsc_rx_fast.lib
 TOP_DENSITY ?= 0.60
 TOP_ORFS := $(TOP)/orfs/results/ihp-sg13g2/tsc_top/base
@@ -150,30 +157,30 @@ $(TOP_SYNTH):
 
 $(TOP_FLOORPLAN): | $(TOP_SYNTH) $(RX_ABSTRACT)
 	@echo "== floorplan of tsc_top"
-	$(call TIME,$(TOP)/logs/2_1_floorplan) env $(TOP_ENV) $(OPENROAD) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
+	$(call TIME,$(TOP)/logs/2_1_floorplan) env $(TOP_PLACE_ENV) $(OPENROAD) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log
 	$(stamp)
 
 $(TOP_SCAN): | $(TOP_FLOORPLAN)
 	@echo "== scan flops of tsc_top"
-	$(call TIME,$(TOP)/logs/2_2_scan) env $(TOP_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(TOP)/logs/2_2_scan.log
+	$(call TIME,$(TOP)/logs/2_2_scan) env $(TOP_PLACE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(TOP)/logs/2_2_scan.log
 	$(stamp)
 
 $(TOP_PDN): | $(TOP_SCAN)
 	@echo "== power grid of tsc_top"
-	$(call TIME,$(TOP)/logs/2_3_pdn) env $(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl 2>&1 | tee $(TOP)/logs/2_3_pdn.log
+	$(call TIME,$(TOP)/logs/2_3_pdn) env $(TOP_PLACE_ENV) $(OPENROAD) flow/pdn_top.tcl 2>&1 | tee $(TOP)/logs/2_3_pdn.log
 	$(stamp)
 
 $(TOP_GPL): | $(TOP_PDN)
 	@echo "== global placement of tsc_top"
-	$(call TIME,$(TOP)/logs/3_1_global_place) env $(TOP_ENV) $(OPENROAD) flow/place_global.tcl 2>&1 \
+	$(call TIME,$(TOP)/logs/3_1_global_place) env $(TOP_PLACE_ENV) $(OPENROAD) flow/place_global.tcl 2>&1 \
 	  | tee $(TOP)/logs/3_1_global_place.log
 	$(stamp)
 
 $(TOP_DPL): | $(TOP_GPL)
 	@echo "== detailed placement of tsc_top"
-	$(call TIME,$(TOP)/logs/3_2_detail_place) env $(TOP_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 \
+	$(call TIME,$(TOP)/logs/3_2_detail_place) env $(TOP_PLACE_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 \
 	  | tee $(TOP)/logs/3_2_detail_place.log
-	python3 flow/image.py $(TOP)/3_2_detail_place.def runs/tsc_top_place.png $(LEFS) $(RX)/tsc_rx.lef \
+	python3 flow/image.py $(TOP)/3_2_detail_place.def runs/tsc_top_place.png $(LEFS) $(RX)/abstract/tsc_rx.lef \
 	  > $(TOP)/logs/3_3_image.log 2>&1
 	$(stamp)
 

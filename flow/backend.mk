@@ -118,7 +118,7 @@ views-top: $(TOP_VIEWS)
 
 $(TOP_STITCH): | $(TOP_DPL)
 	@echo "== scan chains of tsc_top"
-	$(call TIME,$(TOP)/logs/3_5_stitch) env $(TOP_ENV) $(OPENROAD) flow/stitch_scan.tcl 2>&1 | tee $(TOP)/logs/3_5_stitch.log
+	$(call TIME,$(TOP)/logs/3_5_stitch) env $(TOP_PLACE_ENV) $(OPENROAD) flow/stitch_scan.tcl 2>&1 | tee $(TOP)/logs/3_5_stitch.log
 	$(stamp)
 
 # Wait for the routed partition, since the tree balances the top's registers against

@@ -66,8 +66,6 @@ Open (each stands in `signoff/pending` with its figure):
 - `make signoff` therefore fails on its flat timing step until that is closed.
 
 Known weaknesses:
-- The partition's routed views overwrite its placed abstract under the same names, so an incremental rerun of the top's
-  placement reads the routed views. A build from an empty folder is right.
 - The top runs the kit's main DRC rules only, as sign-off allows above 10,000 cells, and density was not checked.
 - Four mutants of the top survive; three change nothing at the pins and the fourth only with a reset shorter than the
   specification allows (see the verification document).
