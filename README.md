@@ -11,8 +11,7 @@ APB registers, and contains four placed copies of the receive partition `tsc_rx`
 ## Targets and results
 
 Figures come from run `eco` (the clock balance stage and everything after it at both levels, with the flow of commit 0cddc48,
-signed off with the configurations of the commit that records it) unless the table names another run. A row marked
-*estimate* rests on a partition's timing view rather than flat timing.
+signed off with the configurations of the commit that records it) unless the table names another run.
 
 | target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | measured | source |
 |---|---|---|---|
