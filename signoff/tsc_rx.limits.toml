@@ -26,3 +26,8 @@ name = "clk_core"
 modes = ["capture", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.30]
+
+# Outline at RTL freeze: 944.64 x 1,330.56 um, the size at which the routed partition meets 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1257000

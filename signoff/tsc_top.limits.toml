@@ -63,3 +63,8 @@ output_ns = [0.0, 10.0]
 figure = "frame_cycles_per_step_sample"
 value = "bench_frame_cycles / bench_step_samples"
 max = 256
+
+# Outline at RTL freeze: 4,038.72 x 1,833.30 um (2.2:1), four partitions at 53% with 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 7404200
