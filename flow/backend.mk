@@ -97,11 +97,11 @@ $(RX_LATENCY): | $(RX_ECO)
 # ---------------------------------------------------------------------------------------------------
 
 TOP_STITCH := $(TOP)/stamps/stitch.$(call hash,$(TOP_DPL),flow/stitch_scan.tcl)
-TOP_CTS := $(TOP)/stamps/cts.$(call hash,$(TOP_STITCH) $(RX_VIEWS),flow/cts.tcl flow/backend_reports.tcl)
+TOP_CTS := $(TOP)/stamps/cts.$(call hash,$(TOP_STITCH) $(RX_VIEWS) $(RX_LATENCY),flow/cts.tcl flow/backend_reports.tcl)
 TOP_ROUTE := $(TOP)/stamps/route.$(call hash,$(TOP_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
-# The top balances to a nominal skew of 0.32 ns, 0.03 ns inside the budget, since the partition's measured latency reads
-# up to 0.04 ns off flat timing at the partitions' early edge
-TOP_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.32
+# The top balances to a nominal skew of 0.24 ns, 0.11 ns inside the plan's 0.35 ns, since the partition's measured latency
+# reads up to 0.04 ns off flat timing at the partitions' early edge and a second routing moved clock arrivals by up to 0.06 ns
+TOP_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.24
 TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY) $(TOP_ECO_SKEW),flow/eco.tcl flow/eco_route.tcl flow/limits_check.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
 TOP_ECO_ENV = $(TOP_ENV) $(TOP_ECO_SKEW) RX_LATENCY=$(RX)/rx_latency.txt
 TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_ECO) $(RX_GDS),flow/gds.py)
@@ -122,10 +122,11 @@ $(TOP_STITCH): | $(TOP_DPL)
 	$(stamp)
 
 # Wait for the routed partition, since the tree balances the top's registers against
-# the partition's own latency as its timing view gives it
-$(TOP_CTS): | $(TOP_STITCH) $(RX_VIEWS)
+# the partition's own latency as measured on its extracted wires
+$(TOP_CTS): | $(TOP_STITCH) $(RX_VIEWS) $(RX_LATENCY)
 	@echo "== clock tree of tsc_top"
-	$(call TIME,$(TOP)/logs/4_1_cts) env $(TOP_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(TOP)/logs/4_1_cts.log
+	$(call TIME,$(TOP)/logs/4_1_cts) env $(TOP_ENV) RX_LATENCY=$(RX)/rx_latency.txt $(OPENROAD) flow/cts.tcl 2>&1 \
+	  | tee $(TOP)/logs/4_1_cts.log
 	$(stamp)
 
 $(TOP_ROUTE): | $(TOP_CTS)

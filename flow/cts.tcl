@@ -9,16 +9,104 @@ read_constraints
 # routed clock wire
 set_wire_rc -clock -layers {Metal4 Metal5}
 
+# Take the partitions' clock pins off the clock net, so that the tree builder serves only
+# this level's own sinks. The partitions get a trunk of their own after the tree is built
+set block [ord::get_db_block]
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tsc_rx"} { continue }
+  set iterm [$inst findITerm clk_core]
+  lassign [$iterm getAvgXY] found x y
+  lappend partition_pins [list $x $y $iterm]
+  $iterm disconnect
+}
+set partition_pins [lsort -integer -index 0 $partition_pins]
+
+# Place one trunk buffer centred on a point, driven by a net, and return the net that it drives
+set trunk_count 0
+proc trunk_buffer {master x y input} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set name partition_clock_$::trunk_count
+  set inst [odb::dbInst_create $block $cell $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x - [$cell getWidth] / 2)}] [expr {round($y - [$cell getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  incr ::trunk_count
+  return $output
+}
+
+# Lay a row of trunk buffers from one point to another in equal steps of at most 330 um, the
+# first step away from the start, and return the last buffer's net
+proc trunk_line {input x0 y0 x1 y1} {
+  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu 330])))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [trunk_buffer sg13g2_buf_8 [expr {$x0 + ($x1 - $x0) * $step / double($steps)}] \
+      [expr {$y0 + ($y1 - $y0) * $step / double($steps)}] $net]
+  }
+  return $net
+}
+
+# Drive the four partition clock pins over a symmetric trunk from the clock port: a drop
+# from the port to a centre buffer on the line midway between the outer pins, a branch of
+# equal length to the middle of each pair, and one of equal length to each pin, where a
+# strong buffer sits by the pin. Every pin then sees the same buffers and wire lengths, so
+# the second routing moves all four arrivals alike. The trunk runs 30 um above the
+# partitions, clear of the frame SRAMs, and the centre buffer's input net takes the delay
+# that balances the partitions against this level's registers
+proc build_partition_trunk {pins} {
+  set block [ord::get_db_block]
+  if {[llength $pins] != 4} { error "expected four partition clock pins, found [llength $pins]" }
+  set xs [lmap pin $pins { lindex $pin 0 }]
+  set pin_y [lindex $pins 0 1]
+  set port [$block findBTerm clk_core]
+  set box [$port getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {[$box yMin] - [ord::microns_to_dbu 30]}]
+  set trunk_y [expr {$pin_y + [ord::microns_to_dbu 30]}]
+  set buffer_y [expr {$pin_y + [ord::microns_to_dbu 15]}]
+  set centre_x [expr {([lindex $xs 0] + [lindex $xs 3]) / 2}]
+
+  # Drop from the port to the centre
+  set drop [trunk_buffer sg13g2_buf_8 $port_x $port_y [$port getNet]]
+  set drop [trunk_line $drop $port_x $port_y $centre_x [expr {$trunk_y + [ord::microns_to_dbu 20]}]]
+  set centre [trunk_buffer sg13g2_buf_8 $centre_x $trunk_y $drop]
+  set ::partition_trunk_centre [[ord::get_db_block] findInst partition_clock_[expr {$::trunk_count - 1}]]
+
+  # Branch to each pair, then to each pin
+  foreach pair {{0 1} {2 3}} {
+    lassign $pair first second
+    set middle_x [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}]
+    set middle [trunk_line $centre $centre_x $trunk_y $middle_x $trunk_y]
+    foreach index $pair {
+      set pin_x [lindex $xs $index]
+      set branch [trunk_line $middle $middle_x $trunk_y [expr {($middle_x + $pin_x) / 2}] $trunk_y]
+      set last [trunk_buffer sg13g2_buf_16 $pin_x $buffer_y $branch]
+      [lindex $pins $index 2] connect $last
+    }
+  }
+  puts "TRUNK $::trunk_count buffers from the clock port to [llength $pins] partition clock pins"
+}
+
 # Build the tree with leaf clusters of 8, the Liberty's fanout limit, and buffers every
 # 150 um along the trunk. Dummy loads are left out: on the partition they doubled the
 # tree's area for 0.05 ns less skew
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 150 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -dont_use_dummy_load
+if {[llength $partition_pins] > 0} { build_partition_trunk $partition_pins }
 
 # Find the clock gate or partition that a clock sink hangs from, and the net where a
 # delay for its whole branch goes: {group net load_pin}
 proc clock_branch {iterm} {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "tsc_rx"} {
+    return [list partitions [[$::partition_trunk_centre findITerm A] getNet] ""]
+  }
+  if {[$master isBlock]} {
     return [list [[$iterm getInst] getName] "" $iterm]
   }
   set walk [$iterm getNet]
@@ -48,6 +136,13 @@ proc balance_branches {tolerance} {
   set block [ord::get_db_block]
   set internal [tcl::mathop::+ {*}[internal_latency]]
   set internal [expr {$internal / 2}]
+  # Take the routed partition's measured mean where it exists: its timing view reads about 0.2 ns early, since it is
+  # written on nominal wires and with a sharp clock edge at the pin
+  if {[info exists ::env(RX_LATENCY)] && $::env(RX_LATENCY) ne ""} {
+    set file [open $::env(RX_LATENCY)]
+    set internal [expr {1e-9 * [lindex [read $file] 1]}]
+    close $file
+  }
   puts [format "BALANCE partition internal latency %.3f ns" [expr {1e9 * $internal}]]
   for {set round 1} {$round <= 12} {incr round} {
     estimate_parasitics -placement

@@ -26,7 +26,8 @@ proc extract_corners {tag} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $::env(RESULTS)/eco_${tag}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  # Scale from the extracted values again: adjust_rc does not compound
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef $::env(RESULTS)/eco_${tag}_fast.spef
   read_spef -corner slow $::env(RESULTS)/eco_${tag}_slow.spef
   read_spef -corner fast $::env(RESULTS)/eco_${tag}_fast.spef
