@@ -219,6 +219,7 @@ $(COUNT)/tsc_top.txt: $(TOP_SYNTH) flow/count.py
 
 include flow/checks.mk
 include flow/scan.mk
+include flow/count_units.mk
 -include flow/backend.mk
 
 # Stop the back-end targets with a plain message while their fragment is missing
@@ -235,33 +236,18 @@ endif
 ci:
 	scripts/ci.sh
 
-# Hand-off views of both levels, collected by level under build/views
-VIEWS := $(BUILD)/views
-
-# Copy one level's views; $(1): level
-define collect_views
-mkdir -p $(VIEWS)/$(1)
-cp $(BUILD)/$(1)/6_final.gds $(VIEWS)/$(1)/$(1).gds
-cp $(BUILD)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).lef
-$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).lib
-)cp $(BUILD)/$(1)/6_final.v $(VIEWS)/$(1)/$(1).v
-cp $(BUILD)/$(1)/6_final.spef $(VIEWS)/$(1)/$(1).spef
-cp $(BUILD)/$(1)/6_final.sdc $(VIEWS)/$(1)/$(1).sdc
-endef
+# Hand-off views of both levels, collected by level under build/views, from the final databases
+include flow/handoff.mk
 
 .PHONY: views
-views: views-rx views-top
-	@echo "== hand-off views into $(VIEWS)"
-	rm -rf $(VIEWS)
-	$(call collect_views,tsc_rx)
-	$(call collect_views,tsc_top)
-	ls -l $(VIEWS)/tsc_rx $(VIEWS)/tsc_top
+views: gds-rx gds-top
+	$(MAKE) --no-print-directory handoff
 
 # Sign-off: both levels to GDS, the command on each level, then the project's own checks.
 # Every step runs even when one before it fails, and the target fails if any did. The
 # failures go through a file to keep the sub-make on a line of its own, because make -n
 # still runs such a line
-SIGNOFF_CHECKS := check-xsim check-scan flat-timing ir-sum check-tm2 test-tm2 check-channels
+SIGNOFF_CHECKS := check-xsim check-scan flat-timing test-flat-budget ir-sum check-tm2 test-tm2 check-channels
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 
 .PHONY: signoff

@@ -24,23 +24,27 @@ source [file join [file dirname [info script]] tsc_rx.common.sdc]
 
 set core [at_mean_arrival clk_core]
 
-# ADC stream from the south pins of the top
+# Every minimum is -0.2 ns: the top's registers may clock up to 0.2 ns before this partition's registers at the fast
+# corner, and the partition repairs that hold itself so that every instance sees the same paths.
+
+# ADC stream from the south pins of the top. The path has no top register, so the budget also takes the clock offset
+# between the top's reference register and this partition's registers.
 set adc [get_ports {adc_data[*] adc_sync}]
-set_input_delay {*}$core -max 4.3 $adc
-set_input_delay {*}$core -min 0.0 $adc
+set_input_delay {*}$core -max 4.8 $adc
+set_input_delay {*}$core -min -0.2 $adc
 
 # References, sequencer and configuration from the top's registers
 set broadcast [get_ports {ref_data[*] seq_* cfg_*}]
 set_input_delay {*}$core -max 2.0 $broadcast
-set_input_delay {*}$core -min 0.1 $broadcast
+set_input_delay {*}$core -min -0.2 $broadcast
 
 # Results to the top's registers
 set results [get_ports {res_*}]
 set_output_delay {*}$core -max 2.0 $results
-set_output_delay {*}$core -min 0.0 $results
+set_output_delay {*}$core -min -0.2 $results
 
-# Scan chains
-set_input_delay {*}$core -max 2.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 2.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Scan chains, which cross the top from its north edge without a register
+set_input_delay {*}$core -max 3.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min -0.2 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 3.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min -0.2 [get_ports {scan_out[*]}]

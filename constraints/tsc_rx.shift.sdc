@@ -15,15 +15,16 @@ source [file join [file dirname [info script]] tsc_rx.common.sdc]
 
 set core [at_mean_arrival clk_core]
 
-# Tester inputs and outputs
+# Tester inputs and outputs. The top takes 10 ns at its own pins, and up to 2 ns more of wire and buffers lie between
+# those and the partition's pins.
 set inputs [get_ports {adc_data[*] adc_sync scan_in[*]}]
-set_input_delay {*}$core -max 10.0 $inputs
-set_input_delay {*}$core -min 0.0 $inputs
+set_input_delay {*}$core -max 12.0 $inputs
+set_input_delay {*}$core -min -0.2 $inputs
 
-# Inputs from the top's registers by the north edge, as in func
+# Inputs from the top's registers by the north edge, with the tester's budget
 set inputs [get_ports {ref_data[*] seq_* cfg_*}]
-set_input_delay {*}$core -max 10.0 $inputs
-set_input_delay {*}$core -min 0.1 $inputs
+set_input_delay {*}$core -max 12.0 $inputs
+set_input_delay {*}$core -min -0.2 $inputs
 set outputs [get_ports {res_* scan_out[*]}]
-set_output_delay {*}$core -max 10.0 $outputs
-set_output_delay {*}$core -min 0.0 $outputs
+set_output_delay {*}$core -max 12.0 $outputs
+set_output_delay {*}$core -min -0.2 $outputs

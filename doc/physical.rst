@@ -35,11 +35,77 @@ Each ADC bus enters on Metal4 straight under the ADC pins of its partition, and 
 frame SRAMs stand flush with the north edge of the core, 240 um apart across the central channel, with 20 um between the two of a
 pair, and rows are cut 10.08 um around every macro. Timing and the other measured figures are in the run records.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The flow synthesizes each level with its units kept as modules, so the cells of every unit can be counted apart and add up
+exactly to the level's count. ``make count-units`` repeats that synthesis with the flow's settings and library in a folder of its
+own, and ``flow/count_units.py`` prints the cells without buffers and ties, the flops and the area of each unit. Clock gates count
+with the unit that they serve. The requirements estimate 16,000 cells per partition and 11,000 for the top's own logic, and the
+architecture (section First floorplan) splits the partition's into 3,200 flops and 12,800 other cells. On the frozen RTL
+(commit 6c4f05b) the partition gives these figures, whose totals equal the flat counts of 21,081 and 16,711 cells:
+
+========================  =======  ===========  =======  =============  ==================
+unit                      flops    other cells  cells    area (mm2)     cells, LANES = 1
+========================  =======  ===========  =======  =============  ==================
+``tsc_rx_input``          121      24           145      0.0061         161
+``tsc_rx_mixer``          160      3,385        3,545    0.0418         1,908
+``tsc_rx_integrator``     2,616    4,299        6,915    0.1696         5,790
+``tsc_rx_magnitude``      774      4,253        5,027    0.0757         3,351
+``tsc_rx_node_update``    616      4,823        5,439    0.0738         5,491
+wrappers                  2        8            10       0.0002         10
+total                     4,289    16,792       21,081   0.3672         16,711
+estimate                  3,200    12,800       16,000
+========================  =======  ===========  =======  =============  ==================
+
+The wrappers are the reset synchronizer and the two SRAM wrappers. At ``LANES`` = 1 the partition has 12,851 cells other than
+flops, which matches the estimate's 12,800, so the estimate held the logic of one lane. The second lane adds 4,370 cells: 1,637 in
+the mixer for four more 12 x 8 multipliers, 1,676 in the magnitude stage for two more scaling, ordering and estimate units at the
+sample rate, and 1,125 in the integrator for four more 32-bit adders and a wider read path. The node update and the input stage
+do not depend on ``LANES``.
+
+The flops exceed the estimate by 1,089. The 2,048 accumulator bits and the 512-bit magnitude buffer are as planned, and the rest
+are pipeline registers that the estimate did not count. The integrator reads each channel's sums one word ahead into a register
+of 256 bits, which keeps the eight-way read of the accumulator banks out of the adder's cycle, and hands them over through a
+register of 192 bits. The magnitude stage holds 128 and 124 bits between scaling, ordering and the estimate. The mixer registers
+its 160 product bits, and the input stage registers every port. Flops are a fifth of the cells but 57% of the area, and a logic
+cell averages 9.3 um2, so the extra cells weigh less than their number suggests. The outline above is derived from the real area
+and already holds them.
+
+The top's own logic has 8,848 cells, 20% below its estimate:
+
+========================  =======  ===========  =======  =============
+unit                      flops    other cells  cells    area (mm2)
+========================  =======  ===========  =======  =============
+``tsc_nco``               178      2,121        2,299    0.0271
+``tsc_tx_drive``          82       1,029        1,111    0.0136
+``tsc_ref_bcast``         425      66           491      0.0214
+``tsc_sequencer``         324      723          1,047    0.0222
+``tsc_frame_asm``         524      861          1,385    0.0348
+``tsc_dma``               465      892          1,357    0.0306
+``tsc_apb_regs``          577      561          1,138    0.0335
+wrappers                  4        16           20       0.0003
+total                     2,579    6,269        8,848    0.1835
+estimate                                        11,000
+========================  =======  ===========  =======  =============
+
+The oscillators are the largest unit, with four 32-bit phase accumulators and the cosine and sine tables. The broadcast is almost
+all flops, because it keeps a copy of the references, the sequencer signals and the configuration by the north edge of each
+partition.
+
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters at the centre of the north edge. The top builds a balanced trunk on the upper layers to the four partition
-clock pins and to its own register groups, and inside each partition the tree starts at its north-centre pin.
+``clk_core`` enters at the centre of the north edge. Inside each partition the tree starts at its north-centre pin. The top
+drives the four partition clock pins over a trunk of its own and builds a separate tree for its own registers and SRAMs.
+
+The partition trunk is laid by ``flow/cts.tcl`` before the top's tree is balanced. A drop of ``sg13g2_buf_8`` runs from the clock
+port down the central channel to a centre buffer 30 um above the partitions, midway between the outer clock pins. From there a
+branch of equal length runs west and east to the middle of each pair of partitions, in steps of at most 330 um, and one more of
+equal length runs to each pin, where an ``sg13g2_buf_16`` sits 15 um above the pin and drives it alone. Every pin therefore sees
+the same cells and the same wire lengths, and routing moves all four arrivals alike. The tree builder never sees the partition
+pins. The delay that balances the partitions against the top's registers goes on the centre buffer's input, so it is common to
+all four pins.
 
 ==========================================  =======  =======  =================
 figure, slow corner                         limit    plan     plan with 5% OCV
@@ -53,9 +119,9 @@ levels
 
 With OCV the skew is the latest late arrival less the earliest early arrival, ``4.2 x 1.05 - 3.85 x 0.95 = 0.75`` ns at most, so
 most of the 0.8 ns goes to the derates and 0.35 ns is left to the tree. Of the nominal 0.35 ns the partition keeps 0.20 ns for
-its own tree. The top's tree must bring the four partition clock pins within the rest, and the top balances its own registers
-to the partitions' flops with a target of 0.32 ns, which leaves 0.03 ns for the difference between the measured partition
-latency and flat timing.
+its own tree. The trunk brings the four partition clock pins within a few picoseconds of each other, and the top balances its own
+registers to the partitions' flops with a target of 0.24 ns. That leaves 0.11 ns for the difference between the measured
+partition latency and flat timing (up to 0.04 ns) and for what a second routing moves (up to 0.06 ns).
 
 The tree builder works on placement estimates, and the routed wires differ from them. In the first full run the top's registers
 spread over 0.49 ns once extracted against 0.28 ns estimated, and the partitions' flops arrived 0.2 ns later than their timing
@@ -67,7 +133,7 @@ change on the extracted wires (``flow/eco.tcl``):
 - At the top, the partitions' flops are placed at their clock pin's arrival plus the partition's own latency, which
   ``flow/rx_latency.tcl`` measures on the routed partition in the same way, not from its Liberty view.
 - Every clock leaf whose earliest sink lies below the window that the budgets leave gets one or more buffers of its driver's size
-  right after the driver. Leaves are only delayed, and the partition clock pins are left as the tree built them. What each buffer adds is measured on placement estimates before and after,
+  right after the driver. Leaves are only delayed, and the partition trunk is left as built. What each buffer adds is measured on placement estimates before and after,
   and the leaf is given another where it still falls short.
 - Nets over a slew or capacitance limit on the extracted wires get a strong buffer by their driver, and scan inputs that reach
   a flop straight from the pin get a buffer by the pin.
@@ -123,26 +189,37 @@ The top's budgets are the requirements': ADC inputs 3.9 ns, TX outputs 3.5 ns, t
 ``irq_frame`` 10 ns, all in ``func`` and counted from the mean clock arrival at the port registers. Inputs are driven by
 ``sg13g2_buf_4`` and outputs carry 10 fF.
 
-The partition's budgets follow from the top's placement and hold in all four positions, because every top register at a
-partition boundary is placed by that partition's north edge and the ADC pins lie under the partition's south-centre pins.
+The partition's budgets follow from the top's placement and must hold in all four positions. Every top register at a
+partition boundary is placed by that partition's north edge, and the ADC pins lie under the partition's south-centre pins.
+Flat timing (``make flat-timing``) measures each budget at each instance in every mode, and fails where one is overrun.
 
 ==========================  ===========  ===========  ===============================================================
 partition ports             max (ns)     min (ns)     derivation
 ==========================  ===========  ===========  ===============================================================
-``adc_data``, ``adc_sync``  4.3          0.0          the top's 3.9 ns and 0.4 ns of wire and buffer from the south edge
-``ref_data``, ``seq_*``,    2.0          0.1          clock to output of a top register (0.5 ns slow) and up to 150 um
+``adc_data``, ``adc_sync``  4.8          -0.2         the top's 3.9 ns, 0.4 ns of wire and buffer from the south edge,
+                                                      and 0.5 ns for the offset between the top's reference register
+                                                      and the partition's registers, since no top register lies on
+                                                      the path
+``ref_data``, ``seq_*``,    2.0          -0.2         clock to output of a top register (0.5 ns slow) and up to 150 um
 ``cfg_*``                                             of wire with one buffer (0.5 ns), with margin for skew between levels
-``res_*`` (output)          2.0          0.0          setup of the top register by the north edge and the wire to it
-``scan_in``, ``scan_out``   2.5          0.0          the top's 1.7 ns and up to 0.8 ns of wire and buffers from the north
-                                                      edge, since the chains pass through the top without a register
+``res_*`` (output)          2.0          -0.2         setup of the top register by the north edge and the wire to it
+``scan_in``, ``scan_out``   3.5          -0.2         the top's 1.7 ns and up to 1.8 ns of wire and buffers between the
+                                                      north edge and the partition, since the chains pass through the
+                                                      top without a register
 ==========================  ===========  ===========  ===============================================================
+
+Every minimum is -0.2 ns. The top's registers may clock up to 0.2 ns before a partition's registers at the fast corner,
+and the partition repairs that hold inside itself. The top then puts no delay cell on a path into a partition, so every
+instance sees the same paths. In run ``eco`` the top's hold repair had put 0.6 ns delay cells on three bits each of two
+ADC buses, which took those bits past a maximum of 4.3 ns.
 
 The scan ports have no function in ``func``, but the flow times them there because ``scan_en`` is left free. At the top they
 take 20% of the period of the chain's clock, which is 1.7 ns for chains 0 to 8 on ``clk_core`` and 4.0 ns for chain 9 on
 ``pclk``.
 
 In ``capture`` and ``shift`` both clocks run at 50 ns, ``test_mode`` is 1, and ``scan_en`` is 1 in shift. Every clocked port
-then takes 20% of the tester period, 10 ns each way with a minimum of 0, at both levels. The partition's internal paths already
+of the top then takes 20% of the tester period, 10 ns each way with a minimum of 0. The partition's ports take 12 ns each way
+with a minimum of -0.2 ns, since up to 2 ns of the top's wires and buffers lie between the top's pins and the partition's. The partition's internal paths already
 close at 8.68 ns, so the tester's budget leaves them more than 30 ns of slack.
 
 The resets have no clock. ``core_rst_n`` and ``presetn`` are bounded by a maximum delay of 8.68 ns (one ``clk_core`` period)

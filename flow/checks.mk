@@ -24,11 +24,43 @@ FLAT_SOURCE ?= final
 FLAT_MODES ?= func capture shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_DIR ?= constraints
+FLAT_OUT ?= $(CHECKS)/flat
 
 .PHONY: flat-timing
 flat-timing:
-	env NUM_CORES=$(NUM_CORES) python3 scripts/flat_timing.py $(FLAT_SOURCE) --out $(CHECKS)/flat --modes "$(FLAT_MODES)" \
+	env NUM_CORES=$(NUM_CORES) python3 scripts/flat_timing.py $(FLAT_SOURCE) --out $(FLAT_OUT) --modes "$(FLAT_MODES)" \
 	  --corners "$(FLAT_CORNERS)" --sdc-dir $(FLAT_SDC_DIR)
+
+# Port budget check of flat timing, on the constraints and on two damaged copies, func at the slow corner only.
+# Other groups may overrun on the good constraints, so the results group is judged alone there, and every other
+# failure but an overrun stops the test.
+FLAT_BUDGET_TEST := $(CHECKS)/flat_budget
+FLAT_BUDGET_RUN = env NUM_CORES=$(NUM_CORES) python3 scripts/flat_timing.py $(FLAT_SOURCE) --budget-only --modes func \
+  --corners slow
+FLAT_BUDGET_RESULTS = awk '$$5 == "res" && $$11 == "$(1)"' $(FLAT_BUDGET_TEST)/$(2)/func/slow/budgets.txt | wc -l
+
+.PHONY: test-flat-budget
+test-flat-budget:
+	rm -rf $(FLAT_BUDGET_TEST)
+	tests/faults/flat_budget_cut.sh $(FLAT_BUDGET_TEST)/cut_constraints cut
+	tests/faults/flat_budget_cut.sh $(FLAT_BUDGET_TEST)/unreadable_constraints unreadable
+	@echo "flat budget: the constraints as they are"
+	$(FLAT_BUDGET_RUN) --out $(FLAT_BUDGET_TEST)/good > $(FLAT_BUDGET_TEST)/good.log 2>&1 || true
+	if grep "FLAT FAIL" $(FLAT_BUDGET_TEST)/good.log | grep -v "overrun by"; then \
+	  echo "flat budget: FAIL the check did not measure every pin, see $(FLAT_BUDGET_TEST)/good.log"; exit 1; fi
+	test "$$($(call FLAT_BUDGET_RESULTS,PASS,good))" = 4 || \
+	  { echo "flat budget: FAIL res_* did not pass in all four instances"; exit 1; }
+	@echo "flat budget: res_* setup budget cut to 0.5 ns"
+	if $(FLAT_BUDGET_RUN) --out $(FLAT_BUDGET_TEST)/cut --sdc-dir $(FLAT_BUDGET_TEST)/cut_constraints \
+	  > $(FLAT_BUDGET_TEST)/cut.log 2>&1; then echo "flat budget: FAIL the step passed with the cut budget"; exit 1; fi
+	test "$$($(call FLAT_BUDGET_RESULTS,FAIL,cut))" = 4 || \
+	  { echo "flat budget: FAIL the cut budget was not overrun in all four instances"; exit 1; }
+	@echo "flat budget: a budget line that the reader does not take"
+	if $(FLAT_BUDGET_RUN) --out $(FLAT_BUDGET_TEST)/unreadable --sdc-dir $(FLAT_BUDGET_TEST)/unreadable_constraints \
+	  > $(FLAT_BUDGET_TEST)/unreadable.log 2>&1; then echo "flat budget: FAIL the step passed an unread line"; exit 1; fi
+	grep "budget line not read" $(FLAT_BUDGET_TEST)/unreadable.log || \
+	  { echo "flat budget: FAIL the unread line was not reported"; exit 1; }
+	@echo "flat budget: PASS the check passes res_* as constrained, and fails the cut budget and the unread line"
 
 # Static drop of each rail, summed over the partition and the top
 IR_RX_REPORT ?= $(BUILD)/signoff/tsc_rx/report.json

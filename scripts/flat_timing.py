@@ -3,6 +3,7 @@
 #
 # Usage: scripts/flat_timing.py          final netlists and extracted parasitics of the sign-off runs
 #        scripts/flat_timing.py placed   placed databases of the flow, with parasitics estimated from placement
+#        --budget-only                   only the partition's port budgets and the hold through its boundary
 
 import argparse
 import glob
@@ -28,6 +29,8 @@ parser.add_argument("--rx-spef", default="build/signoff/tsc_rx/parasitics/CORNER
 parser.add_argument("--top-spef", default="build/signoff/tsc_top/parasitics/CORNER.spef")
 parser.add_argument("--rx-db", help="placed database of tsc_rx (default: the newest in build/tsc_rx)")
 parser.add_argument("--top-db", help="placed database of tsc_top (default: the newest in build/tsc_top)")
+parser.add_argument("--budget-only", action="store_true",
+                    help="skip the whole design's slack and the clock report, and judge the port budgets alone")
 args = parser.parse_args()
 
 os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -50,6 +53,124 @@ for tool in ("openroad", "sta"):
         fail(f"{tool} not found")
 shutil.rmtree(args.out, ignore_errors=True)
 os.makedirs(args.out)
+
+
+# Partition port budgets from its own constraints
+class BudgetError(Exception):
+    pass
+
+
+def tcl_words(text):
+    """Split one Tcl command into words, keeping braced and bracketed words whole."""
+    words = []
+    word = ""
+    depth = 0
+    for char in text:
+        if char in "{[":
+            depth += 1
+        elif char in "}]":
+            depth -= 1
+            if depth < 0:
+                raise BudgetError("unbalanced brackets")
+        if char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if depth != 0:
+        raise BudgetError("unbalanced brackets")
+    if word:
+        words.append(word)
+    return words
+
+
+def get_ports(word):
+    match = re.fullmatch(r"\[get_ports\s+(?:\{([^{}]*)\}|([^\s\[\]{}$]+))\]", word)
+    if not match:
+        raise BudgetError(f"'{word}' is not one get_ports of plain patterns")
+    return (match.group(1) or match.group(2)).split()
+
+
+def read_budgets(path, variables=None, depth=0):
+    """Every set_input_delay and set_output_delay of a partition SDC, as [direction, side, ns, patterns]."""
+    variables = {} if variables is None else variables
+    budgets = []
+    if not os.path.isfile(path):
+        raise BudgetError(f"missing {path}")
+    lines = []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if lines and lines[-1][1].endswith("\\"):
+            lines[-1][1] = lines[-1][1][:-1] + " " + line
+        else:
+            lines.append([number, line])
+    for number, line in lines:
+        command = line.strip()
+        first = command.split()[0] if command else "#"
+        if first.startswith("#"):
+            continue
+        try:
+            words = tcl_words(command) if first in ("set_input_delay", "set_output_delay", "set", "source") else [first]
+            if words[0] in ("set_input_delay", "set_output_delay"):
+                if depth:
+                    raise BudgetError("a port delay inside a block is not read")
+                if len(words) not in (4, 5) or not re.fullmatch(r"\{\*\}\$(\w+)", words[1]):
+                    raise BudgetError("expected {*}$CLOCK [-max|-min] NS PORTS")
+                reference = variables.get(words[1][4:])
+                if reference != ("clock", "clk_core"):
+                    raise BudgetError(f"{words[1]} is not [at_mean_arrival clk_core]")
+                sides = ["max", "min"]
+                if len(words) == 5:
+                    if words[2] not in ("-max", "-min"):
+                        raise BudgetError(f"option {words[2]} is not read")
+                    sides = [words[2][1:]]
+                try:
+                    value = float(words[-2])
+                except ValueError:
+                    raise BudgetError(f"'{words[-2]}' is not a number of ns")
+                target = words[-1]
+                if target.startswith("$"):
+                    kind, patterns = variables.get(target[1:], (None, None))
+                    if kind != "ports":
+                        raise BudgetError(f"{target} is not a get_ports")
+                else:
+                    patterns = get_ports(target)
+                direction = "input" if words[0] == "set_input_delay" else "output"
+                budgets += [[direction, side, value, patterns] for side in sides]
+            elif words[0] == "set" and len(words) == 3:
+                if words[2].startswith("[get_ports"):
+                    variables[words[1]] = ("ports", get_ports(words[2]))
+                elif re.fullmatch(r"\[at_mean_arrival\s+(\w+)\]", words[2]):
+                    variables[words[1]] = ("clock", words[2][1:-1].split()[1])
+                else:
+                    variables[words[1]] = ("other", words[2])
+            elif words[0] == "source":
+                sibling = re.fullmatch(r"\[file join \[file dirname \[info script\]\] ([\w.]+)\]", " ".join(words[1:]))
+                if sibling:
+                    budgets += read_budgets(os.path.join(os.path.dirname(path), sibling.group(1)), variables, depth)
+                elif words[-1].endswith(".sdc"):
+                    raise BudgetError("a sourced constraint file that is not beside this one is not read")
+        except BudgetError as error:
+            raise BudgetError(f"{path}:{number}: {error}: {command}")
+        depth += line.count("{") - line.count("}")
+    return budgets
+
+
+budget_files = {}
+for mode in args.modes.split():
+    sdc = os.path.join(args.sdc_dir, f"tsc_rx.{mode}.sdc")
+    try:
+        budgets = read_budgets(sdc)
+    except BudgetError as error:
+        fail(f"budget line not read, {error}")
+    if not budgets:
+        fail(f"no port budget in {sdc}")
+    budget_files[mode] = os.path.join(args.out, f"budgets_{mode}.txt")
+    with open(budget_files[mode], "w") as stream:
+        for direction, side, value, patterns in budgets:
+            stream.write(f"{direction} {side} {value} {{{' '.join(patterns)}}}\n")
+    say(f"budgets of {mode} from {sdc}: " + ", ".join(f"{' '.join(patterns)} {direction} {side} {value:g}"
+                                                      for direction, side, value, patterns in budgets))
 
 
 # SPEF reading
@@ -309,7 +430,9 @@ for mode in modes:
                                      "scripts/flat_timing.tcl"], stdout=stream, stderr=subprocess.STDOUT,
                                     env=dict(environment, **held, FLAT_OUT=session, FLAT_MODE=mode, FLAT_CORNER=corner,
                                              FLAT_ESTIMATED=str(int(estimated)), FLAT_RX_NETLIST=rx_netlist,
-                                             FLAT_TOP_NETLIST=top_netlist, FLAT_SPEF=spefs[corner]))
+                                             FLAT_TOP_NETLIST=top_netlist, FLAT_SPEF=spefs[corner],
+                                             FLAT_BUDGETS=budget_files[mode],
+                                             FLAT_BUDGET_ONLY=str(int(args.budget_only))))
         with open(log) as stream:
             lines = [line.rstrip() for line in stream if line.startswith("FLAT")]
         for line in lines:
@@ -322,20 +445,70 @@ for mode in modes:
 
 # Summary of every session
 print(flush=True)
-say(f"{'check':<6} {'mode':<8} {'corner':<6} {'wns':>9} {'tns':>11}")
+if not args.budget_only:
+    say(f"{'check':<6} {'mode':<8} {'corner':<6} {'wns':>9} {'tns':>11}")
+    for mode in modes:
+        for corner in corners:
+            summary = os.path.join(args.out, mode, corner, "summary.txt")
+            rows = open(summary).read().split("\n") if os.path.isfile(summary) else []
+            rows = [row.split() for row in rows if row.strip()]
+            if len(rows) != 2:
+                say(f"{'-':<6} {mode:<8} {corner:<6} no figures")
+                failed = True
+            for check, _, _, wns, tns in rows:
+                say(f"{check:<6} {mode:<8} {corner:<6} {float(wns):9.3f} {float(tns):11.3f}")
+
+# Worst budget margin of each instance and group over the modes, maximum at slow and minimum at fast
+group_order = ("adc", "ref", "seq", "cfg", "res", "scan")
+worst = {}
+missed = set()
 for mode in modes:
     for corner in corners:
-        summary = os.path.join(args.out, mode, corner, "summary.txt")
-        rows = open(summary).read().split("\n") if os.path.isfile(summary) else []
-        rows = [row.split() for row in rows if row.strip()]
-        if len(rows) != 2:
-            say(f"{'-':<6} {mode:<8} {corner:<6} no figures")
+        table = os.path.join(args.out, mode, corner, "budgets.txt")
+        rows = [row.split() for row in open(table).read().splitlines()] if os.path.isfile(table) else []
+        if not rows:
+            say(f"FAIL no port budget figures for {mode} at the {corner} corner")
             failed = True
-        for check, _, _, wns, tns in rows:
-            say(f"{check:<6} {mode:<8} {corner:<6} {float(wns):9.3f} {float(tns):11.3f}")
+        for _, _, side, instance, group, direction, _, _, _, margin, result, _ in rows:
+            key = (instance, group, direction, side)
+            if result != "PASS":
+                missed.add(key[:3])
+            if margin != "-" and (key not in worst or float(margin) < worst[key][0]):
+                worst[key] = (float(margin), mode)
+print(flush=True)
+say("port budgets, worst margin over the modes in ns, maximum at the slow corner and minimum at the fast corner")
+say(f"{'instance':<8} {'group':<5} {'dir':<3} {'max':>8} {'mode':<8} {'min':>8} {'mode':<8} result")
+for instance, group, direction in sorted({key[:3] for key in worst} | missed,
+                                         key=lambda key: (key[0], group_order.index(key[1]), key[2])):
+    cells = []
+    for side in ("max", "min"):
+        margin, mode = worst.get((instance, group, direction, side), (None, "-"))
+        cells.append(f"{'-' if margin is None else format(margin, '.3f'):>8} {mode:<8}")
+    result = "FAIL" if (instance, group, direction) in missed else "PASS"
+    say(f"{instance:<8} {group:<5} {direction:<3} {' '.join(cells)} {result}")
+
+# Hold through each instance's boundary at the fast corner
+holds = {}
+for mode in modes:
+    table = os.path.join(args.out, mode, "fast", "boundary_hold.txt")
+    if "fast" in corners and not os.path.isfile(table):
+        say(f"FAIL no boundary hold figures for {mode}")
+        failed = True
+        continue
+    for row in open(table).read().splitlines() if os.path.isfile(table) else []:
+        _, instance, group, direction, _, slack, _ = row.split()
+        holds[(instance, group, direction, mode)] = slack
+if holds:
+    print(flush=True)
+    say("worst hold slack through each instance's boundary at the fast corner, ns")
+    say(f"{'instance':<8} {'group':<5} {'dir':<3} " + " ".join(f"{mode:>8}" for mode in modes))
+    for instance, group, direction in sorted({key[:3] for key in holds},
+                                             key=lambda key: (key[0], group_order.index(key[1]), key[2])):
+        say(f"{instance:<8} {group:<5} {direction:<3} "
+            + " ".join(f"{holds.get((instance, group, direction, mode), '-'):>8}" for mode in modes))
 for corner in corners:
     table = os.path.join(args.out, "func", corner, "insertion_skew.txt")
-    if os.path.isfile(table):
+    if os.path.isfile(table) and not args.budget_only:
         print(flush=True)
         say(f"insertion and skew, func at the {corner} corner, ns")
         for line in open(table).read().splitlines():

@@ -55,7 +55,8 @@ proc need {path} {
 # Read the libraries of the corner
 set stdcell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C} $corner]
 set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-foreach lib [list $platform_dir/lib/$stdcell_lib.lib $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_lib.lib] {
+set sram_cell RM_IHPSG13_1P_512x32_c2_bm_bist
+foreach lib [list $platform_dir/lib/$stdcell_lib.lib $sram_dir/lib/${sram_cell}_$sram_lib.lib] {
   need $lib
   read_liberty $lib
 }
@@ -151,9 +152,11 @@ foreach line [split $annotation_log \n] {
 }
 puts "FLAT parasitics: $unannotated loads without parasitics"
 
-# Setup and hold of the whole design
+# Setup and hold of the whole design, unless only the port budgets are asked for
+set budget_only [expr {[info exists ::env(FLAT_BUDGET_ONLY)] && $::env(FLAT_BUDGET_ONLY)}]
+set whole_checks [expr {$budget_only ? "" : "setup max hold min"}]
 set slacks {}
-foreach {check delay} {setup max hold min} {
+foreach {check delay} $whole_checks {
   set wns [sta::worst_slack_cmd $delay]
   if {abs($wns) > 1.0} {
     fail "$check $mode $corner: no constrained path"
@@ -172,7 +175,7 @@ foreach {check delay} {setup max hold min} {
 # Insertion and skew per instance at the slow corner, functional mode
 set arrivals {}
 set pin_arrivals {}
-if {$mode eq "func" && $corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow" && !$budget_only} {
   set sinks [all_registers -edge_triggered -clock_pins]
   puts "FLAT insertion and skew over [llength $sinks] flop and SRAM clock pins, with derates of $derate early and late"
   foreach pin $sinks {
@@ -273,6 +276,288 @@ if {$mode eq "func" && $corner eq "slow"} {
       fail "no clk_core clock pin found in $group"
     }
   }
+}
+
+# Match a port name against an SDC pattern, in which brackets are bus indices, not character classes
+proc port_matches {pattern name} {
+  return [string match [string map {[ \\[ ] \\]} $pattern] $name]
+}
+
+# Leaf pins on the flat net of an instance pin, inside and outside the instance
+proc boundary_leaves {pin instance} {
+  set inside {}
+  set outside {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return [list $inside $outside]
+  }
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set leaf [$iterator next]
+    if {[get_property $leaf is_hierarchical]} {
+      continue
+    }
+    if {[string first $instance/ [get_full_name $leaf]] == 0} {
+      lappend inside $leaf
+    } else {
+      lappend outside $leaf
+    }
+  }
+  $iterator finish
+  return [list $inside $outside]
+}
+
+# Constrained clk_core paths at the leaf pins of one direction, each as {arrival required slack} in ns
+proc clock_paths {leaves direction side} {
+  set found {}
+  foreach leaf $leaves {
+    if {[get_property $leaf direction] ne $direction} {
+      continue
+    }
+    foreach vertex [$leaf vertices] {
+      foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ [v^](?:min|max) clk_core } [$path tag]]} {
+            continue
+          }
+          set required [$path required]
+          if {![string is double -strict $required] || abs($required) > 1.0} {
+            continue
+          }
+          lappend found [list [expr {1e9 * [$path arrival]}] [expr {1e9 * $required}] [expr {1e9 * [$path slack]}]]
+        }
+        $paths finish
+      }
+    }
+  }
+  return $found
+}
+
+# Partition port budgets in every placed position
+if {[info exists ::env(FLAT_BUDGETS)]} {
+  set side [dict get {slow max fast min} $corner]
+  set port_groups {
+    adc  input  {adc_data[*] adc_sync}
+    ref  input  {ref_data[*]}
+    seq  input  {seq_*}
+    cfg  input  {cfg_*}
+    res  output {res_*}
+    scan input  {scan_in[*]}
+    scan output {scan_out[*]}
+  }
+  set unbudgeted_ports {clk_core core_rst_n test_mode scan_en}
+
+  # Read the budgets that the driver took from the partition's constraints: direction, side, ns, port patterns
+  need $::env(FLAT_BUDGETS)
+  set stream [open $::env(FLAT_BUDGETS)]
+  set budgets [lsearch -all -inline -not [split [read $stream] \n] ""]
+  close $stream
+
+  # Take each instance's mean clock arrival over its own flops, early and late. The SRAMs are left out, as in the
+  # partition's own sessions, where they are blocks that at_mean_arrival skips. The partition's constraints count a
+  # launch from its reference register's late arrival and a capture for setup from its early one, and the reverse for
+  # hold, so each figure below takes the mean on the same side.
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    puts "FLAT FAIL the constraints of $mode do not source the sign-off's at_mean_arrival"
+    exit 1
+  }
+  set arrivals_by_instance {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [list $sram_cell]] clk_core] {
+    set instance top
+    regexp {^(u_rx[0-9]+)/} [get_full_name $pin] -> instance
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    foreach bound {min max} {
+      set times {}
+      dict for {key time} [::clock_arrival::edges $vertex $edge $bound] {
+        if {[lindex $key 0] eq "clk_core"} { lappend times $time }
+      }
+      if {[llength $times]} {
+        dict lappend arrivals_by_instance [list $instance $bound] [expr {1e9 * [tcl::mathfunc::$bound {*}$times]}]
+      }
+    }
+  }
+  set means {}
+  foreach instance $partitions {
+    foreach bound {min max} {
+      if {![dict exists $arrivals_by_instance [list $instance $bound]]} {
+        fail "budgets: no clk_core flop found in $instance"
+        dict set means $instance $bound 0.0
+        continue
+      }
+      set times [dict get $arrivals_by_instance [list $instance $bound]]
+      dict set means $instance $bound [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    puts [format "FLAT budget %s %s: mean clock arrival of %s early %.3f late %.3f ns over %d flops" $mode $corner \
+      $instance [dict get $means $instance min] [dict get $means $instance max] \
+      [llength [dict get $arrivals_by_instance [list $instance min]]]]
+  }
+
+  # Sort every instance pin into its group
+  set found {}
+  foreach instance [dict keys $means] {
+    foreach pin [get_pins $instance/*] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      set direction [get_property $pin direction]
+      set group ""
+      foreach {name group_direction patterns} $port_groups {
+        foreach pattern $patterns {
+          if {$direction eq $group_direction && [port_matches $pattern $port]} {
+            set group $name
+          }
+        }
+      }
+      if {$group ne ""} {
+        dict lappend found [list $instance $group $direction] $pin
+      } elseif {$port ni $unbudgeted_ports} {
+        fail "budgets: $instance/$port ($direction) is in no port group"
+      }
+    }
+  }
+  set members {}
+  foreach instance [dict keys $means] {
+    foreach {group direction patterns} $port_groups {
+      set key [list $instance $group $direction]
+      if {[dict exists $found $key]} {
+        dict set members $key [dict get $found $key]
+      } else {
+        fail "budgets: no $direction pin of $instance matches $patterns"
+      }
+    }
+  }
+
+  # Report hold through the boundary at the fast corner, with the uncertainty still set, so that instances can be
+  # compared before and after a change of the top's clock tree
+  sta::find_requireds
+  if {$side eq "min"} {
+    set hold_table [open $out/boundary_hold.txt w]
+    dict for {key pins} $members {
+      lassign $key instance group direction
+      set worst ""
+      set worst_pin -
+      foreach pin $pins {
+        lassign [boundary_leaves $pin $instance] inside outside
+        foreach path [clock_paths [expr {$direction eq "input" ? $inside : $outside}] input min] {
+          if {$worst eq "" || [lindex $path 2] < $worst} {
+            set worst [lindex $path 2]
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      if {$worst eq ""} {
+        fail "budgets: no hold check through any $direction pin of $instance $group"
+        set worst -
+      } else {
+        set worst [format %.3f $worst]
+      }
+      set line [format "%-7s %-5s %-4s %-3s %4d %8s  %s" $mode $instance $group \
+        [expr {$direction eq "input" ? "in" : "out"}] [llength $pins] $worst $worst_pin]
+      puts "FLAT boundary hold $line"
+      puts $hold_table $line
+    }
+    close $hold_table
+  }
+
+  # Drop the clock uncertainty before measuring. Both levels' constraints set the same figures, and each level
+  # subtracts its own, so a required time at a partition output then compares directly with its output delay.
+  set_clock_uncertainty 0 [all_clocks]
+  sta::find_requireds
+  set period [get_property [get_clocks clk_core] period]
+
+  # Measure every pin against its budget. The net's leaf pins inside the instance give the latest arrival and the
+  # earliest required time, and those outside give the earliest arrival and the latest hold requirement, so that
+  # each figure bounds the one at the pin itself.
+  set budget_table [open $out/budgets.txt w]
+  puts "FLAT budget [format "%-7s %-4s %-3s %-5s %-4s %-3s %4s %7s %8s %8s  %-6s %s" mode corner side instance group dir \
+    pins budget measured margin result worst]"
+  dict for {key pins} $members {
+    lassign $key instance group direction
+    set early [dict get $means $instance min]
+    set late [dict get $means $instance max]
+    set worst {}
+    set unbudgeted {}
+    set unconstrained {}
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      set port [string range $name [string length $instance/] end]
+      set budget ""
+      foreach entry $budgets {
+        lassign $entry entry_direction entry_side value patterns
+        foreach pattern $patterns {
+          if {$entry_direction eq $direction && $entry_side eq $side && [port_matches $pattern $port]} {
+            set budget $value
+          }
+        }
+      }
+      if {$budget eq ""} {
+        lappend unbudgeted $name
+        continue
+      }
+
+      # External delay as the partition's constraints count it, from the instance's mean clock arrival
+      lassign [boundary_leaves $pin $instance] inside outside
+      set measured {}
+      switch -- $direction,$side {
+        input,max {
+          foreach path [clock_paths $inside input max] {
+            lappend measured [expr {[lindex $path 0] - $late}]
+          }
+        }
+        input,min {
+          foreach path [clock_paths $outside output min] {
+            lappend measured [expr {[lindex $path 0] - $early}]
+          }
+        }
+        output,max {
+          foreach path [clock_paths $inside output max] {
+            lappend measured [expr {$period + $early - [lindex $path 1]}]
+          }
+        }
+        output,min {
+          foreach path [clock_paths $outside input min] {
+            lappend measured [expr {$late - [lindex $path 1]}]
+          }
+        }
+      }
+      if {![llength $measured]} {
+        lappend unconstrained $name
+        continue
+      }
+      set measured [tcl::mathfunc::$side {*}$measured]
+      set margin [expr {$side eq "max" ? $budget - $measured : $measured - $budget}]
+      if {![llength $worst] || $margin < [lindex $worst 2]} {
+        set worst [list $budget $measured $margin $name]
+      }
+    }
+    if {[llength $unbudgeted]} {
+      fail "budgets: $instance $group, [llength $unbudgeted] pins without a -$side delay in the partition's constraints,\
+        first [lindex $unbudgeted 0]"
+    }
+    if {[llength $unconstrained]} {
+      fail "budgets: $instance $group, [llength $unconstrained] pins without a constrained $side path on clk_core,\
+        first [lindex $unconstrained 0]"
+    }
+    set result [expr {[llength $worst] && [lindex $worst 2] >= 0.0 && ![llength $unbudgeted] \
+      && ![llength $unconstrained] ? "PASS" : "FAIL"}]
+    if {[llength $worst]} {
+      lassign $worst budget measured margin worst_pin
+      set figures [format "%7.3f %8.3f %8.3f" $budget $measured $margin]
+      if {$margin < 0.0} {
+        fail [format "budgets: %s %s %s %s overrun by %.3f ns at %s" $instance $group $direction $side [expr {-$margin}] \
+          $worst_pin]
+      }
+    } else {
+      set worst_pin -
+      set figures [format "%7s %8s %8s" - - -]
+    }
+    set line [format "%-7s %-4s %-3s %-5s %-4s %-3s %4d %s  %-6s %s" $mode $corner $side $instance $group \
+      [expr {$direction eq "input" ? "in" : "out"}] [llength $pins] $figures $result $worst_pin]
+    puts "FLAT budget $line"
+    puts $budget_table $line
+  }
+  close $budget_table
 }
 
 # Hand the figures to the driver

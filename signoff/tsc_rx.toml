@@ -30,39 +30,34 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Partition budgets in func, derived from the top's placement
+# Partition budgets in func, derived from the top's placement and measured in flat timing at all four instances
 [[timing.port]]
 name = ["adc_data*", "adc_sync"]
 modes = ["func"]
-input_ns = [0.0, 4.3]
+input_ns = [-0.2, 4.8]
 
 [[timing.port]]
 name = ["ref_data*", "seq_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.1, 2.0]
+input_ns = [-0.2, 2.0]
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [-0.2, 2.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [-0.2, 3.5]
+output_ns = [-0.2, 3.5]
 
-# Every clocked port at 20% of the tester period; inputs from the top's registers keep their func minimum
+# Every port in the test modes: the top's 20% of the tester period and up to 2 ns of its wires and buffers
 [[timing.port]]
-name = ["adc_data*", "adc_sync", "res_*", "scan_in*", "scan_out*"]
+name = ["adc_data*", "adc_sync", "ref_data*", "seq_*", "cfg_*", "res_*", "scan_in*", "scan_out*"]
 modes = ["capture", "shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["ref_data*", "seq_*", "cfg_*"]
-modes = ["capture", "shift"]
-input_ns = [0.1, 10.0]
+input_ns = [-0.2, 12.0]
+output_ns = [-0.2, 12.0]
 
 # Crossings
 [[crossing]]

@@ -125,6 +125,24 @@ says = "clk_core u_rx0: insertion"
 needs = ["build/signoff/tsc_rx/layout/final.v", "build/signoff/tsc_top/layout/final.v", "build/signoff/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/signoff/tsc_top/parasitics/slow_1p08V_125C.spef"]
 release = true
 
+# Flat timing with the partition's result budget cut to 0.5 ns, below what the top's side takes
+[[fault]]
+name = "flat_budget_cut"
+build = "bash tests/faults/flat_budget_cut.sh constraints cut"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow"
+says = "res output max overrun by"
+needs = ["build/signoff/tsc_rx/layout/final.v", "build/signoff/tsc_top/layout/final.v", "build/signoff/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/signoff/tsc_top/parasitics/slow_1p08V_125C.spef"]
+release = true
+
+# View check with one LEF pin turned from input to output
+[[fault]]
+name = "lef_pin_direction"
+build = "python3 tests/faults/lef_pin_direction.py build/views/tsc_top/tsc_top.lef build/views/tsc_top/tsc_top.lef"
+command = "python3 scripts/check_views.py build/views"
+says = "FAIL pin dma_ready"
+needs = ["build/views"]
+release = true
+
 # IR sum with the top's drop raised past the share of both levels
 [[fault]]
 name = "ir_over_budget"
