@@ -1,27 +1,269 @@
-Integration notes
-=================
+Brill-TSC integration notes
+===========================
 
-Brill-TSC is delivered as the hardened top level ``tsc_top``, which contains the four placed copies of the receive partition
-``tsc_rx``. You integrate it as one macro with the views that ``make views`` builds (GDS, LEF, Liberty per corner, netlist, SPEF
-and SDC).
+Brill-TSC is delivered as one hard macro, ``tsc_top``, of 4,038.72 x 1,833.30 um in IHP SG13G2. It contains the four placed
+copies of the receive partition ``tsc_rx`` and twelve SRAMs, runs from ``clk_core`` at 115.2 MHz and ``pclk`` at 50 MHz, and is
+fed on its TopMetal2 straps. You place it whole, route nothing over it and time it with the views below. What it does at its
+ports and registers is given in the interface description, and how it is built in the specification.
 
-Clocks and resets
------------------
+Views
+-----
 
-``clk_core`` (115.2 MHz) enters at the centre of the north edge and ``pclk`` (50 MHz) beside it. The two are asynchronous. Both
-resets assert asynchronously and must be held for at least four cycles of their own clock. The AFE capture logic and the SoC fabric
-are balanced to the block's clock insertion delay of at most 5.0 ns.
+``make views`` writes the views of both levels from the final databases into ``build/views``, one folder per level, and checks
+that they agree with each other. The SoC needs those of ``tsc_top`` and the reports beside them. The partition's own views serve
+only to repeat flat timing.
+
+==================  ========================  ====================  ==========================================================
+view                file                      corners, modes        how it was made
+==================  ========================  ====================  ==========================================================
+layout              ``tsc_top.gds``                                 the routed top with the cells, the SRAMs and the
+                                                                    signed-off partition merged in, complete for DRC and LVS
+abstract            ``tsc_top.lef``                                 every pin as placed, the supply pins on the TopMetal2
+                                                                    straps, and every routing layer from Metal1 to TopMetal2
+                                                                    obstructed over the core except around the pins
+timing              ``tsc_top_CORNER.lib``    slow, typ, fast       from the routed database and its extracted parasitics, one
+                                                                    corner a session, without drivers at the inputs
+netlist             ``tsc_top.v``,                                  the top with four instances of ``tsc_rx``, and the
+                    ``tsc_rx.v``                                    partition, without fill cells
+parasitics          ``tsc_top_CORNER.spef``,  slow, typ, fast       each level extracted once with the kit's rules,
+                    ``tsc_rx_CORNER.spef``                          capacitance scaled by 1.12 at slow, 1.0 at typ and 0.88 at
+                                                                    fast, as sign-off does
+constraints         ``tsc_top_MODE.sdc``      func, capture, shift  the project's constraints as read on the routed top, each
+                                                                    port budget referred to a register at the mean clock
+                                                                    arrival
+flat timing         ``reports/flat``          func, capture, shift  both netlists with their joined parasitics and 5% OCV,
+                                              at slow and fast      setup and hold, insertion and skew per partition and top
+partition budgets   ``reports/budgets``       func                  the partition's port budgets against flat timing in each
+                                                                    of the four positions
+==================  ========================  ====================  ==========================================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The kit's fast SRAM model is
+characterised at -55 C, and it stands in for -40 C. Each clock pin of the Liberty views carries its insertion to every flop and
+SRAM clock pin of both levels as ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates, so apply your own. The
+views leave out the input drivers because the timing model would otherwise count the clock port's driver into every arc.
+
+Pins
+----
+
+Every signal pin lies on Metal4 at the north or south edge. The south edge carries the four ADC buses, each under its
+partition from ``adc0`` in the west to ``adc3`` in the east, and the TX drive east of them. The north edge carries APB with
+``pclk``, ``presetn`` and the frame interrupt in the west part, ``clk_core``, ``core_rst_n`` and the test pins at the centre
+with the scan ports east of them, and the DMA stream in the east part. The table is generated from the routed top and its
+functional constraints.
+
+.. include:: pins.rst
+
+Clocks
+------
+
+=============  ======================================  ==============  ===============  =========================================
+clock          pin                                     func            capture, shift   drives
+=============  ======================================  ==============  ===============  =========================================
+``clk_core``   north edge, centre, x = 2,019.36 um     8.68 ns         50 ns            the datapath of both levels and all
+                                                       (115.2 MHz)                      twelve SRAMs
+``pclk``       north edge, west part, x = 605.76 um    20 ns (50 MHz)  50 ns            the APB register file
+=============  ======================================  ==============  ===============  =========================================
+
+The two clocks are asynchronous in every mode. ``clk_core`` drives the four partition clock pins over a trunk of its own, which
+gives each pin the same cells and wire lengths, and a separate tree for the top's registers and frame SRAMs. Both levels were
+balanced again on their extracted wires (specification, section Clock tree).
+
+The insertion below runs from the pin, driven by an ``sg13g2_buf_4``, to every flop and SRAM clock pin of both levels. It is
+taken from flat timing in func on the extracted wires, with 5% OCV on cells and wires. The earliest is the early arrival, the
+latest the late one, and the skew is the latest less the earliest. The mean over the top's own registers is the reference of
+every port budget.
+
+==========  ======  =========  =======  =====  =================  =========  ============
+clock       corner  earliest   latest   mean   mean, top's        skew       skew without
+                    (ns)       (ns)     (ns)   registers (ns)     (ns)       OCV (ns)
+==========  ======  =========  =======  =====  =================  =========  ============
+clk_core    slow    3.168      3.870    3.497  3.422              0.702      0.351
+clk_core    typ     1.962      2.406    2.173  2.134              0.444      0.226
+clk_core    fast    1.297      1.603    1.446  1.438              0.306      0.161
+pclk        slow    0.869      1.032    0.953  0.953              0.163      0.068
+pclk        typ     0.545      0.647    0.598  0.598              0.102      0.043
+pclk        fast    0.363      0.438    0.402  0.402              0.075      0.035
+==========  ======  =========  =======  =====  =================  =========  ============
+
+Balance the AFE capture logic and the fabric's registers to the mean at the top's registers. The registers at the ports of
+``clk_core`` lie within 0.061 ns of that mean at the slow corner, and those of ``pclk`` within 0.038 ns. The requirements limit
+the latest insertion to 5.0 ns and the skew with OCV to 0.8 ns, both at the slow corner.
 
 Port timing
 -----------
 
-The port budgets of the requirements are met from the mean clock arrival at the port registers: ADC inputs 3.9 ns, TX outputs
-3.5 ns, the DMA stream 4.7 ns each way, and APB with the frame interrupt 10 ns.
+Each budget is the time outside the block in func, counted from the mean clock arrival at the top's registers. An input must
+arrive at its pin no later than its maximum after that edge and hold for its minimum. An output leaves its maximum before the
+next edge to the wires and the receiver, and holds for its minimum after the edge. The figures assume an ``sg13g2_buf_4``
+driving every input and 10 fF on every output.
 
-Software
---------
+=====================  =================================================  ==========  ============  ============
+interface              ports                                              clock       in, max/min   out, max/min
+                                                                                      (ns)          (ns)
+=====================  =================================================  ==========  ============  ============
+ADC                    ``adcK_data``, ``adcK_sync``                       clk_core    3.9 / 0.0
+TX drive               ``tx_code``, ``tx_sel``, ``tx_en``                 clk_core                  3.5 / 0.0
+DMA stream             in ``dma_ready``, out ``dma_data``,                clk_core    4.7 / 0.0     4.7 / 0.0
+                       ``dma_valid``, ``dma_last``
+APB and interrupt      in ``paddr``, ``psel``, ``penable``, ``pwrite``,   pclk        10.0 / 0.0    10.0 / 0.0
+                       ``pwdata``, out ``prdata``, ``pready``,
+                       ``pslverr``, ``irq_frame``
+scan chains 0 to 8     ``scan_in[8:0]``, ``scan_out[8:0]``                clk_core    1.7 / 0.0     1.7 / 0.0
+scan chain 9           ``scan_in[9]``, ``scan_out[9]``                    pclk        4.0 / 0.0     4.0 / 0.0
+=====================  =================================================  ==========  ============  ============
 
-Program ``STEP``, ``FREQ1``, ``FREQ2``, ``AMP``, ``FILTER``, ``THRESH`` and ``VSTART``, then write ``CTRL`` with ``run`` set. The
-first frame initialises the baselines, and every frame after it is streamed on the DMA interface and announced by ``irq_frame``.
-Choose each tone frequency on the step's grid, ``FREQ = k x 2^(29 - s)``, and set D to the measured loop latency of the panel and
-AFE.
+In capture and shift every clocked port has 10 ns each way with a minimum of 0, a fifth of the 50 ns tester period. The resets,
+``test_mode`` and ``scan_en`` have no clock. They are bounded at 8.68 ns from the pin, without clock latency and without a hold
+check. Every budget was met at both levels in sign-off, and flat timing over both levels gave +0.214 ns of setup at the slow
+corner and +0.024 ns of hold at the fast corner in func.
+
+The partition is hardened once and placed four times, so its budgets are derived from the top's placement and must hold in
+every position (specification, section Port budgets). Flat timing measures them in place, and the partition budget
+report gives the margin of each group in all four positions:
+
+==========================  ==========  ==========  ======================================================================
+partition ports             max (ns)    min (ns)    derivation
+==========================  ==========  ==========  ======================================================================
+``adc_data``, ``adc_sync``  4.3         0.0         the top's 3.9 ns and 0.4 ns of wire and buffer from the south edge
+``ref_data``, ``seq_*``,    2.0         0.1         clock to output of a top register by the north edge and up to 150 um
+``cfg_*``                                           of wire with one buffer
+``res_*`` (outputs)         2.0         0.0         setup of the top register by the north edge and the wire to it
+``scan_in``, ``scan_out``   2.5         0.0         the top's 1.7 ns and up to 0.8 ns of wire and buffers from the north edge
+==========================  ==========  ==========  ======================================================================
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.2 V nominal. The supply pins are the top grid's TopMetal2 straps. They are
+4.0 um wide, run east to west across the core from x = 5.28 um to x = 4,033.44 um, and come in pairs at a pitch of 75.6 um, the
+ground strap 4.0 um below the power strap (the abstract gives each one). Below them the top has TopMetal1 straps of
+2.2 um at the same pitch running north to south, Metal1 rails, and Metal5 straps across the frame SRAMs. The TopMetal2 straps
+join the partitions' TopMetal1 supply pins directly (specification, section Power grid).
+
+TopMetal2 is the kit's top metal, so no grid can cross the macro above its straps. Run the SoC's TopMetal2 straps in line with
+the 4.0 um pins and join every one of them at the west and the east edge, where the pins end 5.28 um inside the outline. The
+drop below assumes every pin held at its ideal supply.
+
+======  =======================  =======================  ===============
+rail    partition (limit 2.0%)   top (limit 1.0%)         sum (limit 3%)
+======  =======================  =======================  ===============
+VDD     0.050%                   0.106%                   0.156%
+VSS     0.053%                   0.099%                   0.152%
+======  =======================  =======================  ===============
+
+The drops of the two levels add, and together they use about a twentieth of the 3% that the requirements allow. They are static
+drops from the power of the workload at the typical corner, 85.6 mW for the block with 18.1 mW in each partition, and are
+estimates, because the activity comes from a simulation without cell delays. The drop of the SoC's grid up to the pins comes on
+top of them. The rows hold plain fill cells and no decoupling capacitance, and no dynamic drop was analysed.
+
+Resets
+------
+
+``core_rst_n`` resets the ``clk_core`` domain of both levels and ``presetn`` the ``pclk`` domain. Each asserts asynchronously and
+is released through a two-stage synchronizer. Apply them alone, together or in either order, but always for their minimum length
+with the clock running, because the registers that drive the SRAM enables and the output ports clear on the first edge after
+the reset asserts and two more edges flush the synchronizer. At power-up hold both with both clocks running. The SRAMs keep
+their contents through a reset, and the first frame of every scan initialises the node state, so no SRAM needs loading.
+
+============  ===================  ============================================================================================
+reset         minimum length       release
+============  ===================  ============================================================================================
+core_rst_n    4 cycles of          the top two ``clk_core`` cycles after the pin rises, the four partitions together two cycles
+              ``clk_core``         later
+presetn       4 cycles of          two ``pclk`` cycles after the pin rises, and ``pready`` stays 0 until then
+              ``pclk``
+============  ===================  ============================================================================================
+
+=====================  ==========================================================  ===========================================
+reset alone            effect                                                      pins meanwhile
+=====================  ==========================================================  ===========================================
+``core_rst_n``         The scan stops, and the sequencer, the partitions'          From the first ``clk_core`` edge
+                       pipelines, frame assembly, the DMA and the counters are     ``tx_en``, ``tx_code`` and ``tx_sel`` are 0,
+                       cleared and both banks are emptied. The ``pclk``            and ``dma_valid`` is 0, so a frame on the
+                       registers keep their values. A configuration transfer       stream is abandoned without ``dma_last``.
+                       that had not completed is taken when the reset ends, so     APB works as usual.
+                       a scan that software had started restarts with an
+                       initialisation frame.
+``presetn``            The ``pclk`` registers, the interrupt and the handshakes    From the first ``pclk`` edge ``pready``,
+                       are cleared. The scan goes on with the configuration held   ``prdata``, ``pslverr`` and ``irq_frame``
+                       in ``clk_core``, and a transfer in flight is taken whole    are 0, and no access completes. The TX
+                       or not at all.                                              drive and the DMA stream go on.
+=====================  ==========================================================  ===========================================
+
+The specification gives the full rules (section Resets), and the interface description the outcome where a reset meets a
+transfer (sections APB protocol and Where requests meet).
+
+Test
+----
+
+=========  =============  ===========  ===============================================================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  ===============================================================================
+func       0              0            ``clk_core`` 8.68 ns and ``pclk`` 20 ns, asynchronous
+capture    1              0            both 50 ns from the tester, one domain pulsed per capture, the other held low
+shift      1              1            both 50 ns from the tester (20 MHz)
+=========  =============  ===========  ===============================================================================
+
+Tie ``test_mode`` and ``scan_en`` to 0 in functional operation, and change them only with the clocks stopped. ``test_mode``
+bypasses both reset synchronizers, so that the tester drives the registers' resets straight from the pins, and ``scan_en``
+drives the test enable of every clock gate. Each clock domain has chains of its own, and no shift path crosses between
+domains. The partitions' chains pass through the top to the pins without a register.
+
+=======  ===========================  ==========  ============================  =======
+chain    ports                        clock       flops of                      length
+=======  ===========================  ==========  ============================  =======
+2P       ``scan_in[2P]``,             clk_core    partition P (``u_rxP``),      2,144
+         ``scan_out[2P]``                         its chain 0
+2P + 1   ``scan_in[2P + 1]``,         clk_core    partition P, its chain 1      2,145
+         ``scan_out[2P + 1]``
+8        ``scan_in[8]``,              clk_core    the top                       2,200
+         ``scan_out[8]``
+9        ``scan_in[9]``,              pclk        the top                       379
+         ``scan_out[9]``
+=======  ===========================  ==========  ============================  =======
+
+P runs from 0 to 3. A full load of the longest chain takes 2,200 shift cycles, 110 us at 20 MHz. Generate the capture patterns
+separately for each domain and pulse only that domain's clock in them, because a scan load sets any request and acknowledge
+of the crossings, and the paths between the domains are not timed in capture (specification, section Test modes).
+
+Placement and routing
+---------------------
+
+The abstract obstructs every routing layer from Metal1 to TopMetal2 over the core, so no SoC wire crosses the macro and every
+signal reaches its pin from outside the outline on Metal4. Place nothing of the SoC inside the outline, including the margin of
+5.28 um at the west and east edges and 7.56 um at the north and south edges around the core. Where an SoC TopMetal2 line wider
+than 5 um runs beside the macro's TopMetal2 for more than 50 um, keep 5 um between them (the kit's TM2.bR). The macro's own
+straps are 4.0 um wide.
+
+What the SoC must not do:
+
+- Route or place over the macro on any layer.
+- Clock the AFE capture logic or the fabric's registers away from the balance given under Clocks.
+- Raise ``test_mode`` or ``scan_en`` in functional operation, or change them while a clock runs.
+- Shorten a reset below its minimum length, or stop its clock during it.
+- Load an output above 10 fF or drive an input more weakly than an ``sg13g2_buf_4`` without timing the port again.
+
+Estimates and known weaknesses
+------------------------------
+
+These figures rest on a simplified model and are estimates:
+
+- Power and IR drop, which come from the typical corner alone and from activity without cell delays.
+- Clock-pin slew, which sign-off measures at the typical corner only (63 ps in the partition and 54 ps at the top, against
+  150 ps).
+- The parasitics of the slow and fast corners, which scale one nominal extraction, since the kit's rules are nominal only.
+- The top's own sign-off timing, which sees the partitions through their timing views. Flat timing gives the figure across
+  both levels.
+- Timing of the SoC with the Liberty views, whose clock tree paths are one nominal figure per edge.
+
+Known misses and weaknesses:
+
+- Without OCV the skew over both levels is 0.351 ns against the 0.35 ns that the specification keeps for the tree. The 0.8 ns
+  limit with OCV is met.
+- The top was checked with the kit's main DRC rules only, and metal density was not checked. The layout holds no metal fill, so
+  the SoC's fill and density checks must cover the macro.
+- No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain.
+- Four mutants of the top survive the testbench. None changes what the pins show under the rules of the specification, but
+  one relies on resets of at least the minimum length (verification guide, section Mutants).
+- The hardware does not enforce the frequency grid of the tones, ``FREQ = k x 2^(29 - s)``. Software must keep to it
+  (specification, section Drive synthesizer).
