@@ -130,7 +130,9 @@ proc clock_branch {iterm} {
 # Delay early branches of the tree until their mean arrival at the slow corner is
 # within a tolerance of the latest branch as first built. The tree builder balances
 # gated branches only coarsely, and a partition's flops count with its own latency.
-# The tolerance is half the delay of one buffer, so that no branch overshoots by more
+# The tolerance is half the delay of one buffer, so that no branch overshoots by more.
+# Each round adds one buffer to a branch, about 0.09 ns, and the top's own tree reaches
+# its registers some 1.4 ns before the partitions' flops, so the rounds go up to 24
 set balance_count 0
 proc balance_branches {tolerance} {
   set block [ord::get_db_block]
@@ -144,7 +146,7 @@ proc balance_branches {tolerance} {
     close $file
   }
   puts [format "BALANCE partition internal latency %.3f ns" [expr {1e9 * $internal}]]
-  for {set round 1} {$round <= 12} {incr round} {
+  for {set round 1} {$round <= 24} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set sums {}
