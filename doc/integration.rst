@@ -124,12 +124,18 @@ report gives the margin of each group in all four positions:
 ==========================  ==========  ==========  ======================================================================
 partition ports             max (ns)    min (ns)    derivation
 ==========================  ==========  ==========  ======================================================================
-``adc_data``, ``adc_sync``  4.3         0.0         the top's 3.9 ns and 0.4 ns of wire and buffer from the south edge
-``ref_data``, ``seq_*``,    2.0         0.1         clock to output of a top register by the north edge and up to 150 um
+``adc_data``, ``adc_sync``  4.8         -0.2        the top's 3.9 ns, 0.4 ns of wire and buffer from the south edge, and
+                                                    0.5 ns for the clock offset between the top's reference register and
+                                                    the partition's registers
+``ref_data``, ``seq_*``,    2.0         -0.2        clock to output of a top register by the north edge and up to 150 um
 ``cfg_*``                                           of wire with one buffer
-``res_*`` (outputs)         2.0         0.0         setup of the top register by the north edge and the wire to it
-``scan_in``, ``scan_out``   2.5         0.0         the top's 1.7 ns and up to 0.8 ns of wire and buffers from the north edge
+``res_*`` (outputs)         2.0         -0.2        setup of the top register by the north edge and the wire to it
+``scan_in``, ``scan_out``   3.5         -0.2        the top's 1.7 ns and up to 1.8 ns of wire and buffers from the north
+                                                    edge
 ==========================  ==========  ==========  ======================================================================
+
+In capture and shift the partition's ports take 12 ns each way with a minimum of -0.2 ns. The partition repairs the hold of
+every minimum itself, so the top puts no delay cell on a path into a partition.
 
 Power
 -----

@@ -145,6 +145,11 @@ proc balance_branches {tolerance} {
     set internal [expr {1e-9 * [lindex [read $file] 1]}]
     close $file
   }
+
+  # Aim the top's branches 0.15 ns before the partitions' mean. Once routed, the top's leaves spread about 0.5 ns
+  # around their branch means, and the stage after routing can only delay the early ones, so the late ones must start
+  # inside the window that the skew budget leaves
+  set lead [expr {[llength $::partition_pins] > 0 ? 0.15e-9 : 0.0}]
   puts [format "BALANCE partition internal latency %.3f ns" [expr {1e9 * $internal}]]
   for {set round 1} {$round <= 24} {incr round} {
     estimate_parasitics -placement
@@ -159,7 +164,7 @@ proc balance_branches {tolerance} {
       set iterm [$block findITerm $name]
       if {$iterm eq "NULL"} { continue }
       set time [expr {([dict get $arrivals $clock slow min] + [dict get $arrivals $clock slow max]) / 2}]
-      if {[[[$iterm getInst] getMaster] getName] eq "tsc_rx"} { set time [expr {$time + $internal}] }
+      if {[[[$iterm getInst] getMaster] getName] eq "tsc_rx"} { set time [expr {$time + $internal - $lead}] }
       set key [list $clock {*}[clock_branch $iterm]]
       dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $time}]
       dict incr counts $key

@@ -163,7 +163,7 @@ proc balance_leaves {} {
   set reference [estimated_spans]
   set added {}
   set skipped {}
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     set current [estimated_spans]
     set inserted 0
     set full 0
