@@ -132,6 +132,10 @@ change on the extracted wires (``flow/eco.tcl``):
   one, as sign-off does.
 - At the top, the partitions' flops are placed at their clock pin's arrival plus the partition's own latency, which
   ``flow/rx_latency.tcl`` measures on the routed partition in the same way, not from its Liberty view.
+- A leaf whose latest sink lies above the window loses a balance buffer of the tree stage ahead of it, where every sink
+  behind that buffer stays inside the window without it. In trial run ``htree3`` two frame SRAMs and one DMA capture group
+  ended 0.16 ns above the window, and taking out five such buffers brought the predicted nominal skew from 0.376 ns to
+  0.214 ns.
 - Every clock leaf whose earliest sink lies below the window that the budgets leave gets one or more buffers of its driver's size
   right after the driver. Leaves are only delayed, and the partition trunk is left as built. What each buffer adds is measured on placement estimates before and after,
   and the leaf is given another where it still falls short.

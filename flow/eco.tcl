@@ -131,6 +131,97 @@ proc delay_leaf {key} {
   return 1
 }
 
+# Find the balance buffer of the tree stage nearest above a clock pin, or ""
+proc balance_buffer_above {pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [exact $pin]]]]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[regexp {(^|/)clock_balance_[0-9]+$} [$inst getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Collect the clock pins below a net, through buffers and clock gates
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output [$other getNet] }
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)} $master] && $output ne ""} {
+      lappend found {*}[sinks_below $output]
+    } elseif {![string match sg13g2_antenna* $master]} {
+      lappend found [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+# Take out a balance buffer: its loads move to its input net
+proc remove_balance_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {$iterm ne [$inst findITerm X]} { $iterm connect $input }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Leaves that end above the window lose the tree stage's balance buffers ahead of them, one at a time, as long as
+# every sink behind such a buffer stays above the window's lower edge. Nominal times in ns
+proc advance_late_leaves {extracted low high} {
+  global block
+  set leaf_of {}
+  dict for {key span} $extracted { dict set leaf_of $key $key }
+  set removed 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set shifts [dict create]
+    set changed 0
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    dict for {key span} $extracted {
+      if {[lindex $span 1] / 1.05 <= $high} { continue }
+      set buffer [balance_buffer_above $key]
+      if {$buffer eq ""} { continue }
+      set name [$buffer getName]
+      set delay [expr {([get_property [get_pins $name/X] arrival_max_rise] \
+        - [get_property [get_pins $name/A] arrival_max_rise]) / 1.05}]
+      set cone [sinks_below [[$buffer findITerm X] getNet]]
+      set lowest 1e9
+      foreach pin $cone {
+        if {[dict exists $extracted $pin]} { set lowest [expr {min($lowest, [lindex [dict get $extracted $pin] 0] / 0.95)}] }
+      }
+      if {$lowest - $delay < $low} { continue }
+      remove_balance_buffer $buffer
+      foreach pin $cone {
+        if {[dict exists $extracted $pin]} {
+          lassign [dict get $extracted $pin] early late
+          dict set extracted $pin [list [expr {$early - 0.95 * $delay}] [expr {$late - 1.05 * $delay}]]
+        }
+      }
+      puts [format "ADVANCE %s: %s taken out, %.3f ns, %d sinks" $key $name $delay [llength $cone]]
+      incr removed
+      incr changed
+    }
+    if {$changed == 0} { break }
+  }
+  puts "ADVANCE $removed balance buffers taken out ahead of late leaves"
+}
+
 # Arrivals of each leaf's sinks with placement parasitics, to measure what the inserted buffers add
 proc estimated_spans {} {
   estimate_parasitics -placement
@@ -161,6 +252,7 @@ proc balance_leaves {} {
   puts [format "BALANCE window of the sinks %.3f to %.3f ns nominal, latest sink %.3f ns" $low $high $latest]
 
   set reference [estimated_spans]
+  advance_late_leaves $extracted $low $high
   set added {}
   set skipped {}
   for {set round 1} {$round <= 8} {incr round} {
