@@ -24,6 +24,9 @@ eco     0cddc48   tsc_top   clock balance, route   n/a         n/a      n/a     
 eco     0cddc48   tsc_rx    sign-off, PASS         +0.707      0        +0.043      0         0       53.4%
 eco     0cddc48   tsc_top   sign-off, PASS         +0.408      0        +0.024      0         0       76.7%
 eco     0cddc48   both      flat timing            +0.214      0        +0.024      n/a       n/a     skew 0.702 ns, 0.351 nominal
+htree1  7946fc8   tsc_top   clock change, stopped  n/a         n/a      n/a         0         n/a     nominal 0.341 predicted
+htree2  7946fc8   tsc_top   clock tree, stopped    +0.073      0        +0.003      n/a       n/a     balance 0.25 ns short
+htree3  46fdaf5   tsc_top   clock change, stopped  +0.138      0        +0.037      0         n/a     nominal 0.376 predicted
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -34,6 +37,11 @@ Run ``eco`` started from run ``rel``'s databases up to routing, whose inputs are
 and everything after it at both levels with the flow of commit 0cddc48. The top's route row has no slack of its own, since its
 routing session ends with the limit repair and reports no timing after it; sign-off and flat timing give the top's slack. See
 ``clock_balance.rst``.
+
+Runs ``htree1`` to ``htree3`` ran the top from its clock tree on in a scratch folder, on run ``eco``'s placed top and routed
+partition, to try the partition clock trunk, and were stopped once their figures had decided the next change. ``htree1`` ran
+the trunk of commit 7946fc8 before that commit made the tree balance to the partition's measured latency. Their slack is from
+the stage where they stopped. See ``partition_trunk.rst``.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
