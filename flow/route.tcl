@@ -76,6 +76,13 @@ repair_timing -setup -repair_tns 100
 # Give the SRAMs' clock pins 0.10 ns more hold margin, since sign-off's own extraction read their data pins
 # 0.07 ns worse than this stage's estimate; a margin of 0.15 ns everywhere cost 45,000 um2 of buffers
 set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -hier -filter "ref_name == $sram"] -filter "name == A_CLK"]
+# Give the registers behind the data inputs the same margin: sign-off picks the reference register of the port delays on
+# its own extraction, and in run final2 it clocked 0.07 ns before this stage's, which left four input registers of the
+# partition 0.026 ns short of hold
+set data_inputs [get_ports -quiet {adc_data* adc_sync ref_data* seq_* cfg_* scan_in* paddr* psel penable pwrite pwdata* dma_ready}]
+set input_clock_pins [get_pins -quiet -of_objects [get_cells -of_objects [all_fanout -from $data_inputs -endpoints_only -flat]] \
+  -filter "name == CLK"]
+if {[llength $input_clock_pins] > 0} { set_clock_uncertainty -hold 0.15 $input_clock_pins }
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/grt_congestion_repair.rpt
