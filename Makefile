@@ -238,6 +238,7 @@ ci:
 
 # Hand-off views of both levels, collected by level under build/views, from the final databases
 include flow/handoff.mk
+include flow/libcmp.mk
 
 .PHONY: views
 views: gds-rx gds-top

@@ -236,9 +236,7 @@ set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -hier -filter 
 # Give the registers behind the data inputs the same margin: sign-off picks the reference register of the port delays on
 # its own extraction, and in run final2 it clocked 0.07 ns before this stage's, which left four input registers of the
 # partition 0.026 ns short of hold
-set data_inputs [get_ports -quiet {adc_data* adc_sync ref_data* seq_* cfg_* scan_in* paddr* psel penable pwrite pwdata* dma_ready}]
-set input_clock_pins [get_pins -quiet -of_objects [get_cells -of_objects [all_fanout -from $data_inputs -endpoints_only -flat]] \
-  -filter "name == CLK"]
+set input_clock_pins [input_register_clock_pins {adc_data* adc_sync ref_data* seq_* cfg_* scan_in* paddr* psel penable pwrite pwdata* dma_ready}]
 if {[llength $input_clock_pins] > 0} { set_clock_uncertainty -hold 0.15 $input_clock_pins }
 repair_timing -hold -hold_margin 0.05
 detailed_placement

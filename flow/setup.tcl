@@ -235,3 +235,36 @@ proc report_utilization {tag} {
   puts $report $line
   close $report
 }
+
+# Find the clock pins of the registers that the data input ports matching the patterns reach, through buffers and
+# delay cells
+proc input_register_clock_pins {patterns} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+  }
+  set pins {}
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net [lsort -unique $nets] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          lappend pins [get_pins "[$inst getName]/CLK"]
+          continue
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { continue }
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $pins]
+}
+
