@@ -6,6 +6,10 @@ copies of the receive partition ``tsc_rx`` and twelve SRAMs, runs from ``clk_cor
 fed on its TopMetal2 straps. You place it whole, route nothing over it and time it with the views below. What it does at its
 ports and registers is given in the interface description, and how it is built in the specification.
 
+The figures in these notes come from run ``eco``, the last layout that passed sign-off at both levels, unless a table names
+another run. The block is not signed off in its present form (see Known misses), and the notes will be brought to the released
+run.
+
 Views
 -----
 
@@ -41,6 +45,23 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C
 characterised at -55 C, and it stands in for -40 C. Each clock pin of the Liberty views carries its insertion to every flop and
 SRAM clock pin of both levels as ``min_clock_tree_path`` and ``max_clock_tree_path``, without derates, so apply your own. The
 views leave out the input drivers because the timing model would otherwise count the clock port's driver into every arc.
+
+The Liberty views are checked against flat timing at one ADC input and one DMA output (``make liberty-vs-flat``), at the slow
+corner with the same conditions on both sides (nominal, no port drivers). On run ``eco``'s layout:
+
+=================================  ====  ============  =========  ==============
+figure                             edge  Liberty (ns)  flat (ns)  Liberty - flat
+=================================  ====  ============  =========  ==============
+``adc0_data[0]`` setup at the pin  rise  -2.264        -2.203     -0.061
+``adc0_data[0]`` setup at the pin  fall  -2.231        -2.180     -0.050
+``dma_data[0]`` output at 10 fF    rise  4.638         4.595      +0.043
+``dma_data[0]`` output at 10 fF    fall  4.519         4.482      +0.037
+=================================  ====  ============  =========  ==============
+
+The view allows an ADC input 50 to 61 ps later than flat timing does, because the partition's setup figures assume a sharp
+edge at its pins, so keep that much of the ADC budget in reserve when you time the AFE with the view. At the DMA output the
+view errs on the safe side. Time the view with a propagated clock: with an ideal one, OpenSTA takes the view's minimum clock
+tree path off every setup check. The output tables count the view's own output net in the load, which OpenSTA adds to yours.
 
 Pins
 ----
@@ -264,8 +285,11 @@ These figures rest on a simplified model and are estimates:
 
 Known misses and weaknesses:
 
-- Without OCV the skew over both levels is 0.351 ns against the 0.35 ns that the specification keeps for the tree. The 0.8 ns
-  limit with OCV is met.
+- The block is not signed off. The last full rebuild missed hold at the fast corner by 0.026 ns at four input registers of the
+  partition. The flow has been fixed and the partition alone meets hold with it, but the full rebuild and sign-off with the fix
+  are still to run, so every figure in these notes may still move.
+- The clock figures above are from the last signed-off layout, before the partitions got their own clock trunk. They give 0.351
+  ns of skew without OCV against the 0.35 ns that the specification keeps for the tree. The 0.8 ns limit with OCV is met.
 - The top was checked with the kit's main DRC rules only, and metal density was not checked. The layout holds no metal fill, so
   the SoC's fill and density checks must cover the macro.
 - No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain.

@@ -27,6 +27,11 @@ eco     0cddc48   both      flat timing            +0.214      0        +0.024  
 htree1  7946fc8   tsc_top   clock change, stopped  n/a         n/a      n/a         0         n/a     nominal 0.341 predicted
 htree2  7946fc8   tsc_top   clock tree, stopped    +0.073      0        +0.003      n/a       n/a     balance 0.25 ns short
 htree3  46fdaf5   tsc_top   clock change, stopped  +0.138      0        +0.037      0         n/a     nominal 0.376 predicted
+final   46fdaf5   both      clock change, stopped  n/a         n/a      n/a         0         n/a     nominal 0.261 predicted
+final2  0e6439e   tsc_rx    clock balance, route   +0.139      0        +0.051      0         0       53.5%
+final2  0e6439e   tsc_rx    sign-off, FAIL         +0.793      0        -0.026      0         0       53.5%, hold at 4 inputs
+rxfix   4cf664b   tsc_rx    sign-off timing, pass  +0.785      0        +0.051      0         n/a     53.7%
+final2  0e6439e   tsc_top   clock change, stopped  +0.237      0        +0.034      0         n/a     nominal 0.220 predicted
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -42,6 +47,11 @@ Runs ``htree1`` to ``htree3`` ran the top from its clock tree on in a scratch fo
 partition, to try the partition clock trunk, and were stopped once their figures had decided the next change. ``htree1`` ran
 the trunk of commit 7946fc8 before that commit made the tree balance to the partition's measured latency. Their slack is from
 the stage where they stopped. See ``partition_trunk.rst``.
+
+Run ``final2`` is ``make signoff`` from an empty build folder at commit 0e6439e. It was stopped once both levels had their GDS,
+and its sign-off ran beside it on its databases with the configuration of commit eb0ea30, which only empties the pending
+list. Run ``rxfix`` rebuilt the partition alone with the hold fix of commit 4cf664b and ran sign-off's timing group on it. See
+``final2.rst``.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout

@@ -1,5 +1,5 @@
 Partition clock trunk (runs htree1 to htree3, final, final2)
-===========================================================
+============================================================
 
 Run ``eco`` missed the plan's nominal skew of 0.35 ns over both levels by 1 ps. The partitions alone spanned 0.348 ns,
 because the top's tree reached ``u_rx0``'s clock pin about 0.16 ns after ``u_rx2``'s. Each pin was driven by an
@@ -35,7 +35,22 @@ before each of the two SRAMs and one before the DMA capture group) and predicted
 Results
 -------
 
-RESULTS_TABLE
+Run ``final2`` (``make signoff`` from an empty build at commit 0e6439e) built the top with the trunk on the partition with its
+new budgets:
+
+==========================================  ================  ================
+figure                                      run eco           run final2
+==========================================  ================  ================
+partition clock pins, spread at global      0.050 ns          0.007 ns
+route, nominal
+balance buffers in the tree stage                             16 rounds
+clock change: buffers added / taken out     369 / 0           659 / 1
+clock change: predicted nominal skew        0.30 (target)     0.220 ns
+flat nominal skew                           0.351 ns          not measured
+==========================================  ================  ================
+
+Run ``final2`` was stopped before its top had finished its second routing, so its flat timing, which gives the closing
+figures, did not run (see ``final2.rst``).
 
 Not covered
 -----------

@@ -1,0 +1,56 @@
+Full rebuild at the closure (runs final, final2, rxfix)
+=======================================================
+
+Run ``final2`` is ``make signoff`` from an empty build folder at commit 0e6439e, every level from synthesis to GDS with the
+engineering changes, on 4 threads (``make -j2``, so that the top's synthesis and placement ran beside the partition's
+routing). Run ``final`` had started the same way at commit 46fdaf5, before the clock balance stage could take buffers out
+ahead of late leaves. It was stopped in the top's engineering change once its prediction of 0.261 ns nominal skew showed
+the late leaves that ``final2`` now treats. The two builds have the same stamps up to the partition's routing and the top's
+scan stitching, and the same figures up to the prediction of the top's engineering change.
+
+Partition
+---------
+
+The partition's sign-off on ``final2``'s databases (``signoff run signoff/tsc_rx.toml --record``, configuration of commit
+eb0ea30, which differs from 0e6439e only in the emptied pending list) passed every check but one::
+
+    FAIL  slack        54 of 57 items passed, 455 s
+            fail hold/func/fast_1p32V_m40C: -0.026402 ns (at least 0), ref_data[16] to u_input/references[16]$_DFF_P_/D;
+            4 of 8703 endpoints miss, by 0.08647 ns in all
+    SIGNOFF FAIL tsc_rx (not signed off): 28 passed; failed: slack
+
+The new minimum budget of -0.2 ns on the broadcast inputs was met by the flow's hold repair on its own estimate, but sign-off
+picks the reference register of the port delays on its own extraction, and that register clocked 0.07 ns before the input
+register of ``ref_data[16]``. The input went straight from its port buffer to the register, with no hold delay.
+
+The tree and routing stages now add 0.10 ns of hold uncertainty at the clock pins of the registers that data inputs reach, as
+they already did for the SRAM clock pins (commit 4cf664b). Run ``rxfix`` rebuilt the partition alone with that flow, from
+floorplan to GDS, on ``final2``'s synthesis, and timed it in sign-off (``--only timing``, every mode at both corners):
+
+======================================  ==========  ==========
+figure                                  final2      rxfix
+======================================  ==========  ==========
+setup, worst mode and corner            +0.793 ns   +0.785 ns
+hold, worst mode and corner             -0.026 ns   +0.051 ns
+utilization (routed)                    53.5%       53.7%
+clock latency, mean (slow, nominal)     1.844 ns    1.844 ns
+======================================  ==========  ==========
+
+The partition's other figures on ``final2``: power 18.0 mW, IR drop, DRC, LVS, antennas, equivalence, crossings, the bench,
+coverage and gatesim all passed.
+
+Top
+---
+
+The top was built on that partition with the partition clock trunk. Its clock tree balanced in 16 rounds towards 2.882 ns,
+and at global route setup was +0.237 ns and hold +0.034 ns, with no overflow and the four partition clock pins within 0.007 ns.
+The clock balance stage on the extracted routes took out one balance buffer ahead of a late leaf, added 659 buffers on 411
+leaves, and predicted a nominal skew of 0.220 ns over both levels. Its second routing was still repairing limits (14 nets in
+the first round) when the session ended, so the top has no sign-off and no flat timing on this run.
+
+Not covered
+-----------
+
+``make signoff`` of ``final2`` was stopped once both levels had their GDS, because its sign-off and own checks could not
+finish before the session's end. They were run beside it on its databases instead, as far as they got, and the rows of the
+run table say which. No full ``make signoff`` has run with the partition's hold fix, so the design is not signed off.
