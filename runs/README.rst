@@ -31,7 +31,8 @@ final   46fdaf5   both      clock change, stopped  n/a         n/a      n/a     
 final2  0e6439e   tsc_rx    clock balance, route   +0.139      0        +0.051      0         0       53.5%
 final2  0e6439e   tsc_rx    sign-off, FAIL         +0.793      0        -0.026      0         0       53.5%, hold at 4 inputs
 rxfix   4cf664b   tsc_rx    sign-off timing, pass  +0.785      0        +0.051      0         n/a     53.7%
-final2  0e6439e   tsc_top   clock change, stopped  +0.237      0        +0.034      0         n/a     nominal 0.220 predicted
+final2  0e6439e   tsc_top   clock change, route    n/a         n/a      n/a         0         0       nominal 0.220 predicted
+final2  0e6439e   both      flat timing            +0.793      0        +0.008      n/a       n/a     skew 0.694 ns, 0.373 nominal
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the

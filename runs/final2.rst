@@ -45,12 +45,26 @@ Top
 The top was built on that partition with the partition clock trunk. Its clock tree balanced in 16 rounds towards 2.882 ns,
 and at global route setup was +0.237 ns and hold +0.034 ns, with no overflow and the four partition clock pins within 0.007 ns.
 The clock balance stage on the extracted routes took out one balance buffer ahead of a late leaf, added 659 buffers on 411
-leaves, and predicted a nominal skew of 0.220 ns over both levels. Its second routing was still repairing limits (14 nets in
-the first round) when the session ended, so the top has no sign-off and no flat timing on this run.
+leaves, and predicted a nominal skew of 0.220 ns over both levels. Its second routing repaired limits in three rounds (14, 1
+and 0 nets) and ended with 0 router markers and 0 antenna nets.
+
+Sign-off's extraction of the top (``--only parasitics``) and flat timing of both levels then ran beside the stopped make::
+
+    FLAT clk_core  all      19368     2.875     3.569     3.282     0.694     0.373  FAIL
+    FLAT clk_core  top       2204     2.973     3.569     3.366     0.596     0.270  PASS
+    FLAT clk_core  u_rx0     4291     2.875     3.368     3.261     0.493     0.182  PASS
+    FLAT clk_core  u_rx3     4291     2.888     3.383     3.275     0.495     0.182  PASS
+    FLAT FAIL budgets: u_rx3 res output max overrun by 0.203 ns at u_rx3/res_valid
+
+The four partitions now lie within 0.024 ns of each other, against 0.16 ns on run ``eco``. The miss moved to the top's own
+registers: their latest arrival is 0.17 ns after the partitions' latest, so the second routing made the late leaves later than
+the stage had predicted from the first routing. The same late capture of the results at the top overruns the results' setup
+budget of ``u_rx0`` and ``u_rx3`` (-0.095 and -0.203 ns). Setup is +0.793 ns, hold +0.008 ns at the fast corner in every mode,
+insertion 3.569 ns and skew with OCV 0.694 ns, all met. Every other budget group passes, the minima by at least 0.200 ns.
 
 Not covered
 -----------
 
 ``make signoff`` of ``final2`` was stopped once both levels had their GDS, because its sign-off and own checks could not
-finish before the session's end. They were run beside it on its databases instead, as far as they got, and the rows of the
-run table say which. No full ``make signoff`` has run with the partition's hold fix, so the design is not signed off.
+finish before the session's end. Sign-off of the partition, extraction of the top and flat timing were run beside it on its
+databases instead. The top's full sign-off and the own checks other than flat timing did not run. No full ``make signoff`` has run with the partition's hold fix, so the design is not signed off.

@@ -1,5 +1,5 @@
-Partition port budgets in flat timing (run eco)
-==========================================================
+Partition port budgets in flat timing (runs eco and final2)
+===========================================================
 
 The receive partition is signed off against the input and output delays of ``constraints/tsc_rx.MODE.sdc``, counted from
 the mean clock arrival at its registers. The requirements ask for budgets that hold in all four placed positions. Until run
@@ -89,10 +89,11 @@ built and signed off again with them in the next full rebuild:
 After
 -----
 
-Not measured yet. Run ``final2`` built the partition with the new budgets but was stopped before its top was routed again.
-On run ``eco``'s layout, func with the new budgets passes every group in every instance, the least margin +0.035 ns on
-``u_rx3/adc_data[15]`` behind one of the top's delay cells, which a top built on the new partition no longer needs. Boundary
-hold at the fast corner on that layout runs from 0.074 ns (``u_rx0``, ``ref``) to 0.518 ns (``u_rx2``, ``scan`` in).
+On run ``final2``, the first layout built with the new budgets (flat timing beside its stopped make, every mode), every group
+passes in all four instances but one. The results' setup budget of 2.0 ns is overrun at ``u_rx0`` by 0.095 ns and at ``u_rx3``
+by 0.203 ns (``res_valid``), because the top's capture registers of the results clock late (see ``final2.rst``). The least
+margins of the other groups are +0.794 ns (ADC), +1.096 ns (broadcast) and +1.032 ns (scan), and every minimum passes by at
+least 0.200 ns.
 
 Test of the check
 -----------------

@@ -46,11 +46,14 @@ route, nominal
 balance buffers in the tree stage                             16 rounds
 clock change: buffers added / taken out     369 / 0           659 / 1
 clock change: predicted nominal skew        0.30 (target)     0.220 ns
-flat nominal skew                           0.351 ns          not measured
+flat nominal skew                           0.351 ns          **0.373 ns**
+partitions' flops, spread of their means    0.185 ns          0.027 ns
 ==========================================  ================  ================
 
-Run ``final2`` was stopped before its top had finished its second routing, so its flat timing, which gives the closing
-figures, did not run (see ``final2.rst``).
+The trunk did what it was built for: the four partitions now lie within 0.024 ns of each other. The nominal skew still misses,
+because the top's own latest registers arrive 0.17 ns after the partitions' latest once the top is routed a second time, where
+the clock balance stage had predicted them inside the window. Closing it needs the stage to judge the late leaves on the
+second routing, or the top's branches aimed further ahead of the partitions (see ``final2.rst``).
 
 Not covered
 -----------

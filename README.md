@@ -1,9 +1,9 @@
 # Brill-TSC
 
 **Not signed off, and release 1.0 is not made.** The full rebuild at commit 0e6439e (run `final2`) missed hold at the fast
-corner in the receive partition by 0.026 ns at four input registers, after the partition's port budgets were derived again.
-The flow fix is in (commit 4cf664b), and the partition alone passes timing with it (run `rxfix`), but no full `make signoff`
-has run with it yet. Everything else below is from run `final2` unless a row names another run.
+corner in the receive partition by 0.026 ns at four input registers, and its flat timing read 0.373 ns of nominal skew
+against the plan's 0.35 ns, with the results' setup budget overrun at two instances. The hold fix is in (commit 4cf664b),
+and the partition alone passes timing with it (run `rxfix`). The skew and budget misses are still open. Everything else below is from run `final2` unless a row names another run.
 
 Brill-TSC is the touch scan processor of an automotive display controller, in IHP SG13G2 at 115.2 MHz. It drives 32 TX lines
 with a tone at two frequencies at once, demodulates 64 RX channels from four AFE slices, and fuses each node's two magnitudes
@@ -24,12 +24,12 @@ levels, before the partition clock trunk and the new partition budgets.
 | `clk_core` 115.2 MHz, setup, partition | slack >= 0 | +0.793 ns | final2, `signoff` tsc_rx |
 | hold at the fast corner, partition | slack >= 0 | **-0.026 ns at 4 input registers**; +0.051 ns with the flow's fix, partition alone | final2; rxfix, `signoff --only timing` |
 | `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.408 ns, +0.024 ns | eco, `signoff` tsc_top |
-| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.214 ns, +0.024 ns | eco, `make flat-timing` |
-| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.87 ns (latest, with OCV) | eco, `make flat-timing` |
-| skew over both levels, with OCV | 0.8 ns | 0.702 ns | eco, `make flat-timing` |
-| skew over both levels, nominal (plan, review R8) | 0.35 ns | 0.351 ns on run eco; 0.220 ns predicted by run final2's clock balance stage, whose flat timing has not run | eco, `make flat-timing`; final2, `flow/eco.tcl` |
+| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.793 ns, +0.008 ns | final2, flat timing |
+| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.569 ns (latest, with OCV) | final2, flat timing |
+| skew over both levels, with OCV | 0.8 ns | 0.694 ns | final2, flat timing |
+| skew over both levels, nominal (plan, review R8) | 0.35 ns | **0.373 ns** (partitions 0.182 ns each and within 0.024 ns of each other; the top's own registers 0.270 ns) | final2, flat timing |
 | partition clock pins, nominal spread | | 0.007 ns at global route (run eco: 0.050 ns there, 0.16 ns once routed) | final2, routing stage |
-| partition port budgets in all four positions | the partition's constraints | the first budgets overran on run eco's layout (ADC down to -0.865 ns); the derived ones pass in func on that layout, least margin +0.035 ns, and are not yet measured on a layout built with them | eco, `make flat-timing` |
+| partition port budgets in all four positions | the partition's constraints | **results' setup overrun at `u_rx0` and `u_rx3` by 0.095 and 0.203 ns**; every other group passes, least margin +0.794 ns, minima at least +0.200 ns (the first budgets had overrun by up to 0.865 ns on run eco) | final2, flat timing |
 | ADC inputs 3.9 ns, TX outputs 3.5 ns, DMA 4.7 ns, APB 10 ns | locked budgets | met: the sdc, constrained and slack checks pass | eco, `signoff` tsc_top |
 | partition utilization | 53% | 53.5% routed (53.7% with the hold fix) | final2, rxfix |
 | channels between partitions | 40 um | 40.00 um, all R0 | eco, `make check-channels` |
@@ -69,6 +69,10 @@ Open (each stands in `signoff/pending` with its figure):
   `u_input/references[16]` the worst). The flow now gives the registers behind the data inputs 0.10 ns more hold margin
   (commit 4cf664b), and the partition rebuilt alone with it meets hold at +0.051 ns (run `rxfix`), but no full rebuild has run
   with it.
+- `flat_timing`: on run `final2` the nominal skew over both levels is 0.373 ns against 0.35 ns. The four partitions now lie within
+  0.024 ns of each other, but the top's latest registers arrive 0.17 ns after the partitions' latest once the top is routed a
+  second time, where the clock balance stage had predicted 0.220 ns. The same late capture overruns the results' setup budget
+  of `u_rx0` and `u_rx3` by 0.095 and 0.203 ns.
 - `make_signoff`: no `make signoff` has completed since the partition budgets and the top's clock trunk changed. Run `final2`
   reached GDS at both levels and was stopped there at the session's end. Its top sign-off and own checks ran beside it only in
   part (see `runs/final2.rst`).
