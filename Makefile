@@ -250,13 +250,15 @@ views: gds-rx gds-top
 # still runs such a line
 SIGNOFF_CHECKS := check-xsim check-scan flat-timing test-flat-budget ir-sum check-tm2 test-tm2 check-channels
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: gds-rx gds-top
 	rm -f $(SIGNOFF_FAILED)
 	for level in tsc_rx tsc_top; do \
 	  echo "== signoff run signoff/$$level.toml"; \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) || echo "$$level" >> $(SIGNOFF_FAILED); \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "$$level" >> $(SIGNOFF_FAILED); \
 	done
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; \

@@ -38,9 +38,11 @@ set broadcast [get_ports {ref_data[*] seq_* cfg_*}]
 set_input_delay {*}$core -max 2.0 $broadcast
 set_input_delay {*}$core -min -0.2 $broadcast
 
-# Results to the top's registers
+# Results to the top's registers. res_valid enables the clock gate of the top's result registers, which sits ahead of
+# the gated branch's balance buffers: its clock arrives about 1.9 ns before the partition's registers at the slow corner,
+# and the top side took up to 2.2 ns in run final2. The partition drives every result from a register
 set results [get_ports {res_*}]
-set_output_delay {*}$core -max 2.0 $results
+set_output_delay {*}$core -max 3.0 $results
 set_output_delay {*}$core -min -0.2 $results
 
 # Scan chains, which cross the top from its north edge without a register

@@ -150,7 +150,9 @@ partition ports             max (ns)    min (ns)    derivation
                                                     the partition's registers
 ``ref_data``, ``seq_*``,    2.0         -0.2        clock to output of a top register by the north edge and up to 150 um
 ``cfg_*``                                           of wire with one buffer
-``res_*`` (outputs)         2.0         -0.2        setup of the top register by the north edge and the wire to it
+``res_*`` (outputs)         3.0         -0.2        gating setup at the clock gate of the top's result registers by the
+                                                    north edge, whose clock arrives about 1.9 ns before the partition's
+                                                    registers, and the wire to it
 ``scan_in``, ``scan_out``   3.5         -0.2        the top's 1.7 ns and up to 1.8 ns of wire and buffers from the north
                                                     edge
 ==========================  ==========  ==========  ======================================================================

@@ -131,7 +131,10 @@ change on the extracted wires (``flow/eco.tcl``):
 - The routed level is extracted with the kit's rules and its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
   one, as sign-off does.
 - At the top, the partitions' flops are placed at their clock pin's arrival plus the partition's own latency, which
-  ``flow/rx_latency.tcl`` measures on the routed partition in the same way, not from its Liberty view.
+  ``flow/rx_latency.tcl`` measures on the routed partition in the same way, not from its Liberty view, with its clock port
+  driven by a ``sg13g2_buf_16`` as the trunk drives it. Measured with the constraints' ``sg13g2_buf_4`` on the port instead,
+  as up to run ``final2``, the latency read 0.118 ns long (1.844 against 1.725 ns mean), and the top, balanced to it, clocked
+  its registers that much after the partitions' flops in flat timing.
 - A leaf whose latest sink lies above the window loses a balance buffer of the tree stage ahead of it, where every sink
   behind that buffer stays inside the window without it. In trial run ``htree3`` two frame SRAMs and one DMA capture group
   ended 0.16 ns above the window, and taking out five such buffers brought the predicted nominal skew from 0.376 ns to
@@ -206,7 +209,10 @@ partition ports             max (ns)     min (ns)     derivation
                                                       the path
 ``ref_data``, ``seq_*``,    2.0          -0.2         clock to output of a top register (0.5 ns slow) and up to 150 um
 ``cfg_*``                                             of wire with one buffer (0.5 ns), with margin for skew between levels
-``res_*`` (output)          2.0          -0.2         setup of the top register by the north edge and the wire to it
+``res_*`` (output)          3.0          -0.2         gating setup at the clock gate of the top's result registers by the
+                                                      north edge, which sits ahead of its branch's balance buffers, so
+                                                      its clock arrives about 1.9 ns before the partition's registers;
+                                                      2.0 ns until run ``final2`` overran it by up to 0.203 ns
 ``scan_in``, ``scan_out``   3.5          -0.2         the top's 1.7 ns and up to 1.8 ns of wire and buffers between the
                                                       north edge and the partition, since the chains pass through the
                                                       top without a register

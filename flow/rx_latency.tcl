@@ -3,12 +3,17 @@
 # Times the partition alone at the slow corner, with its wires extracted and scaled as sign-off scales them at that
 # corner (capacitance x1.12), and writes the earliest, mean and latest arrival of clk_core at its flop and SRAM clock
 # pins, without derates, to RESULTS/rx_latency.txt. The top's clock ECO balances its own registers to this window.
+#
+# The clock port is driven as the top drives each partition clock pin, by a buf_16 of the partition clock trunk. The
+# constraints' buf_4 on every input made the latency 0.135 ns longer than flat timing found in run final2, and the top,
+# balanced to it, clocked its own registers that much late.
 
 source [file dirname [info script]]/setup.tcl
 read_physical
 read_db $::env(RESULTS)/6_final.odb
 set ::env(TEST_PINS) held
 read_constraints
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports clk_core]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 

@@ -44,7 +44,7 @@ input_ns = [-0.2, 2.0]
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-output_ns = [-0.2, 2.0]
+output_ns = [-0.2, 3.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -3,7 +3,11 @@
 **Not signed off, and release 1.0 is not made.** The full rebuild at commit 0e6439e (run `final2`) missed hold at the fast
 corner in the receive partition by 0.026 ns at four input registers, and its flat timing read 0.373 ns of nominal skew
 against the plan's 0.35 ns, with the results' setup budget overrun at two instances. The hold fix is in (commit 4cf664b),
-and the partition alone passes timing with it (run `rxfix`). The skew and budget misses are still open. Everything else below is from run `final2` unless a row names another run.
+and the partition alone passes timing with it (run `rxfix`). The skew miss came from the partition latency that the top's
+clock tree balances to: measured with the constraints' `sg13g2_buf_4` on the clock port, it read 0.118 ns longer than flat
+timing, so the top clocked its registers that much late. It is now measured with the trunk's `sg13g2_buf_16` on the port,
+and the results' budget is 3.0 ns (the floorplan document, section Port budgets). The pending list is emptied for the
+rebuild that judges these fixes (run `final3`). Everything else below is from run `final2` unless a row names another run.
 
 Brill-TSC is the touch scan processor of an automotive display controller, in IHP SG13G2 at 115.2 MHz. It drives 32 TX lines
 with a tone at two frequencies at once, demodulates 64 RX channels from four AFE slices, and fuses each node's two magnitudes
