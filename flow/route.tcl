@@ -81,7 +81,9 @@ set_clock_uncertainty -hold 0.15 [get_pins -of_objects [get_cells -hier -filter 
 # partition 0.026 ns short of hold
 set input_clock_pins [input_register_clock_pins {adc_data* adc_sync ref_data* seq_* cfg_* scan_in* paddr* psel penable pwrite pwdata* dma_ready}]
 if {[llength $input_clock_pins] > 0} { set_clock_uncertainty -hold 0.15 $input_clock_pins }
-repair_timing -hold -hold_margin 0.05
+# A margin of 0.08 ns on the global routes: with 0.05 ns, a scan path inside the top of run final2 met hold at the fast
+# corner by only 0.008 ns in flat timing on sign-off's extraction
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/grt_congestion_repair.rpt
 
