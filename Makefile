@@ -241,7 +241,7 @@ include flow/handoff.mk
 include flow/libcmp.mk
 
 .PHONY: views
-views: gds-rx gds-top
+views: gds-rx gds-top views-top
 	$(MAKE) --no-print-directory handoff
 
 # Sign-off: both levels to GDS, the command on each level, then the project's own checks.
@@ -254,7 +254,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff.failed
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: gds-rx gds-top
+signoff: gds-rx gds-top views-top
 	rm -f $(SIGNOFF_FAILED)
 	for level in tsc_rx tsc_top; do \
 	  echo "== signoff run signoff/$$level.toml"; \

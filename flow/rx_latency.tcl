@@ -5,7 +5,7 @@
 # pins, without derates, to RESULTS/rx_latency.txt. The top's clock ECO balances its own registers to this window.
 #
 # The clock port is driven as the top drives each partition clock pin, by a buf_16 of the partition clock trunk. The
-# constraints' buf_4 on every input made the latency 0.135 ns longer than flat timing found in run final2, and the top,
+# constraints' buf_4 on every input made the latency 0.118 ns longer than flat timing found in run final2, and the top,
 # balanced to it, clocked its own registers that much late.
 
 source [file dirname [info script]]/setup.tcl

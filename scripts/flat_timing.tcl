@@ -23,7 +23,7 @@ set corner $::env(FLAT_CORNER)
 set partitions {u_rx0 u_rx1 u_rx2 u_rx3}
 set insertion_limit_ns 5.0
 set skew_limit_ns 0.8
-# The plan's budget for the tree itself, without derates (architecture, clock tree table; review R8)
+# The specification's budget for the tree itself, without derates (section Clock tree; review R8)
 set nominal_skew_limit_ns 0.35
 set derate 0.05
 set failures {}

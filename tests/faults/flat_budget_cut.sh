@@ -3,17 +3,19 @@
 #
 # Usage: tests/faults/flat_budget_cut.sh [COPY] [cut|unreadable]
 # Writes a copy of constraints/ for scripts/flat_timing.py --sdc-dir COPY. With cut (the default), the setup budget of
-# res_* in tsc_rx.func.sdc drops from 2.0 ns to 0.5 ns, below the 0.9 to 1.5 ns that flat timing of run eco measures
-# in every instance. With unreadable, the same line gains an option that the budget reader does not take.
+# res_* in tsc_rx.func.sdc drops to 0.5 ns, below the 1.8 to 2.2 ns that the top's side took in run final2. With
+# unreadable, the same line gains an option that the budget reader does not take.
 
 set -euo pipefail
 copy=${1:-build/checks/faults/flat_budget/constraints}
 kind=${2:-cut}
-line='set_output_delay {*}$core -max 2.0 $results'
+# Find the budget line, whatever its figure
+line=$(grep -xE 'set_output_delay \{\*\}\$core -max [0-9.]+ \$results' constraints/tsc_rx.func.sdc || true)
+budget=$(awk '{ print $4 }' <<< "$line")
 
 case $kind in
     cut) changed='set_output_delay {*}$core -max 0.5 $results' ;;
-    unreadable) changed='set_output_delay {*}$core -max 2.0 -network_latency_included $results' ;;
+    unreadable) changed="set_output_delay {*}\$core -max $budget -network_latency_included \$results" ;;
     *) echo "unknown fault '$kind', expected cut or unreadable" >&2; exit 2 ;;
 esac
 
@@ -24,7 +26,8 @@ if [[ $(realpath -m "$copy") != $(realpath constraints) ]]; then
 fi
 
 # Change exactly one line, or the fault no longer tests what it says
-count=$(grep -cxF "$line" "$copy/tsc_rx.func.sdc" || true)
+count=0
+[[ -n $line ]] && count=$(grep -cxF "$line" "$copy/tsc_rx.func.sdc" || true)
 if [[ $count != 1 ]]; then
     echo "expected one line '$line' in $copy/tsc_rx.func.sdc, found $count" >&2
     exit 1
