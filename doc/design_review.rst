@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reading concrete cases through it. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. The bench runs are
-described in the verification guide (`verification.rst`).
+described in the verification guide.
 
 First review
 ------------

@@ -2,7 +2,7 @@ Brill-TSC interface
 ===================
 
 This is what you see of Brill-TSC at its ports and registers. The function behind it, with the formats of every arithmetic step,
-is in the specification (`plan.rst`). All times are cycles of the port's clock, at the block's pins.
+is in the specification. All times are cycles of the port's clock, at the block's pins.
 
 Ports of tsc_top
 ----------------

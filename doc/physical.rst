@@ -6,7 +6,7 @@ orientation R0 with one pin order, and the ADC buses enter on the south edge und
 ``adc3`` in the east, followed by the TX code and select. APB, the DMA stream, the clocks, the resets, the test ports and the frame
 interrupt are on the north edge, APB in the west part, the DMA in the east part and ``clk_core`` at the centre.
 
-The partition's size comes from its cell area at the end of routing. The plan's estimate of 0.42 mm2 of cells gave a first
+The partition's size comes from its cell area at the end of routing. The first estimate of 0.42 mm2 of cells gave a first
 outline of 880 x 1,240 um. The first synthesis at ``LANES`` = 2 has 21,081 cells (4,289 flip-flops, ABC's buffers left out) of
 367,200 um2. After scan replacement and repair the placed cells cover 442,100 um2, and the clock tree, hold repair and antenna
 repair bring them to 491,600 um2 in the routed partition, 11.2% more. With the two SRAMs (159,440 um2) the required 53% needs a
@@ -42,7 +42,7 @@ The flow synthesizes each level with its units kept as modules, so the cells of 
 exactly to the level's count. ``make count-units`` repeats that synthesis with the flow's settings and library in a folder of its
 own, and ``flow/count_units.py`` prints the cells without buffers and ties, the flops and the area of each unit. Clock gates count
 with the unit that they serve. The requirements estimate 16,000 cells per partition and 11,000 for the top's own logic, and the
-architecture (section First floorplan) splits the partition's into 3,200 flops and 12,800 other cells. On the frozen RTL
+first floorplan split the partition's into 3,200 flops and 12,800 other cells. On the frozen RTL
 (commit 6c4f05b) the partition gives these figures, whose totals equal the flat counts of 21,081 and 16,711 cells:
 
 ========================  =======  ===========  =======  =============  ==================
@@ -117,11 +117,13 @@ skew over all flops and SRAMs of both       0.8 ns   0.35 ns  0.73 ns
 levels
 ==========================================  =======  =======  =================
 
-With OCV the skew is the latest late arrival less the earliest early arrival, ``4.2 x 1.05 - 3.85 x 0.95 = 0.75`` ns at most, so
+With OCV the skew is the latest late arrival less the earliest early arrival, ``4.0 x 1.05 - 3.65 x 0.95 = 0.73`` ns at most, so
 most of the 0.8 ns goes to the derates and 0.35 ns is left to the tree. Of the nominal 0.35 ns the partition keeps 0.20 ns for
 its own tree. The trunk brings the four partition clock pins within a few picoseconds of each other, and the top balances its own
 registers to the partitions' flops with a target of 0.24 ns. That leaves 0.11 ns for the difference between the measured
-partition latency and flat timing (up to 0.04 ns) and for what a second routing moves (up to 0.06 ns).
+partition latency and flat timing and for what a second routing moves. On run ``final2``'s layout the measured latency, once
+taken with the trunk's driver on the clock port, lay within 0.017 ns of flat timing, and the top's own registers ended within
+0.034 ns of what the clock balance stage had predicted from the first routing.
 
 The tree builder works on placement estimates, and the routed wires differ from them. In the first full run the top's registers
 spread over 0.49 ns once extracted against 0.28 ns estimated, and the partitions' flops arrived 0.2 ns later than their timing

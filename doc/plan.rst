@@ -7,7 +7,7 @@ TX steps. Each node keeps a baseline and a noise variance per frequency, and the
 weights, so that a node whose one frequency is disturbed by conducted noise relies on the other. The design is built in IHP SG13G2
 and runs from one 115.2 MHz clock, with a 50 MHz APB clock for its registers.
 
-The ports and registers are given in the interface description (`interface.rst`), and the placement, clock tree and power grid
+The ports and registers are given in the interface description, and the placement, clock tree and power grid
 in the section on physical design below.
 
 Levels and units

@@ -158,8 +158,8 @@ bank_edge    117,488    power-up in test mode with both resets at their minimum 
                         requires the next frame to be written. ``FRAMES`` and ``TOUCH`` = 4 at the end
 ===========  =========  ================================================================================  ============
 
-The review cases R5, R8, R11 and S3 concern the power grid, the clock tree, the outline and the capture patterns, and are
-covered outside this bench.
+The review cases R5, R8 and R11 concern the power grid, the clock tree and the outline, and are judged by the flow, sign-off
+and flat timing rather than by this bench. S3 needs capture patterns, which have not been generated.
 
 Timed cases
 -----------
@@ -211,6 +211,9 @@ draw         caught   equivalent  set aside   survived
 all          26       1           1           4
 control      20       2           1           0
 ===========  =======  ==========  ==========  ========
+
+A mutant proved equivalent, or set aside because it changes only an SRAM's idle pins, unused reads, the order of words or scan
+mode, is drawn again in its place, so those columns come on top of the 30 and 20 that are judged.
 
 The sync marks lost across a ``core_rst_n`` catch a reset synchronizer of one partition that releases a cycle early: that
 partition's channel-pair counter then runs one pair ahead of the others, and its quarter of the next frame differs. Run

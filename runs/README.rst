@@ -41,18 +41,18 @@ partitions' Liberty views, and the flat row with both netlists and the extracted
 
 Run ``eco`` started from run ``rel``'s databases up to routing, whose inputs are unchanged, and ran the clock balance stage
 and everything after it at both levels with the flow of commit 0cddc48. The top's route row has no slack of its own, since its
-routing session ends with the limit repair and reports no timing after it; sign-off and flat timing give the top's slack. See
-``clock_balance.rst``.
+routing session ends with the limit repair and reports no timing after it; sign-off and flat timing give the top's slack. See the
+record Clock balance after routing.
 
 Runs ``htree1`` to ``htree3`` ran the top from its clock tree on in a scratch folder, on run ``eco``'s placed top and routed
 partition, to try the partition clock trunk, and were stopped once their figures had decided the next change. ``htree1`` ran
 the trunk of commit 7946fc8 before that commit made the tree balance to the partition's measured latency. Their slack is from
-the stage where they stopped. See ``partition_trunk.rst``.
+the stage where they stopped. See the record Partition clock trunk.
 
 Run ``final2`` is ``make signoff`` from an empty build folder at commit 0e6439e. It was stopped once both levels had their GDS,
 and its sign-off ran beside it on its databases with the configuration of commit eb0ea30, which only empties the pending
-list. Run ``rxfix`` rebuilt the partition alone with the hold fix of commit 4cf664b and ran sign-off's timing group on it. See
-``final2.rst``.
+list. Run ``rxfix`` rebuilt the partition alone with the hold fix of commit 4cf664b and ran sign-off's timing group on it. See the
+record Full rebuild at the closure.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout

@@ -9,7 +9,7 @@ which the tree builder can see on placement estimates:
 - The partitions' flops arrive about 0.2 ns later than their timing views say. The views come from nominal RC, while flat
   timing scales capacitance by 1.12 at the slow corner, and the partition's clock pin sees a slower slew at the top.
 
-The partition's own nominal skew was 0.332 ns, which leaves nothing of the plan's 0.35 ns over both levels. Flat timing now
+The partition's own nominal skew was 0.332 ns, which leaves nothing of the specification's 0.35 ns over both levels. Flat timing now
 reports nominal skew beside the OCV figure, and it failed on run ``rel`` (0.393 ns after the first balance of the top alone).
 
 Fix
@@ -40,7 +40,7 @@ partition clock leaves delayed                          69 (71 buffers)
 partition skew, nominal             0.332 ns            0.171 ns
 top clock leaves delayed                                282 (369 buffers)
 flat skew with OCV (limit 0.8 ns)   0.952 ns            0.702 ns
-flat skew nominal (plan 0.35 ns)    0.617 ns            **0.351 ns**
+flat skew nominal (spec 0.35 ns)    0.617 ns            **0.351 ns**
 latest insertion with OCV           3.843 ns            3.870 ns
 flat setup, func slow               +0.209 ns           +0.214 ns
 flat hold, worst mode and corner    +0.003 ns           +0.024 ns
@@ -61,7 +61,7 @@ Flat timing, func at the slow corner, per group::
     flat: clk_core  u_rx2     4291     3.171     3.685     3.603     0.514     0.172  PASS
     flat: clk_core  u_rx3     4291     3.249     3.771     3.689     0.522     0.172  PASS
 
-Skew with OCV is met. Nominal skew misses the plan's 0.35 ns by 1 ps, and the partitions alone already span 0.348 ns: the
+Skew with OCV is met. Nominal skew misses the specification's 0.35 ns by 1 ps, and the partitions alone already span 0.348 ns: the
 top's tree, built again on the balanced partition's views, reaches ``u_rx0``'s clock pin about 0.16 ns after ``u_rx2``'s,
 where run ``rel``'s tree had 0.04 ns between them. The stage balances the top's registers but not the partition clock pins.
 Balancing those as well is the next step; it changes the engineering-change script that the partition also runs, so it needs

@@ -66,5 +66,30 @@ Not covered
 -----------
 
 ``make signoff`` of ``final2`` was stopped once both levels had their GDS, because its sign-off and own checks could not
-finish before the session's end. Sign-off of the partition, extraction of the top and flat timing were run beside it on its
-databases instead. The top's full sign-off and the own checks other than flat timing did not run. No full ``make signoff`` has run with the partition's hold fix, so the design is not signed off.
+finish in the machine time available. Sign-off of the partition, extraction of the top and flat timing were run beside it on its
+databases instead. The top's full sign-off and the own checks other than flat timing did not run. No full ``make signoff`` has
+run with the partition's hold fix, so the design is not signed off.
+
+Fixes after final2
+------------------
+
+==========  ==========================================================================================================
+commit      change
+==========  ==========================================================================================================
+4cf664b     0.10 ns more hold margin at the registers behind the data inputs (the partition's hold miss; run ``rxfix``)
+06b8bb4     ``flow/rx_latency.tcl`` drives the partition's clock port with the trunk's ``sg13g2_buf_16``. With the
+            constraints' ``sg13g2_buf_4`` it had read the partition's latency 0.118 ns long (mean 1.844 against
+            1.725 ns on final2's partition; earliest 1.764 against 1.646 ns, latest 1.946 against 1.828 ns), and the top,
+            balanced to it, clocked its registers that much after the partitions' flops. On final2's top, the top's
+            extraction and sign-off's read the partition clock pins alike (1.397 to 1.423 ns nominal), so the offset
+            was in the latency alone. The clock balance stage, run again on final2's first routing with the new latency,
+            took out six balance buffers ahead of late leaves, added 189 buffers and predicted 0.218 ns nominal skew
+            (not routed).
+06b8bb4     the results' output budget from 2.0 to 3.0 ns. ``res_valid`` enables the clock gate of the top's result
+            registers, which sits ahead of its branch's balance buffers, so its clock arrives about 1.9 ns before the
+            partition's registers. The partition drives every result from a register.
+2bea1ed     hold margin on the global routes from 0.05 to 0.08 ns, since final2's flat hold was +0.008 ns on a scan path
+            of the top (``u_frame_asm/g_port[0].data_q[4]`` to ``u_dma/g_capture[0].data_q[2]``)
+ded8fb5     ``make signoff`` builds the top's views, whose netlist the scan check reads; the fault of the flat budget
+            check finds the results' budget line at any figure
+==========  ==========================================================================================================

@@ -90,8 +90,11 @@ After
 -----
 
 On run ``final2``, the first layout built with the new budgets (flat timing beside its stopped make, every mode), every group
-passes in all four instances but one. The results' setup budget of 2.0 ns is overrun at ``u_rx0`` by 0.095 ns and at ``u_rx3``
-by 0.203 ns (``res_valid``), because the top's capture registers of the results clock late (see ``final2.rst``). The least
+passes in all four instances but one. The results' setup budget of 2.0 ns (now 3.0 ns) is overrun at ``u_rx0`` by 0.095 ns
+and at ``u_rx3`` by 0.203 ns (``res_valid``). ``res_valid`` enables the clock gate of the top's result registers, which sits
+ahead of its branch's balance buffers, so its clock arrives about 1.9 ns before the partition's registers. The partition drives
+every result from a register, so the maximum went to 3.0 ns in the partition's constraints and sign-off configuration
+(commit 06b8bb4), to be judged on the next full rebuild (the record Full rebuild at the closure). The least
 margins of the other groups are +0.794 ns (ADC), +1.096 ns (broadcast) and +1.032 ns (scan), and every minimum passes by at
 least 0.200 ns.
 

@@ -1,7 +1,7 @@
 Partition clock trunk (runs htree1 to htree3, final, final2)
 ============================================================
 
-Run ``eco`` missed the plan's nominal skew of 0.35 ns over both levels by 1 ps. The partitions alone spanned 0.348 ns,
+Run ``eco`` missed the specification's nominal skew of 0.35 ns over both levels by 1 ps. The partitions alone spanned 0.348 ns,
 because the top's tree reached ``u_rx0``'s clock pin about 0.16 ns after ``u_rx2``'s. Each pin was driven by an
 ``sg13g2_buf_2`` that the tree's balancing had left there, and the second routing of the engineering change moved the pin
 arrivals by up to 0.06 ns.
@@ -53,10 +53,10 @@ partitions' flops, spread of their means    0.185 ns          0.027 ns
 The trunk did what it was built for: the four partitions now lie within 0.024 ns of each other. The nominal skew still misses,
 because the top's own latest registers arrive 0.17 ns after the partitions' latest once the top is routed a second time, where
 the clock balance stage had predicted them inside the window. Closing it needs the stage to judge the late leaves on the
-second routing, or the top's branches aimed further ahead of the partitions (see ``final2.rst``).
+second routing, or the top's branches aimed further ahead of the partitions (see the record Full rebuild at the closure).
 
 Not covered
 -----------
 
-The trials ran on run ``eco``'s routed partition, whose budgets were changed afterwards (see ``partition_budgets.rst``);
+The trials ran on run ``eco``'s routed partition, whose budgets were changed afterwards (see the record Partition port budgets in flat timing);
 their figures serve only to compare versions of the top's tree.

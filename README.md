@@ -2,12 +2,14 @@
 
 **Not signed off, and release 1.0 is not made.** The full rebuild at commit 0e6439e (run `final2`) missed hold at the fast
 corner in the receive partition by 0.026 ns at four input registers, and its flat timing read 0.373 ns of nominal skew
-against the plan's 0.35 ns, with the results' setup budget overrun at two instances. The hold fix is in (commit 4cf664b),
+against the specification's 0.35 ns, with the results' setup budget overrun at two instances. The hold fix is in (commit 4cf664b),
 and the partition alone passes timing with it (run `rxfix`). The skew miss came from the partition latency that the top's
 clock tree balances to: measured with the constraints' `sg13g2_buf_4` on the clock port, it read 0.118 ns longer than flat
 timing, so the top clocked its registers that much late. It is now measured with the trunk's `sg13g2_buf_16` on the port,
-and the results' budget is 3.0 ns (the floorplan document, section Port budgets). The pending list is emptied for the
-rebuild that judges these fixes (run `final3`). Everything else below is from run `final2` unless a row names another run.
+and the results' budget is 3.0 ns (the floorplan document, section Port budgets). The routing stage repairs hold with a
+margin of 0.08 ns (commit 2bea1ed), since final2's flat timing met hold by only 0.008 ns on a scan path of the top. The
+pending list is emptied for the rebuild that judges these fixes (run `final3`). Everything else below is from run `final2`
+unless a row names another run.
 
 Brill-TSC is the touch scan processor of an automotive display controller, in IHP SG13G2 at 115.2 MHz. It drives 32 TX lines
 with a tone at two frequencies at once, demodulates 64 RX channels from four AFE slices, and fuses each node's two magnitudes
@@ -31,10 +33,10 @@ levels, before the partition clock trunk and the new partition budgets.
 | `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.793 ns, +0.008 ns | final2, flat timing |
 | clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.569 ns (latest, with OCV) | final2, flat timing |
 | skew over both levels, with OCV | 0.8 ns | 0.694 ns | final2, flat timing |
-| skew over both levels, nominal (plan, review R8) | 0.35 ns | **0.373 ns** (partitions 0.182 ns each and within 0.024 ns of each other; the top's own registers 0.270 ns) | final2, flat timing |
+| skew over both levels, nominal (specification, review R8) | 0.35 ns | **0.373 ns** (partitions 0.182 ns each and within 0.024 ns of each other; the top's own registers 0.270 ns) | final2, flat timing |
 | partition clock pins, nominal spread | | 0.007 ns at global route (run eco: 0.050 ns there, 0.16 ns once routed) | final2, routing stage |
 | partition port budgets in all four positions | the partition's constraints | **results' setup overrun at `u_rx0` and `u_rx3` by 0.095 and 0.203 ns**; every other group passes, least margin +0.794 ns, minima at least +0.200 ns (the first budgets had overrun by up to 0.865 ns on run eco) | final2, flat timing |
-| ADC inputs 3.9 ns, TX outputs 3.5 ns, DMA 4.7 ns, APB 10 ns | locked budgets | met: the sdc, constrained and slack checks pass | eco, `signoff` tsc_top |
+| ADC inputs 3.9 ns, TX outputs 3.5 ns, DMA 4.7 ns, APB 10 ns | the requirements' budgets | met: the sdc, constrained and slack checks pass | eco, `signoff` tsc_top |
 | partition utilization | 53% | 53.5% routed (53.7% with the hold fix) | final2, rxfix |
 | channels between partitions | 40 um | 40.00 um, all R0 | eco, `make check-channels` |
 | static IR drop per rail, both levels | 3% | VDD 0.156%, VSS 0.152% (top 0.106%, partition 0.053%) | eco, `make ir-sum` |
@@ -56,19 +58,17 @@ report, a review or a failing test.
 Closed:
 - the specification, interface and review table (`doc/`), the bit-accurate model and its cases, the RTL of every unit at full size
   with `LANES` = 2, and the bench, whose eleven runs pass on the RTL and on both levels' netlists (gatesim);
-- both levels from synthesis to GDS from an empty build folder with one `make signoff` (run `final2`), the engineering changes
-  included, though that run was stopped at GDS (see Open);
 - the partition clock trunk: the four partition clock pins are driven over a symmetric trunk with a strong buffer by each pin,
-  and lie within 0.007 ns of each other at global route (run `eco`: 0.16 ns once routed); see the floorplan document, section Clock tree, and
-  `runs/partition_trunk.rst`;
-- the partition port budgets, measured in flat timing at all four instances in every mode and derived again where they did not
-  hold (`runs/partition_budgets.rst`);
-- the hand-off views (`make views`): GDS and netlists of both levels, SPEF per corner, SDC per mode, the top's LEF abstract and its
-  Liberty per corner with the clock insertion, checked against each other, with the flat-timing and budget reports beside them;
+  and lie within 0.007 ns of each other at global route and 0.024 ns once routed (run `final2`; run `eco`: 0.050 and 0.16 ns);
+  see the floorplan document, section Clock tree, and `runs/partition_trunk.rst`;
+- the check of the partition port budgets in flat timing, at all four instances in every mode (`runs/partition_budgets.rst`);
+- the scripts of the hand-off views (`make views`): GDS and netlists of both levels, SPEF per corner, SDC per mode, the top's LEF
+  abstract and its Liberty per corner with the clock insertion, checked against each other, with the flat-timing and budget
+  reports beside them; last built on run `eco`'s layout;
 - the integration notes (`doc/integration.rst`) with a pin table generated from the routed top, and the cells of each unit in the
   floorplan document.
 
-Open (each stands in `signoff/pending` with its figure):
+Open (taken off `signoff/pending` so that run `final3` judges the fixes; each goes back with its figure if it still misses):
 - `tsc_rx:slack`: hold at the fast corner -0.026 ns at four input registers in run `final2` (`ref_data[16]` to
   `u_input/references[16]` the worst). The flow now gives the registers behind the data inputs 0.10 ns more hold margin
   (commit 4cf664b), and the partition rebuilt alone with it meets hold at +0.051 ns (run `rxfix`), but no full rebuild has run
@@ -78,8 +78,9 @@ Open (each stands in `signoff/pending` with its figure):
   second time, where the clock balance stage had predicted 0.220 ns. The same late capture overruns the results' setup budget
   of `u_rx0` and `u_rx3` by 0.095 and 0.203 ns.
 - `make_signoff`: no `make signoff` has completed since the partition budgets and the top's clock trunk changed. Run `final2`
-  reached GDS at both levels and was stopped there at the session's end. Its top sign-off and own checks ran beside it only in
-  part (see `runs/final2.rst`).
+  reached GDS at both levels and was stopped there, before its sign-off and own checks had run. Its partition sign-off, the
+  top's extraction and flat timing ran beside it (see `runs/final2.rst`). The results' budget of 3.0 ns has not yet been
+  measured on a layout, and the project's own checks other than flat timing have no recorded result on a current layout.
 - The release 1.0 waits for that run: `signoff run --release` at both levels, the views built from the released databases, and
   the kit's extra DRC rules on the released GDS.
 
@@ -92,6 +93,9 @@ Known weaknesses:
   liberty-vs-flat`), because the partition's setup figures assume a sharp edge at its pins.
 - In flat timing the top's port delays refer to a register chosen among the flops of both levels, about 0.19 ns later than the
   top's own sign-off reference on run `eco`.
+- Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis or decoupling capacitance, power and IR
+  drop from the typical corner and activity without cell delays, clock-pin slew judged at the typical corner only) are listed
+  in the integration notes, section Estimates and known weaknesses.
 
 ## Using the repository
 
@@ -101,18 +105,18 @@ Known weaknesses:
 | `make place` | both levels through detailed placement |
 | `make gds-top` | both levels to GDS, the partition first |
 | `make signoff` | everything to GDS, then `signoff run` on `tsc_rx` and `tsc_top`, then the project's own checks; this is what a release is rebuilt and signed off with |
-| `make views` | the hand-off views of both levels under `build/views/`, from the same databases |
+| `make views` | the hand-off views of both levels under `build/views/`; run it after `make signoff`, whose flat timing it copies. It also writes `doc/pins.rst` again |
 | `make flat-timing` | flat timing of both levels from the sign-off runs' netlists and parasitics, with insertion, skew and the partition budgets per instance |
 | `make liberty-vs-flat` | the top's slow Liberty view against flat timing at one ADC input and one DMA output |
 | `make count`, `make count-units` | trial synthesis at `LANES` = 1 and 2, and the cells of each unit |
 | `python3 model/gen_cases.py` | the bench's cases from the reference model |
 
-`build/` holds every result and is never committed. Make it a link to a roomy folder before you start. A full `make signoff`
-takes about three hours on 4 threads.
+`build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final2` reached GDS
+at both levels in about three hours with `make -j2` on 4 threads a job.
 
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and the
-IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs the few system packages that it needs beyond these.
+`$FLOW_HOME`, OpenSTA (`sta`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), Python 3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs the few system packages that it needs beyond these.
 
 ## Documents
 
