@@ -33,7 +33,7 @@ RX_STITCH := $(RX)/stamps/stitch.$(call hash,$(RX_DPL),flow/stitch_scan.tcl)
 RX_CTS := $(RX)/stamps/cts.$(call hash,$(RX_STITCH),flow/cts.tcl flow/backend_reports.tcl)
 RX_ROUTE := $(RX)/stamps/route.$(call hash,$(RX_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
 RX_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.20
-RX_ECO := $(RX)/stamps/eco.$(call hash,$(RX_ROUTE) $(RX_ECO_SKEW),flow/eco.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
+RX_ECO := $(RX)/stamps/eco.$(call hash,$(RX_ROUTE) $(RX_ECO_SKEW),flow/eco.tcl flow/eco_route.tcl flow/limits_check.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)
 RX_GDS := $(RX)/stamps/gds.$(call hash,$(RX_ECO),flow/gds.py)
 RX_VIEWS := $(RX)/stamps/views.$(call hash,$(RX_GDS),flow/views.tcl)
 RX_LATENCY := $(RX)/stamps/latency.$(call hash,$(RX_ECO),flow/rx_latency.tcl)
@@ -69,7 +69,7 @@ $(RX_ROUTE): | $(RX_CTS)
 
 $(RX_ECO): | $(RX_ROUTE)
 	@echo "== engineering change of tsc_rx"
-	$(call eco_stage,$(RX),$(RX_ECO_ENV),flow/route.tcl)
+	$(call eco_stage,$(RX),$(RX_ECO_ENV),flow/eco_route.tcl)
 	python3 flow/image.py $(RX)/6_final.def $(BUILD)/tsc_rx_route.png $(LEFS) > $(RX)/logs/5_route_image.log 2>&1
 	$(stamp)
 

@@ -1,7 +1,8 @@
-# Routing of the changed top
+# Routing of a changed level
 #
 # Routes as route.tcl does, then repairs in the same session what the new routes broke. The top's long nets to clock-gate
-# enables, SRAM data pins and the broadcast read up to 25% slower on the extracted wires than on the global routes, so they
+# enables, SRAM data pins and the broadcast read up to 25% slower on the extracted wires than on the global routes, and in
+# run final3 an SRAM output of the partition ended 0.45 fF over its 64 fF limit after the second routing, so both levels
 # are checked on the extracted routes and repaired where needed. A new session could not route again: the detailed router
 # cannot read back every wire that it wrote (DRT-1010).
 
@@ -44,7 +45,9 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    $buffer setLocation {*}[[$driver getInst] getLocation]
+    # Place it at the driving pin, since an SRAM's origin can lie far from its output pins
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "LIMITS $name: driver [[[$driver getInst] getMaster] getName] buffered"
     incr added
