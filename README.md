@@ -8,8 +8,10 @@ clock tree balances to: measured with the constraints' `sg13g2_buf_4` on the clo
 timing, so the top clocked its registers that much late. It is now measured with the trunk's `sg13g2_buf_16` on the port,
 and the results' budget is 3.0 ns (the floorplan document, section Port budgets). The routing stage repairs hold with a
 margin of 0.08 ns (commit 2bea1ed), since final2's flat timing met hold by only 0.008 ns on a scan path of the top. The
-pending list is emptied for the rebuild that judges these fixes (run `final3`). Everything else below is from run `final2`
-unless a row names another run.
+pending list is emptied for the rebuild that judges these fixes. Run `final3` (commit ded8fb5) found one more miss in the
+partition: an SRAM output 0.45 fF over its 64 fF limit after the second routing, which the partition's engineering change
+did not check. The partition now uses the top's limit repair after its second routing (commit 185eaa1), and run `final4`
+rebuilds both levels with it. Everything else below is from run `final2` unless a row names another run.
 
 Brill-TSC is the touch scan processor of an automotive display controller, in IHP SG13G2 at 115.2 MHz. It drives 32 TX lines
 with a tone at two frequencies at once, demodulates 64 RX channels from four AFE slices, and fuses each node's two magnitudes
