@@ -33,6 +33,10 @@ final2  0e6439e   tsc_rx    sign-off, FAIL         +0.793      0        -0.026  
 rxfix   4cf664b   tsc_rx    sign-off timing, pass  +0.785      0        +0.051      0         n/a     53.7%
 final2  0e6439e   tsc_top   clock change, route    n/a         n/a      n/a         0         0       nominal 0.220 predicted
 final2  0e6439e   both      flat timing            +0.793      0        +0.008      n/a       n/a     skew 0.694 ns, 0.373 nominal
+final3  ded8fb5   tsc_rx    clock balance, route   +0.139      0        +0.074      0         0       53.9%
+final3  ded8fb5   tsc_rx    sign-off, FAIL         +0.798      0        +0.064      0         0       SRAM output 64.45 fF
+final3  ded8fb5   tsc_top   clock balance, route   +0.366      0        +0.060      0         0       76.9%, 0.212 predicted
+final3  ded8fb5   both      flat timing            +0.550      0        +0.046      n/a       n/a     skew 0.544 ns, 0.231 nominal
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -53,6 +57,9 @@ Run ``final2`` is ``make signoff`` from an empty build folder at commit 0e6439e.
 and its sign-off ran beside it on its databases with the configuration of commit eb0ea30, which only empties the pending
 list. Run ``rxfix`` rebuilt the partition alone with the hold fix of commit 4cf664b and ran sign-off's timing group on it. See the
 record Full rebuild at the closure.
+
+Runs ``final3`` and ``final4`` are ``make signoff`` from an empty build folder on 8 threads a job. ``final3`` was stopped at GDS once
+the partition's sign-off found an SRAM output over its limit; its top was timed flat beside it. See the record Closure rebuilds.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
