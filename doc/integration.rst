@@ -6,9 +6,8 @@ copies of the receive partition ``tsc_rx`` and twelve SRAMs, runs from ``clk_cor
 fed on its TopMetal2 straps. You place it whole, route nothing over it and time it with the views below. What it does at its
 ports and registers is given in the interface description, and how it is built in the specification.
 
-The figures in these notes come from run ``eco``, the last layout that passed sign-off at both levels, unless a table names
-another run. The block is not signed off in its present form (see Known misses), and the notes will be brought to the released
-run.
+The figures in these notes come from run ``final4``, the signed-off layout of release 1.0 (``make signoff`` from an empty build
+folder, SIGNOFF PASS at both levels, and ``make views`` on the same databases).
 
 Views
 -----
@@ -47,18 +46,18 @@ SRAM clock pin of both levels as ``min_clock_tree_path`` and ``max_clock_tree_pa
 views leave out the input drivers because the timing model would otherwise count the clock port's driver into every arc.
 
 The Liberty views are checked against flat timing at one ADC input and one DMA output (``make liberty-vs-flat``), at the slow
-corner with the same conditions on both sides (nominal, no port drivers). On run ``eco``'s layout:
+corner with the same conditions on both sides (nominal, no port drivers). On run ``final4``'s layout:
 
 =================================  ====  ============  =========  ==============
 figure                             edge  Liberty (ns)  flat (ns)  Liberty - flat
 =================================  ====  ============  =========  ==============
-``adc0_data[0]`` setup at the pin  rise  -2.264        -2.203     -0.061
-``adc0_data[0]`` setup at the pin  fall  -2.231        -2.180     -0.050
-``dma_data[0]`` output at 10 fF    rise  4.638         4.595      +0.043
-``dma_data[0]`` output at 10 fF    fall  4.519         4.482      +0.037
+``adc0_data[0]`` setup at the pin  rise  -1.133        -1.087     -0.046
+``adc0_data[0]`` setup at the pin  fall  -1.068        -1.029     -0.039
+``dma_data[0]`` output at 10 fF    rise  4.214         4.165      +0.049
+``dma_data[0]`` output at 10 fF    fall  4.096         4.053      +0.043
 =================================  ====  ============  =========  ==============
 
-The view allows an ADC input 50 to 61 ps later than flat timing does, because the partition's setup figures assume a sharp
+The view allows an ADC input 39 to 46 ps later than flat timing does, because the partition's setup figures assume a sharp
 edge at its pins, so keep that much of the ADC budget in reserve when you time the AFE with the view. At the DMA output the
 view errs on the safe side. Time the view with a propagated clock: with an ideal one, OpenSTA takes the view's minimum clock
 tree path off every setup check. The output tables count the view's own output net in the load, which OpenSTA adds to yours.
@@ -89,25 +88,37 @@ The two clocks are asynchronous in every mode. ``clk_core`` drives the four part
 gives each pin the same cells and wire lengths, and a separate tree for the top's registers and frame SRAMs. Both levels were
 balanced again on their extracted wires (specification, section Clock tree).
 
-The insertion below runs from the pin, driven by an ``sg13g2_buf_4``, to every flop and SRAM clock pin of both levels. It is
-taken from flat timing in func on the extracted wires, with 5% OCV on cells and wires. The earliest is the early arrival, the
-latest the late one, and the skew is the latest less the earliest. The mean over the top's own registers is the reference of
-every port budget.
+The insertion below runs from the pin to every flop and SRAM clock pin of both levels. The first table is flat timing in func
+on the extracted wires, with the pin driven by an ``sg13g2_buf_4`` and 5% OCV on cells and wires. The earliest is the early
+arrival, the latest the late one, and the skew is the latest less the earliest.
 
 ==========  ======  =========  =======  =====  =================  =========  ============
 clock       corner  earliest   latest   mean   mean, top's        skew       skew without
                     (ns)       (ns)     (ns)   registers (ns)     (ns)       OCV (ns)
 ==========  ======  =========  =======  =====  =================  =========  ============
-clk_core    slow    3.168      3.870    3.497  3.422              0.702      0.351
-clk_core    typ     1.962      2.406    2.173  2.134              0.444      0.226
-clk_core    fast    1.297      1.603    1.446  1.438              0.306      0.161
-pclk        slow    0.869      1.032    0.953  0.953              0.163      0.068
-pclk        typ     0.545      0.647    0.598  0.598              0.102      0.043
-pclk        fast    0.363      0.438    0.402  0.402              0.075      0.035
+clk_core    slow    2.856      3.396    3.270  3.258              0.540      0.228
+pclk        slow    0.882      1.058    1.009  1.009              0.176      0.079
 ==========  ======  =========  =======  =====  =================  =========  ============
 
-Balance the AFE capture logic and the fabric's registers to the mean at the top's registers. The registers at the ports of
-``clk_core`` lie within 0.061 ns of that mean at the slow corner, and those of ``pclk`` within 0.038 ns. The requirements limit
+The Liberty views carry the insertion at each corner without derates and with a sharp edge at the pin, as the clock tree paths
+of the rising edge. Apply 5% OCV to them as you do to your own paths (earliest x 0.95, latest x 1.05):
+
+==========  ======  ==============  ==============  ===================  ===================
+clock       corner  earliest,       latest,         earliest with        latest with
+                    nominal (ns)    nominal (ns)    OCV (ns)             OCV (ns)
+==========  ======  ==============  ==============  ===================  ===================
+clk_core    slow    2.847           3.077           2.705                3.231
+clk_core    typ     1.776           1.923           1.687                2.019
+clk_core    fast    1.187           1.283           1.128                1.347
+pclk        slow    0.819           0.898           0.778                0.943
+pclk        typ     0.520           0.571           0.494                0.600
+pclk        fast    0.354           0.390           0.336                0.410
+==========  ======  ==============  ==============  ===================  ===================
+
+Balance the AFE capture logic and the fabric's registers to the mean at the top's registers, which is the reference of every
+port budget (sign-off's figures at the slow corner: 3.103 ns for ``clk_core`` and 0.961 ns for ``pclk``, with the pin driven by
+an ``sg13g2_buf_4``). The registers at the ports of ``clk_core`` lie within 0.078 ns of that mean at the slow corner, and those
+of ``pclk`` within 0.047 ns. The requirements limit
 the latest insertion to 5.0 ns and the skew with OCV to 0.8 ns, both at the slow corner.
 
 Port timing
@@ -135,8 +146,8 @@ scan chain 9           ``scan_in[9]``, ``scan_out[9]``                    pclk  
 
 In capture and shift every clocked port has 10 ns each way with a minimum of 0, a fifth of the 50 ns tester period. The resets,
 ``test_mode`` and ``scan_en`` have no clock. They are bounded at 8.68 ns from the pin, without clock latency and without a hold
-check. Every budget was met at both levels in sign-off, and flat timing over both levels gave +0.214 ns of setup at the slow
-corner and +0.024 ns of hold at the fast corner in func.
+check. Every budget was met at both levels in sign-off, and flat timing over both levels gave +0.551 ns of setup at the slow
+corner and +0.046 ns of hold at the fast corner in func.
 
 The partition is hardened once and placed four times, so its budgets are derived from the top's placement and must hold in
 every position (specification, section Port budgets). Flat timing measures them in place, and the partition budget
@@ -158,7 +169,24 @@ partition ports             max (ns)    min (ns)    derivation
 ==========================  ==========  ==========  ======================================================================
 
 In capture and shift the partition's ports take 12 ns each way with a minimum of -0.2 ns. The partition repairs the hold of
-every minimum itself, so the top puts no delay cell on a path into a partition.
+every minimum itself, so the top puts no delay cell on a path into a partition. Flat timing of run ``final4`` gives these least
+margins, the maximum at the slow corner and the minimum at the fast corner, over every mode:
+
+==========  ==================  ==================  ==================  ==================
+group       ``u_rx0``           ``u_rx1``           ``u_rx2``           ``u_rx3``
+            max / min (ns)      max / min (ns)      max / min (ns)      max / min (ns)
+==========  ==================  ==================  ==================  ==================
+ADC         +0.766 / +0.232     +0.769 / +0.233     +0.785 / +0.221     +0.773 / +0.226
+``ref``     +1.291 / +0.365     +1.448 / +0.361     +1.277 / +0.348     +1.099 / +0.379
+``seq``     +1.297 / +0.378     +1.461 / +0.367     +1.512 / +0.355     +1.176 / +0.392
+``cfg``     +1.194 / +0.361     +1.368 / +0.357     +1.408 / +0.344     +0.745 / +0.319
+``res``     +0.868 / +0.293     +1.022 / +0.253     +1.137 / +0.306     +0.869 / +0.345
+scan in     +1.407 / +0.284     +0.971 / +0.365     +1.059 / +0.347     +1.236 / +0.336
+scan out    +1.479 / +0.501     +1.786 / +0.413     +1.782 / +0.425     +1.542 / +0.527
+==========  ==================  ==================  ==================  ==================
+
+Hold through each partition's boundary at the fast corner is at least 0.299 ns in every instance and mode (``u_rx1``'s
+results).
 
 Power
 -----
@@ -176,12 +204,12 @@ drop below assumes every pin held at its ideal supply.
 ======  =======================  =======================  ===============
 rail    partition (limit 2.0%)   top (limit 1.0%)         sum (limit 3%)
 ======  =======================  =======================  ===============
-VDD     0.050%                   0.106%                   0.156%
-VSS     0.053%                   0.099%                   0.152%
+VDD     0.053%                   0.094%                   0.146%
+VSS     0.047%                   0.105%                   0.152%
 ======  =======================  =======================  ===============
 
 The drops of the two levels add, and together they use about a twentieth of the 3% that the requirements allow. They are static
-drops from the power of the workload at the typical corner, 85.6 mW for the block with 18.1 mW in each partition, and are
+drops from the power of the workload at the typical corner, 86.1 mW for the block with 18.1 mW in each partition, and are
 estimates, because the activity comes from a simulation without cell delays. The drop of the SoC's grid up to the pins comes on
 top of them. The rows hold plain fill cells and no decoupling capacitance, and no dynamic drop was analysed.
 
@@ -278,7 +306,7 @@ Estimates and known weaknesses
 These figures rest on a simplified model and are estimates:
 
 - Power and IR drop, which come from the typical corner alone and from activity without cell delays.
-- Clock-pin slew, which sign-off measures at the typical corner only (63 ps in the partition and 54 ps at the top, against
+- Clock-pin slew, which sign-off measures at the typical corner only (62 ps in the partition and 53 ps at the top, against
   150 ps).
 - The parasitics of the slow and fast corners, which scale one nominal extraction, since the kit's rules are nominal only.
 - The top's own sign-off timing, which sees the partitions through their timing views. Flat timing gives the figure across
@@ -287,14 +315,13 @@ These figures rest on a simplified model and are estimates:
 
 Known misses and weaknesses:
 
-- The block is not signed off. The last full rebuild missed hold at the fast corner by 0.026 ns at four input registers of the
-  partition. The flow has been fixed and the partition alone meets hold with it, but the full rebuild and sign-off with the fix
-  are still to run, so every figure in these notes may still move.
-- The clock figures above are from the last signed-off layout, before the partitions got their own clock trunk. They give 0.351
-  ns of skew without OCV against the 0.35 ns that the specification keeps for the tree. The 0.8 ns limit with OCV is met.
-- The top was checked with the kit's main DRC rules only, and metal density was not checked. The layout holds no metal fill, so
-  the SoC's fill and density checks must cover the macro.
-- No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain.
+- The top's sign-off ran the kit's main DRC rules only, as sign-off does above 10,000 cells, and metal density was not checked.
+  The kit's extra rules were run once on the released GDS outside sign-off (see the run record Closure rebuilds). The layout
+  holds no metal fill, so the SoC's fill and density checks must cover the macro.
+- On run ``final2``'s layout the partition's ``res_valid`` drove about 0.2 pF at the top with a 1.26 ns edge at the slow corner.
+  It was within every limit and budget, but the partition's constraints assume 10 fF on its outputs.
+- No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain on run
+  ``final4``'s netlists.
 - Four mutants of the top survive the testbench. None changes what the pins show under the rules of the specification, but
   one relies on resets of at least the minimum length (verification guide, section Mutants).
 - The hardware does not enforce the frequency grid of the tones, ``FREQ = k x 2^(29 - s)``. Software must keep to it

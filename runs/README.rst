@@ -37,6 +37,13 @@ final3  ded8fb5   tsc_rx    clock balance, route   +0.139      0        +0.074  
 final3  ded8fb5   tsc_rx    sign-off, FAIL         +0.798      0        +0.064      0         0       SRAM output 64.45 fF
 final3  ded8fb5   tsc_top   clock balance, route   +0.366      0        +0.060      0         0       76.9%, 0.212 predicted
 final3  ded8fb5   both      flat timing            +0.550      0        +0.046      n/a       n/a     skew 0.544 ns, 0.231 nominal
+final4  185eaa1   tsc_rx    clock balance, route   +0.139      0        +0.074      0         0       53.9%
+final4  185eaa1   tsc_top   clock balance, route   +0.366      0        +0.060      0         0       76.9%, 0.212 predicted
+final4  185eaa1   tsc_rx    sign-off, PASS         +0.799      0        +0.064      0         0       53.9%, recorded
+final4  185eaa1   tsc_top   sign-off, PASS         +0.532      0        +0.046      0         0       76.9%, recorded
+final4  185eaa1   both      flat timing, PASS      +0.551      0        +0.046      n/a       n/a     skew 0.540 ns, 0.228 nominal
+final4  185eaa1   tsc_rx    release, PASS          +0.799      0        +0.064      0         0       53.9%
+final4  185eaa1   tsc_top   release, PASS          +0.532      0        +0.046      0         0       76.9%
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -59,7 +66,12 @@ list. Run ``rxfix`` rebuilt the partition alone with the hold fix of commit 4cf6
 record Full rebuild at the closure.
 
 Runs ``final3`` and ``final4`` are ``make signoff`` from an empty build folder on 8 threads a job. ``final3`` was stopped at GDS once
-the partition's sign-off found an SRAM output over its limit; its top was timed flat beside it. See the record Closure rebuilds.
+the partition's sign-off found an SRAM output over its limit; its top was timed flat beside it. ``final4`` is release 1.0: its
+sign-off runs recorded their figures, and ``signoff run --release`` passed at both levels on its databases. See the record
+Closure rebuilds.
+
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``) and holds run ``final4``'s
+figures, one row per level and figure. A release run compares its figures with it.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout

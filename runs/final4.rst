@@ -52,3 +52,101 @@ every timing, electrical, power, IR and bench check (setup +0.530 ns, hold +0.04
 ``drc`` because no full run of the partition had judged its GDS: without one, sign-off checks inside the partition, and the
 DRC deck then flags the pins of the partition's SRAMs as off the 5 nm grid (4,096 markers, all inside the kit's SRAM). With a
 passing run of the partition, the top's sign-off leaves the partition's inside to that run, as in run ``eco``.
+
+Run final4
+----------
+
+``final4`` ran at commit 185eaa1 in 9,621 s (2 h 40 min) from an empty build folder, and passed every step:
+
+::
+
+    SIGNOFF PASS tsc_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS tsc_top: 30 passed; not applicable: lock, frozen, rebuilt, record
+    signoff: no sign-off run or project check failed
+
+The partition's second routing found its SRAM output over the limit once more and buffered it (``LIMITS
+sram_read_data2[23]: driver RM_IHPSG13_1P_512x32_c2_bm_bist buffered``, then 0 nets). The partition's latency, measured as the
+top's tree sees it, was 1.654, 1.730 and 1.837 ns (earliest, mean, latest), and the top's tree, routing and clock balance stage
+came out the same as in ``final3`` (predicted nominal skew 0.212 ns). Both sign-off runs wrote their figures to
+``runs/signoff.csv`` (``--record``).
+
+==========================================  ====================  ======================  =====================
+figure                                      limit                 tsc_rx                  tsc_top
+==========================================  ====================  ======================  =====================
+setup, worst mode and corner                slack >= 0            +0.799 ns               +0.532 ns
+hold, worst mode and corner (fast)          slack >= 0            +0.064 ns               +0.046 ns
+utilization                                 53% (partition)       53.9%                   76.9%
+power, workload at typ                                            18.1 mW                 86.1 mW with the four
+                                                                                          partitions
+static IR drop, worse rail                  2% / 1%               0.053%                  0.105%
+clock-pin slew at typ                       150 ps                62 ps                   53 ps
+DRC (kit's main rules), LVS, antennas       clean                 clean                   clean
+==========================================  ====================  ======================  =====================
+
+The project's own checks in the same ``make signoff``:
+
+===================  =========================================================================================  ======
+check                figure                                                                                      result
+===================  =========================================================================================  ======
+check-xsim           four-state reset on the RTL and on both synthesised netlists, 0 unknown values              PASS
+check-scan           all 10 chains shifted through the final netlists, lengths 2,144/2,145 (x4), 2,200, 379      PASS
+flat-timing          every mode at slow and fast: setup +0.551 ns, hold +0.046 ns, insertion 3.396 ns, skew      PASS
+                     0.540 ns with OCV and 0.228 ns without, every partition budget met in all four instances
+test-flat-budget     the check passes ``res_*`` as constrained, fails the budget cut to 0.5 ns and an unread    PASS
+                     line
+ir-sum               VDD 0.146%, VSS 0.152% over both levels, against 3%                                          PASS
+check-tm2            0 TopMetal2 lines within 5 um of a wide line for over 50 um                                PASS
+test-tm2             the check keeps the passing lines and finds the failing pair                               PASS
+check-channels       40.00 um channels, all partitions R0, utilization 53.94%                                   PASS
+===================  =========================================================================================  ======
+
+Flat timing over both levels, func at the slow corner:
+
+::
+
+    FLAT clock     group     pins early_min  late_max late_mean      skew  nom_skew  result
+    FLAT clk_core  all      19368     2.856     3.396     3.270     0.540     0.228  PASS
+    FLAT clk_core  top       2204     2.856     3.356     3.258     0.500     0.190  PASS
+    FLAT clk_core  u_rx0     4291     2.882     3.378     3.265     0.496     0.183  PASS
+    FLAT clk_core  u_rx1     4291     2.883     3.378     3.266     0.496     0.183  PASS
+    FLAT clk_core  u_rx2     4291     2.898     3.396     3.284     0.498     0.183  PASS
+    FLAT clk_core  u_rx3     4291     2.889     3.385     3.273     0.497     0.183  PASS
+    FLAT pclk      all        379     0.882     1.058     1.009     0.176     0.079  PASS
+
+The nominal skew of 0.228 ns lies 0.122 ns under the specification's 0.35 ns, more than the 0.06 ns that a second routing
+moved the pin arrivals in run ``eco``. The four partitions' means lie within 0.019 ns of each other.
+
+Partition budgets in the four positions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Least margin of each group over every mode, the maximum at the slow corner and the minimum at the fast corner (ns):
+
+::
+
+    flat: instance group dir      max mode          min mode     result
+    flat: u_rx0    adc   in     0.766 func        0.232 func     PASS
+    flat: u_rx0    res   out    0.868 func        0.293 func     PASS
+    flat: u_rx1    res   out    1.022 func        0.253 func     PASS
+    flat: u_rx2    adc   in     0.785 func        0.221 func     PASS
+    flat: u_rx3    cfg   in     0.745 func        0.319 func     PASS
+    flat: u_rx3    res   out    0.869 func        0.345 func     PASS
+
+The worst margin per group over the four instances: ADC +0.766/+0.221, broadcast (``ref``, ``seq``, ``cfg``) +0.745/+0.319,
+results +0.868/+0.253, scan +0.971/+0.284 ns. The integration notes give every group and instance.
+
+Hold at the partition boundaries, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst hold slack through each instance's ports at the fast corner in func (the same in capture and shift), run ``eco``
+(before the trunk and the budgets of -0.2 ns) against run ``final4``, in ns:
+
+==========  ============  ============  ============  ============  ============  ============  ============
+instance    ADC in        ``ref`` in    ``seq`` in    ``cfg`` in    ``res`` out   scan in       scan out
+==========  ============  ============  ============  ============  ============  ============  ============
+``u_rx0``   0.076/0.357   0.074/0.518   0.093/0.660   0.085/0.666   0.323/0.443   0.435/0.554   0.404/0.681
+``u_rx1``   0.096/0.357   0.177/0.494   0.172/0.642   0.095/0.638   0.143/0.299   0.487/0.736   0.252/0.520
+``u_rx2``   0.112/0.344   0.180/0.502   0.171/0.627   0.103/0.629   0.113/0.352   0.518/0.703   0.228/0.528
+``u_rx3``   0.109/0.350   0.234/0.547   0.205/0.698   0.098/0.602   0.308/0.570   0.392/0.657   0.384/0.624
+==========  ============  ============  ============  ============  ============  ============  ============
+
+The partition now repairs hold at its inputs down to -0.2 ns itself, so the least boundary hold rose from 0.074 to 0.299 ns.
