@@ -243,6 +243,7 @@ include flow/libcmp.mk
 .PHONY: views
 views: gds-rx gds-top views-top
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory flat-inputs
 
 # Sign-off: both levels to GDS, the command on each level, then the project's own checks.
 # Every step runs even when one before it fails, and the target fails if any did. The

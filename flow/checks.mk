@@ -25,11 +25,25 @@ FLAT_MODES ?= func capture shift
 FLAT_CORNERS ?= slow fast
 FLAT_SDC_DIR ?= constraints
 FLAT_OUT ?= $(CHECKS)/flat
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_INPUTS = --rx-netlist $(FLAT_SIGNOFF)/tsc_rx/layout/final.v --top-netlist $(FLAT_SIGNOFF)/tsc_top/layout/final.v \
+  --rx-spef $(FLAT_SIGNOFF)/tsc_rx/parasitics/CORNER.spef --top-spef $(FLAT_SIGNOFF)/tsc_top/parasitics/CORNER.spef
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-inputs
 flat-timing:
 	env NUM_CORES=$(NUM_CORES) python3 scripts/flat_timing.py $(FLAT_SOURCE) --out $(FLAT_OUT) --modes "$(FLAT_MODES)" \
-	  --corners "$(FLAT_CORNERS)" --sdc-dir $(FLAT_SDC_DIR)
+	  --corners "$(FLAT_CORNERS)" --sdc-dir $(FLAT_SDC_DIR) $(FLAT_INPUTS)
+
+# Copy the sign-off netlists and slow parasitics that flat timing reads, for the release faults: sign-off leaves its own
+# output folder out of the project copies in which it plants them
+FLAT_COPY := $(CHECKS)/flat_inputs
+flat-inputs:
+	for level in tsc_rx tsc_top; do \
+	  mkdir -p $(FLAT_COPY)/$$level/layout $(FLAT_COPY)/$$level/parasitics; \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $(FLAT_COPY)/$$level/layout/; \
+	  cp $(BUILD)/signoff/$$level/parasitics/slow_1p08V_125C.spef $(FLAT_COPY)/$$level/parasitics/; \
+	done
+	ls -l $(FLAT_COPY)/*/*/*
 
 # Port budget check of flat timing, on the constraints and on two damaged copies, func at the slow corner only.
 # Other groups may overrun on the good constraints, so the results group is judged alone there, and every other

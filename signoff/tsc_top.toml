@@ -116,22 +116,22 @@ command = "make check-tm2"
 says = "TM2.bR spacing markers"
 needs = ["build/tsc_top/6_final.gds"]
 
-# Flat timing with 6 ns of source latency on clk_core; it reads the sign-off output of both levels
+# Flat timing with 6 ns of source latency on clk_core; it reads copies of the sign-off output of both levels (make views)
 [[fault]]
 name = "flat_source_latency"
 build = "bash tests/faults/flat_source_latency.sh constraints"
-command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_SIGNOFF=build/checks/flat_inputs"
 says = "clk_core u_rx0: insertion"
-needs = ["build/signoff/tsc_rx/layout/final.v", "build/signoff/tsc_top/layout/final.v", "build/signoff/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/signoff/tsc_top/parasitics/slow_1p08V_125C.spef"]
+needs = ["build/checks/flat_inputs/tsc_rx/layout/final.v", "build/checks/flat_inputs/tsc_top/layout/final.v", "build/checks/flat_inputs/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/checks/flat_inputs/tsc_top/parasitics/slow_1p08V_125C.spef"]
 release = true
 
 # Flat timing with the partition's result budget cut to 0.5 ns, below what the top's side takes
 [[fault]]
 name = "flat_budget_cut"
 build = "bash tests/faults/flat_budget_cut.sh constraints cut"
-command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow"
+command = "make flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_SIGNOFF=build/checks/flat_inputs"
 says = "res output max overrun by"
-needs = ["build/signoff/tsc_rx/layout/final.v", "build/signoff/tsc_top/layout/final.v", "build/signoff/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/signoff/tsc_top/parasitics/slow_1p08V_125C.spef"]
+needs = ["build/checks/flat_inputs/tsc_rx/layout/final.v", "build/checks/flat_inputs/tsc_top/layout/final.v", "build/checks/flat_inputs/tsc_rx/parasitics/slow_1p08V_125C.spef", "build/checks/flat_inputs/tsc_top/parasitics/slow_1p08V_125C.spef"]
 release = true
 
 # View check with one LEF pin turned from input to output
@@ -140,7 +140,7 @@ name = "lef_pin_direction"
 build = "python3 tests/faults/lef_pin_direction.py build/views/tsc_top/tsc_top.lef build/views/tsc_top/tsc_top.lef"
 command = "python3 scripts/check_views.py build/views"
 says = "FAIL pin dma_ready"
-needs = ["build/views"]
+needs = ["build/views", "build/views/tsc_top/tsc_top.gds", "build/views/tsc_top/tsc_top.v", "build/views/tsc_top/tsc_top_slow.spef", "build/views/tsc_top/tsc_top_typ.spef", "build/views/tsc_top/tsc_top_fast.spef", "build/views/tsc_rx/tsc_rx.gds", "build/views/tsc_rx/tsc_rx.v", "build/views/tsc_rx/tsc_rx_slow.spef", "build/views/tsc_rx/tsc_rx_typ.spef", "build/views/tsc_rx/tsc_rx_fast.spef"]
 release = true
 
 # IR sum with the top's drop raised past the share of both levels
