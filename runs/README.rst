@@ -42,8 +42,8 @@ final4  185eaa1   tsc_top   clock balance, route   +0.366      0        +0.060  
 final4  185eaa1   tsc_rx    sign-off, PASS         +0.799      0        +0.064      0         0       53.9%, recorded
 final4  185eaa1   tsc_top   sign-off, PASS         +0.532      0        +0.046      0         0       76.9%, recorded
 final4  185eaa1   both      flat timing, PASS      +0.551      0        +0.046      n/a       n/a     skew 0.540 ns, 0.228 nominal
-final4  185eaa1   tsc_rx    release, PASS          +0.799      0        +0.064      0         0       53.9%
-final4  185eaa1   tsc_top   release, PASS          +0.532      0        +0.046      0         0       76.9%
+final4  54023fd   tsc_rx    release, PASS          +0.799      0        +0.064      0         0       53.9%
+final4  54023fd   tsc_top   release, PASS          +0.532      0        +0.046      0         0       76.9%
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -67,7 +67,8 @@ record Full rebuild at the closure.
 
 Runs ``final3`` and ``final4`` are ``make signoff`` from an empty build folder on 8 threads a job. ``final3`` was stopped at GDS once
 the partition's sign-off found an SRAM output over its limit; its top was timed flat beside it. ``final4`` is release 1.0: its
-sign-off runs recorded their figures, and ``signoff run --release`` passed at both levels on its databases. See the record
+sign-off runs recorded their figures, and ``signoff run --release`` passed at both levels on its databases with the
+configuration of commit 54023fd, which changed only the inputs of the release faults. See the record
 Closure rebuilds.
 
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``) and holds run ``final4``'s

@@ -150,3 +150,57 @@ instance    ADC in        ``ref`` in    ``seq`` in    ``cfg`` in    ``res`` out 
 ==========  ============  ============  ============  ============  ============  ============  ============
 
 The partition now repairs hold at its inputs down to -0.2 ns itself, so the least boundary hold rose from 0.074 to 0.299 ns.
+
+Release
+-------
+
+The views were built from ``final4``'s databases with the hand-off steps of ``make views`` (those that need no flat timing
+beside the top's sign-off run, the rest once ``make signoff`` had ended), and every view check passed:
+
+::
+
+    views: 259 netlist ports against 259 LEF signal pins
+    views: tsc_top/tsc_top_slow.lib: clk_core insertion 2.847 to 3.077 ns rising
+    views: tsc_top.gds: 214 structures, tsc_rx placed 4 times with 519853 elements
+    views: PASS build/views
+    views: PASS the check finds the pin of the wrong direction
+
+``make liberty-vs-flat`` then gave the slow view 39 to 46 ps optimistic at ``adc0_data[0]`` and 43 to 49 ps pessimistic at
+``dma_data[0]`` against flat timing.
+
+The first ``signoff run signoff/tsc_top.toml --release`` on these databases (configuration of commit 185eaa1) failed its
+release-only faults on the clean copy, before any fault was planted:
+
+::
+
+    error lef_pin_direction: the command fails without the fault: views: FAIL 10 faults in build/views
+    error flat_source_latency: the command fails without the fault: make: *** [flow/checks.mk:31: flat-timing] Error 1
+    note: the project is over 3 GB, so its copies lack 82 built files of over 1 MB; a fault's needs = [paths] adds some
+
+The copies in which sign-off plants its faults leave out its own output folder, and past 3 GB every built file of over 1 MB
+that no fault names. The view fault named only the folder, and the flat faults named files in sign-off's output folder. Commit
+54023fd copies the sign-off netlists and slow parasitics that flat timing reads into ``build/checks/flat_inputs`` at ``make
+views``, lets the faults time those copies, and names every large view. Nothing that a build or a sign-off figure depends on
+changed. Both levels were then released again at commit 54023fd on the same databases:
+
+::
+
+    SIGNOFF PASS tsc_top: 31 passed; not applicable: lock, frozen, rebuilt
+    SIGNOFF PASS tsc_rx: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Every check of both levels passed, the release faults among them (7 of 7 at the top), and ``record`` found every main figure
+within 2% of ``runs/signoff.csv``. As sign-off does for a release above 10,000 cells, the top's DRC ran the kit's main rules.
+
+Kit's extra DRC rules on the released GDS
+-----------------------------------------
+
+The kit's DRC (``run_drc.py`` with its extra rules, ``--mp=4 --no_density``) was started on ``final4``'s top GDS (sha256
+34418dbd...c76, the file that ``make views`` copies as ``tsc_top.gds``), outside the release configuration, at 03:23. Unlike
+sign-off, it reads the kit's SRAMs as drawn and does not take the signed-off partition as a black box.
+
+- Its 37 tables of the main rules ended after 26 minutes. 36 gave no marker. ``offgrid`` gave 3,072 ``metal1_pin_Offgrid``
+  markers, every one inside one of the twelve SRAM macros (the eight in the partitions and the four frame SRAMs): the kit's
+  own Metal1 pin shapes of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` lie off the 5 nm grid. These are listed misses; they are in the
+  kit's macro and not in any shape that the flow draws.
+- The deck of the extra rules (``sg13g2_maximal.drc``, deep mode) had given no result when the release was recorded (see the
+  README for how long it had run). Its outcome is not known.

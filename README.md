@@ -1,10 +1,10 @@
 # Brill-TSC
 
-**Release 1.0, signed off.** The design files of the release are commit 185eaa1. Run `final4` built both levels from an empty
-build folder with `make signoff` at that commit: SIGNOFF PASS at `tsc_rx` and `tsc_top`, and every project check passed.
-`signoff run --release` then passed at both levels on the same databases, with nothing open in `signoff/pending`, and `make
-views` built the hand-off views from them. Every figure below is from run `final4` unless a row names another source. Later
-commits change records and documents only.
+**Release 1.0, signed off.** Release 1.0 is commit 54023fd. Run `final4` built both levels from an empty build folder with
+`make signoff` at commit 185eaa1: SIGNOFF PASS at `tsc_rx` and `tsc_top`, and every project check passed. Commit 54023fd
+changes only how the release faults find their inputs, and `signoff run --release` passed at both levels at that commit on
+`final4`'s databases, with nothing open in `signoff/pending`. `make views` built the hand-off views from the same databases.
+Every figure below is from run `final4` unless a row names another source. Later commits change records and documents only.
 
 To rebuild the release from a clean checkout, make `build/` a link to an empty folder and run `make signoff`, then `make views`.
 
@@ -64,8 +64,11 @@ Closed:
 Open: nothing in `signoff/pending`.
 
 Known weaknesses:
-- Sign-off ran the kit's main DRC rules on the top, as it does above 10,000 cells, and density was not checked. The kit's extra
-  rules ran once on the released top GDS outside sign-off (the run record Closure rebuilds gives the outcome).
+- Sign-off ran the kit's main DRC rules on the top, as it does above 10,000 cells, and density was not checked. The kit's DRC
+  with its extra rules was started once on the released top GDS outside sign-off. Its main tables gave 3,072
+  `metal1_pin_Offgrid` markers, all on the kit's own SRAM pin shapes inside the twelve SRAM macros, and nothing else. Its deck
+  of extra rules had not finished after 70 minutes when this release was recorded, so its outcome is unknown (run record
+  Closure rebuilds).
 - Four mutants of the top survive; three change nothing at the pins and the fourth only with a reset shorter than the
   specification allows (see the verification document).
 - In flat timing the top's port delays refer to a register chosen among the flops of both levels, about 0.19 ns later than the
