@@ -123,7 +123,8 @@ its own tree. The trunk brings the four partition clock pins within a few picose
 registers to the partitions' flops with a target of 0.24 ns. That leaves 0.11 ns for the difference between the measured
 partition latency and flat timing and for what a second routing moves. On run ``final2``'s layout the measured latency, once
 taken with the trunk's driver on the clock port, lay within 0.017 ns of flat timing, and the top's own registers ended within
-0.034 ns of what the clock balance stage had predicted from the first routing.
+0.034 ns of what the clock balance stage had predicted from the first routing. In the released run ``final4`` the stage
+predicted 0.212 ns and flat timing read 0.228 ns.
 
 The tree builder works on placement estimates, and the routed wires differ from them. In the first full run the top's registers
 spread over 0.49 ns once extracted against 0.28 ns estimated, and the partitions' flops arrived 0.2 ns later than their timing
