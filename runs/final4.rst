@@ -198,9 +198,15 @@ The kit's DRC (``run_drc.py`` with its extra rules, ``--mp=4 --no_density``) was
 34418dbd...c76, the file that ``make views`` copies as ``tsc_top.gds``), outside the release configuration, at 03:23. Unlike
 sign-off, it reads the kit's SRAMs as drawn and does not take the signed-off partition as a black box.
 
-- Its 37 tables of the main rules ended after 26 minutes. 36 gave no marker. ``offgrid`` gave 3,072 ``metal1_pin_Offgrid``
-  markers, every one inside one of the twelve SRAM macros (the eight in the partitions and the four frame SRAMs): the kit's
-  own Metal1 pin shapes of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` lie off the 5 nm grid. These are listed misses; they are in the
-  kit's macro and not in any shape that the flow draws.
-- The deck of the extra rules (``sg13g2_maximal.drc``, deep mode) had given no result when the release was recorded (see the
-  README for how long it had run). Its outcome is not known.
+- It ended after 4,583 s (76 minutes, 8.1 GB peak), with one rule violated:
+
+  ::
+
+      Violated rules are : {'metal1_pin_Offgrid'}
+
+- The 3,072 ``metal1_pin_Offgrid`` markers all lie inside SRAM macros, as a script over the marker database and both levels'
+  DEF placements found: 2,048 in the four frame SRAMs of the top and 1,024 in the partition's two SRAMs, which repeat in each
+  of the four instances. The kit's own Metal1 pin shapes of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` lie 1 nm off the 5 nm grid
+  (for example 2,890.169 um in x). These are listed misses; they are in the kit's macro, which sign-off takes as a black
+  box, and in no shape that the flow draws.
+- The extra rules (``sg13g2_maximal.drc``, deep mode, 76 minutes) and every other table of the main rules gave no marker.

@@ -65,10 +65,9 @@ Open: nothing in `signoff/pending`.
 
 Known weaknesses:
 - Sign-off ran the kit's main DRC rules on the top, as it does above 10,000 cells, and density was not checked. The kit's DRC
-  with its extra rules was started once on the released top GDS outside sign-off. Its main tables gave 3,072
-  `metal1_pin_Offgrid` markers, all on the kit's own SRAM pin shapes inside the twelve SRAM macros, and nothing else. Its deck
-  of extra rules had not finished after 70 minutes when this release was recorded, so its outcome is unknown (run record
-  Closure rebuilds).
+  with its extra rules ran once on the released top GDS outside sign-off (76 minutes). It found one rule violated: 3,072
+  `metal1_pin_Offgrid` markers, all on the kit's own SRAM pin shapes (1 nm off the 5 nm grid) inside the twelve SRAM macros.
+  These are listed misses in the kit's macro; the extra rules gave no other marker (run record Closure rebuilds).
 - Four mutants of the top survive; three change nothing at the pins and the fourth only with a reset shorter than the
   specification allows (see the verification document).
 - In flat timing the top's port delays refer to a register chosen among the flops of both levels, about 0.19 ns later than the
