@@ -72,6 +72,8 @@ Known weaknesses:
   specification allows (see the verification document).
 - In flat timing the top's port delays refer to a register chosen among the flops of both levels, about 0.19 ns later than the
   top's own sign-off reference on run `eco`.
+- In the repository, `make place` and `make ci` write the placement pictures into `runs/`, so they change the checkout;
+  `make clean` leaves the check folders under `build/`; and the early runs R1, R2 and S1 share their names with review cases.
 - Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis or decoupling capacitance, power and IR
   drop from the typical corner and activity without cell delays, clock-pin slew judged at the typical corner only) are listed
   in the integration notes, section Estimates and known weaknesses.
