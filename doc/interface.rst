@@ -4,6 +4,9 @@ Brill-TSC interface
 This is what you see of Brill-TSC at its ports and registers. The function behind it, with the formats of every arithmetic step,
 is in the specification. All times are cycles of the port's clock, at the block's pins.
 
+This description is of release 1.1, which adds an interrupt on a dropped frame. Release 1.0 differs only in that ``CTRL`` has no
+``ovr_irq_en`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and ``CTRL.irq_en`` alone) and ``ID`` reads 0x5453_4301.
+
 Ports of tsc_top
 ----------------
 
@@ -27,7 +30,8 @@ port                 dir    width   clock       function
 ``prdata``           out    32      pclk        APB read data, valid in the access phase
 ``pready``           out    1       pclk        1 in the access phase, 0 while ``pclk`` logic is in reset
 ``pslverr``          out    1       pclk        error response, valid in the access phase
-``irq_frame``        out    1       pclk        frame interrupt, ``STATUS.irq`` and ``CTRL.irq_en``
+``irq_frame``        out    1       pclk        interrupt, (``STATUS.irq`` and ``CTRL.irq_en``) or (``STATUS.overrun`` and
+                                                ``CTRL.ovr_irq_en``), from a register
 ``dma_data``         out    32      clk_core    stream word: nodes 2i (bits 15:0) and 2i + 1 (bits 31:16)
 ``dma_valid``        out    1       clk_core    word offered
 ``dma_last``         out    1       clk_core    1 on word 1,023 of a frame
@@ -92,7 +96,7 @@ Registers
 =========  ======  ======================================================================  =======  ===========
 address    name    fields                                                                  access   reset
 =========  ======  ======================================================================  =======  ===========
-0x000      CTRL    0 ``run``, 1 ``init`` (reads 0), 8 ``irq_en``                           rw       0
+0x000      CTRL    0 ``run``, 1 ``init`` (reads 0), 8 ``irq_en``, 9 ``ovr_irq_en``         rw       0
 0x004      STEP    3:0 s (6 to 11), 15:8 D (window delay)                                  rw       0x0000_0006
 0x008      FREQ1   31:0 phase increment of f1                                              rw       0
 0x00C      FREQ2   31:0 phase increment of f2                                              rw       0
@@ -103,19 +107,44 @@ address    name    fields                                                       
 0x020      STATUS  0 ``busy``, 1 ``running``, 2 ``init_done``, 3 ``overrun``, 4 ``irq``    r, w1c   0
 0x024      FRAMES  15:0 delivered frames, 31:16 dropped frames                             r        0
 0x028      TOUCH   11:0 touched nodes in the last delivered frame                          r        0
-0x02C      ID      0x5453_4301                                                             r        0x5453_4301
+0x02C      ID      0x5453_4302                                                             r        0x5453_4302
 =========  ======  ======================================================================  =======  ===========
 
 ``STATUS.busy`` is 1 from a write of ``CTRL`` until its transfer is complete (confirmed by a status snapshot, about 40 ``pclk``
 cycles), and while one is pending, and ``running`` is 1 while a scan runs in
 ``clk_core``. ``init_done``, ``overrun`` and ``irq`` are sticky and cleared by writing 1. ``irq`` is set when a frame is
-complete in its bank, and ``irq_frame`` is ``irq`` and ``irq_en``, from a register. ``init_done`` is set when every node of an
-initialisation frame has been written, and ``overrun`` when a frame is dropped. ``FRAMES``, ``TOUCH`` and the running bit come from
-the last status snapshot and lag ``clk_core`` by about 30 ``pclk`` cycles. The counters wrap.
+complete in its bank, ``init_done`` when every node of an initialisation frame has been written, and ``overrun`` when a frame is
+dropped. ``FRAMES``, ``TOUCH`` and the running bit come from the last status snapshot and lag ``clk_core`` by about 30 ``pclk``
+cycles. The counters wrap.
+
+A write takes effect at the ``pclk`` edge that ends its setup phase, the edge at which ``prdata`` is registered. The sticky bits
+change only at ``pclk`` edges, and a bit that a write clears in the cycle in which an event sets it stays set.
 
 Configuration fields in ``STEP``, ``FREQ1``, ``FREQ2``, ``AMP``, ``FILTER``, ``THRESH`` and ``VSTART`` take effect only through a
 write of ``CTRL``, which transfers them with ``run`` and ``init`` to ``clk_core``. The sequencer applies a transferred word at the
 next frame start, or at once when no scan runs.
+
+Interrupt
+---------
+
+``irq_frame`` has two sources, each with its own enable in ``CTRL``:
+
+===================  ====================  ===========================================================================
+source               enable                set by
+===================  ====================  ===========================================================================
+``STATUS.irq``       ``CTRL.irq_en``       a frame complete in its bank
+``STATUS.overrun``   ``CTRL.ovr_irq_en``   a frame dropped because the DMA still streams the bank that it would fill
+===================  ====================  ===========================================================================
+
+``irq_frame`` is a ``pclk`` register. At each ``pclk`` edge it takes (``irq`` and ``irq_en``) or (``overrun`` and
+``ovr_irq_en``) as these registers stood before that edge, so it follows them one ``pclk`` cycle later. If a write or an event
+changes a sticky bit or an enable at edge E, ``irq_frame`` shows the result from edge E + 1 on. For a write, E + 1 is the edge
+that ends its access phase. ``irq_frame`` is a level: it stays 1 until software clears the sticky bit that raised it or that bit's
+enable, and it falls at E + 1 of the write that removes the last active source. An enable written as 1 while its sticky bit is
+already set raises ``irq_frame`` at E + 1 of the ``CTRL`` write.
+
+Every write of ``CTRL`` starts a configuration transfer, even one that changes only the enables, so the write that sets or clears
+an enable must carry the ``run`` bit that the scan needs.
 
 Where requests meet
 -------------------
@@ -136,8 +165,22 @@ the DMA still streams the bank that a new frame      the new frame is dropped wh
 would fill                                           ``STATUS.overrun`` are set, and the next frame tries the same bank
 a frame complete while the DMA streams the other     the frame waits in its full bank and is streamed next
 bank
-a write that clears a sticky bit in the cycle that   the bit stays set
-sets it
+a write that clears a sticky bit in the cycle that   the bit stays set. Where it is enabled, ``irq_frame`` is 1 from the
+sets it (for example ``overrun`` and a dropped       next edge on, with no low cycle if it was 1, and rises there if
+frame)                                               the bit was clear before
+an enable written as 1 while its sticky bit is set   ``irq_frame`` rises at the edge that ends the write's access phase
+both sources active, and one of them cleared by its  ``irq_frame`` stays 1 with no low cycle. It falls one edge after
+sticky bit or its enable                             the write that also clears the other source
+one write that clears both sticky bits or both       ``irq_frame`` falls at the edge that ends the write's access phase
+enables
+a write that clears an enable in the cycle in which  the bit is set, and ``irq_frame`` does not rise for it
+its sticky bit is set
+``presetn`` while ``irq_frame`` is 1, or while a     ``CTRL``, ``STATUS`` and ``irq_frame`` are cleared, and
+sticky bit or an enable is being set or cleared      ``irq_frame`` is 0 from the first ``pclk`` edge after ``presetn``
+                                                     asserts. A frame completed or dropped during the reset sets no
+                                                     sticky bit, because the first snapshot after it primes the
+                                                     counters. Both enables are 0 after the reset, so ``irq_frame``
+                                                     stays 0 until software sets one and its source is set again
 ``core_rst_n`` while ``STATUS.busy`` is 1, more      the transfer is taken, or taken again, when the reset ends
 than three ``pclk`` cycles before it falls
 ``presetn`` during a configuration transfer          the transfer is taken whole or not at all

@@ -216,8 +216,19 @@ last frame start are combined. Clearing ``CTRL.run`` ends the scan after the cur
 
 Status travels the other way by a repeated snapshot. The ``pclk`` side requests, the ``clk_core`` side copies its counters into a
 holding register and acknowledges, and the ``pclk`` side takes the copy. A snapshot is taken about every 12 ``pclk`` cycles. The
-``pclk`` side raises the frame interrupt, ``STATUS.init_done`` and ``STATUS.overrun`` when the delivered frame count, the
+``pclk`` side sets ``STATUS.irq``, ``STATUS.init_done`` and ``STATUS.overrun`` when the delivered frame count, the
 initialisation frame count or the dropped frame count is one more than in the previous snapshot.
+
+Interrupt
+---------
+
+The interrupt ``irq_frame`` is a ``pclk`` register in ``tsc_apb_regs``, loaded at every edge with (``STATUS.irq`` and
+``CTRL.irq_en``) or (``STATUS.overrun`` and ``CTRL.ovr_irq_en``). It therefore rises one ``pclk`` cycle after a complete frame
+or a dropped frame is seen in a snapshot, if that source is enabled, and it stays 1 until software clears the sticky bit or the
+enable. Where writes and events meet in one cycle, the sticky bits are resolved first (a set wins over a clear) and
+``irq_frame`` follows them one cycle later, as the interface description gives case by case. The enables act in ``pclk`` at
+once and do not wait for the configuration transfer that their ``CTRL`` write starts. Release 1.0 has no ``ovr_irq_en``, so its
+``irq_frame`` is raised by a complete frame alone, and its ``ID`` reads 0x5453_4301 instead of 0x5453_4302.
 
 Resets
 ------
@@ -245,10 +256,10 @@ the transfer is complete clears the configuration with the rest of ``clk_core``,
 the reset, and the next one is marked as following a reset, so that the ``pclk`` side takes the cleared counters without raising
 an event.
 
-A reset of ``pclk`` alone clears the registers, the interrupt and the handshakes on the ``pclk`` side, and ``pready`` stays 0 until
-the reset synchronizer has released. The scan goes on with the configuration that ``clk_core`` holds. A transfer in flight is either
-taken whole or not at all: the holding register keeps its value through the reset, so that a request already seen by ``clk_core``
-still finds the word it announced. The first snapshot after the reset primes the counters without raising an event.
+A reset of ``pclk`` alone clears the registers (``CTRL`` and ``STATUS`` among them), ``irq_frame`` and the handshakes on the
+``pclk`` side, and ``pready`` stays 0 until the reset synchronizer has released. The scan goes on with the configuration that
+``clk_core`` holds. A transfer in flight is either taken whole or not at all: the holding register keeps its value through the
+reset, so that a request already seen by ``clk_core`` still finds the word it announced. The first snapshot after the reset primes the counters without raising an event.
 
 Test modes
 ----------

@@ -260,6 +260,46 @@ To run one case by hand, build the bench with the SRAM behavioural model of the 
 ``sg13g2_slgcp_1``, then run it from the project root with ``+test=NAME``. ``+period_ns`` sets the ``clk_core`` period and
 ``+pclk_phase_ns`` the phase of ``pclk``. ``+dump=I`` prints every word of expected frame I beside the model's word.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt on a dropped frame. Its changes to the RTL, the bench and the model are patches in
+``eco/overrun_irq``, and ``make eco-sources`` applies them to a copy in ``build/eco/src``, where the patched generator writes
+the cases of every run into ``build/eco/src/tests/cases``. The bench reads its cases from the folder given by ``+cases=DIR``
+(``tests/cases`` by default), so the release 1.0 runs are unchanged. The design description ``eco/overrun_irq/tsc_top.json``
+names the patched files and repeats the eleven runs above with ``+cases=build/eco/src/tests/cases``, plus run ``irq``. To run
+one case by hand, build the patched bench as above and start it with, for example,
+``+test=irq +cases=build/eco/src/tests/cases``.
+
+Run ``irq`` (117,790 cycles) reads the new ``ID`` and ``CTRL`` bit 9 back, then holds ``dma_ready`` low during a scan of seven
+frames at N = 64, so that frames 2 to 5 are dropped and frames 0, 1 and 6 are delivered. At every write of ``CTRL`` or
+``STATUS`` it compares ``irq_frame`` in the write's access phase (the old level) and one ``pclk`` edge later (the new level),
+against the model's interrupt function. The run raises the pin with each enable alone and with both, writes an enable while
+``overrun`` is already set, lowers the pin by a clear of ``irq``, of ``overrun``, of ``irq_en`` and of ``ovr_irq_en``, and
+checks that it stays 1 when one of two active sources is cleared. While frames 4 and 5 are dropped it clears ``overrun`` back to
+back, as the ``apb`` run does for ``irq``, and requires two rises. It ends with ``presetn`` at its minimum length while
+``irq_frame`` is 1, after which ``CTRL``, ``STATUS`` and the pin read 0 and the pin stays 0 when both enables are set again.
+On release 1.0's register file the run fails with 14 errors, among them the ``ID`` read (0x5453_4301), bit 9 not read back,
+``irq_frame`` not raised by ``overrun`` and no rise under the back-to-back clears.
+
+The sign-off's bench, coverage and mutant checks on the patched sources give:
+
+==================  ===============  ==========================================================================
+figure              release 1.0      release 1.1
+==================  ===============  ==========================================================================
+runs passing        11 of 11         12 of 12, 42 s in all on a loaded machine (``irq`` 2.4 s)
+lines covered       98.9%            98.9% (1,008 of 1,019)
+branches covered    98.2%            98.2% (376 of 383)
+mutants, all        26 of 30         25 of 30
+mutants, control    20 of 20         19 of 20
+==================  ===============  ==========================================================================
+
+Both releases draw the same mutants. The extra survivor in each draw is
+``tsc_ref_bcast.sv`` line 118, ``seq_run_q`` of the broadcast stage of ``u_rx2`` (all) and ``u_rx1`` (control) stuck at 1.
+Release 1.0's sign-off set it aside, because its proof showed that the mutant changes only an SRAM's pins while idle. On the
+patched RTL the same proof does not finish within its time limit, in two runs, so the mutant stays a survivor and is not
+replaced by a new draw. No run can catch it, since nothing at the pins changes.
+
 Not covered
 -----------
 
