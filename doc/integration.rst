@@ -188,6 +188,75 @@ scan out    +1.479 / +0.501     +1.786 / +0.413     +1.782 / +0.425     +1.542 /
 Hold through each partition's boundary at the fast corner is at least 0.299 ns in every instance and mode (``u_rx1``'s
 results).
 
+Reference of the port budgets
+-----------------------------
+
+Every port budget of the top counts from one reference at each corner, the mean clock arrival at the top's own flops (2,200 on
+``clk_core`` and 379 on ``pclk``). Each flop's arrival is taken midway between its early and late arrival on the extracted
+wires, and the partitions' flops and the twelve SRAMs are not part of the mean. The constraints name the flop nearest that mean
+as the reference pin of every port delay. Sign-off times the top with the partitions and SRAMs as blocks and reads the
+constraints after the parasitics, so it finds these registers at each corner of run ``final4``:
+
+==========  ======  ==========================================  ===================  ===================
+clock       corner  reference register (clock pin)              arrival with         mean arrival with
+                                                                ``sg13g2_buf_4`` at  a sharp edge at
+                                                                the pin (ns)         the pin (ns)
+==========  ======  ==========================================  ===================  ===================
+clk_core    slow    ``u_nco/drive_table_enable_q$_DFF_PN0_``    3.103                2.943
+clk_core    typ     ``u_nco/drive_phase1_q[12]$_DFF_PN0_``      1.927
+clk_core    fast    ``u_nco/drive_phase2_q[27]$_DFF_PN0_``      1.287                1.237
+pclk        slow    ``u_apb_regs/var_start_q[10]$_DFF_PN0_``    0.962                0.851
+pclk        typ     ``u_apb_regs/holding_q[118]$_DFF_P_``       0.603
+pclk        fast    ``u_apb_regs/holding_q[37]$_DFF_P_``        0.403                0.368
+==========  ======  ==========================================  ===================  ===================
+
+At the slow and fast corners each register lies within 1 ps of the mean. The last column is the mean in the conditions of the
+Liberty views, nominal and without a driver at the clock pin.
+
+Flat timing (``make flat-timing``) reads the same constraints on one netlist of both levels. There the constraints take the
+mean over all 19,368 ``clk_core`` clock pins of both levels before the parasitics are read, and on run ``final4`` they chose
+the partition flop ``u_rx0/u_node_update/weight_q[0]$_DFF_P_``, 0.019 ns before the top's reference at the slow corner and
+0.018 ns before it at the fast corner. Flat timing therefore moves every port delay onto the register of the top's sign-off for
+the same mode and corner, which it takes from the constraints as read in the top's sign-off folder (``FLAT_TOP_SIGNOFF``, by
+default ``build/signoff/tsc_top``). It fails when that register lies more than 5 ps from the mean that it measures itself, and
+where the folder holds no such file it takes the top's own flop nearest that mean.
+
+The constraint views ``tsc_top_MODE.sdc`` name the registers of the slow corner. If you time them at the fast corner, the
+``clk_core`` budgets count from 0.016 ns after that corner's reference and the ``pclk`` budgets from 0.002 ns after it.
+
+The Liberty views have no reference register. Their arcs count from the clock edge at the ``clk_core`` or ``pclk`` pin, nominal
+and with a sharp edge, and the reference lies M after that edge (last column above). With the period T, the clock uncertainty U
+(0.30 ns for setup, 0.05 ns for hold) and the budget B, a port meets its budget in the view when these margins are positive:
+
+=========  =======================  =====================
+port       setup                    hold (minimum 0)
+=========  =======================  =====================
+input      T - U - M - B - setup    M - U - hold
+output     M + T - U - B - delay    delay - M - U
+=========  =======================  =====================
+
+The setup arc is ``setup_rising``, the hold arc ``hold_rising`` and the delay the ``rising_edge`` arc at 10 fF, the largest of
+each interface at the slow corner and the smallest at the fast corner. On run ``final4``, in func and against flat timing on
+the same reference:
+
+=========  ===  ========  ===============  ===============  ===============  ===============
+interface  dir  budget    flat setup,      view setup,      flat hold,       view hold,
+                max (ns)  slow (ns)        slow (ns)        fast (ns)        fast (ns)
+=========  ===  ========  ===============  ===============  ===============  ===============
+ADC        in   3.9       +2.075           +2.531           +0.361           +0.498
+TX drive   out  3.5       +1.982           +2.076           +0.705           +0.760
+DMA        in   4.7       +0.532           +1.075           +0.218           +0.334
+DMA        out  4.7       +1.479           +1.542           +0.303           +0.336
+APB        in   10.0      +4.564           +4.848           +0.134           +0.175
+APB        out  10.0      +8.455           +8.474           +0.164           +0.192
+irq        out  10.0      +8.516           +8.532           +0.394           +0.437
+=========  ===  ========  ===============  ===============  ===============  ===============
+
+For the TX drive, the DMA stream, APB and the interrupt these flat figures equal the top's own sign-off to the picosecond. The
+ADC paths end in the partitions, which sign-off times by their Liberty view (+2.250 ns of setup and +0.419 ns of hold there).
+Flat timing adds 5% OCV and an ``sg13g2_buf_4`` on every input and clock pin, which the views leave to you, so its slack is the
+smaller. The least port slack of the top is the setup of ``dma_ready`` at +0.532 ns.
+
 Power
 -----
 

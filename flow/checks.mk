@@ -26,31 +26,38 @@ FLAT_CORNERS ?= slow fast
 FLAT_SDC_DIR ?= constraints
 FLAT_OUT ?= $(CHECKS)/flat
 FLAT_SIGNOFF ?= $(BUILD)/signoff
-FLAT_INPUTS = --rx-netlist $(FLAT_SIGNOFF)/tsc_rx/layout/final.v --top-netlist $(FLAT_SIGNOFF)/tsc_top/layout/final.v \
-  --rx-spef $(FLAT_SIGNOFF)/tsc_rx/parasitics/CORNER.spef --top-spef $(FLAT_SIGNOFF)/tsc_top/parasitics/CORNER.spef
+# The top's sign-off run, which may lie apart from the partition's (an engineering change signs off its own top)
+FLAT_TOP_SIGNOFF ?= $(FLAT_SIGNOFF)/tsc_top
+FLAT_INPUTS = --rx-netlist $(FLAT_SIGNOFF)/tsc_rx/layout/final.v --top-netlist $(FLAT_TOP_SIGNOFF)/layout/final.v \
+  --rx-spef $(FLAT_SIGNOFF)/tsc_rx/parasitics/CORNER.spef --top-spef $(FLAT_TOP_SIGNOFF)/parasitics/CORNER.spef \
+  --top-signoff $(FLAT_TOP_SIGNOFF)
 
 .PHONY: flat-timing flat-inputs
 flat-timing:
 	env NUM_CORES=$(NUM_CORES) python3 scripts/flat_timing.py $(FLAT_SOURCE) --out $(FLAT_OUT) --modes "$(FLAT_MODES)" \
 	  --corners "$(FLAT_CORNERS)" --sdc-dir $(FLAT_SDC_DIR) $(FLAT_INPUTS)
 
-# Copy the sign-off netlists and slow parasitics that flat timing reads, for the release faults: sign-off leaves its own
-# output folder out of the project copies in which it plants them
+# Copy the sign-off netlists and slow parasitics that flat timing reads, and the top's func constraints as read at the
+# slow corner, for the release faults: sign-off leaves its own output folder out of the project copies in which it
+# plants them
 FLAT_COPY := $(CHECKS)/flat_inputs
+FLAT_COPY_TIMING := timing/func/slow_1p08V_125C
 flat-inputs:
 	for level in tsc_rx tsc_top; do \
 	  mkdir -p $(FLAT_COPY)/$$level/layout $(FLAT_COPY)/$$level/parasitics; \
 	  cp $(BUILD)/signoff/$$level/layout/final.v $(FLAT_COPY)/$$level/layout/; \
 	  cp $(BUILD)/signoff/$$level/parasitics/slow_1p08V_125C.spef $(FLAT_COPY)/$$level/parasitics/; \
 	done
-	ls -l $(FLAT_COPY)/*/*/*
+	mkdir -p $(FLAT_COPY)/tsc_top/$(FLAT_COPY_TIMING)
+	cp $(BUILD)/signoff/tsc_top/$(FLAT_COPY_TIMING)/effective.sdc $(FLAT_COPY)/tsc_top/$(FLAT_COPY_TIMING)/
+	find $(FLAT_COPY) -type f | sort | xargs ls -l
 
 # Port budget check of flat timing, on the constraints and on two damaged copies, func at the slow corner only.
 # Other groups may overrun on the good constraints, so the results group is judged alone there, and every other
 # failure but an overrun stops the test.
 FLAT_BUDGET_TEST := $(CHECKS)/flat_budget
 FLAT_BUDGET_RUN = env NUM_CORES=$(NUM_CORES) python3 scripts/flat_timing.py $(FLAT_SOURCE) --budget-only --modes func \
-  --corners slow
+  --corners slow $(FLAT_INPUTS)
 FLAT_BUDGET_RESULTS = awk '$$5 == "res" && $$11 == "$(1)"' $(FLAT_BUDGET_TEST)/$(2)/func/slow/budgets.txt | wc -l
 
 .PHONY: test-flat-budget
@@ -79,10 +86,11 @@ test-flat-budget:
 # Static drop of each rail, summed over the partition and the top
 IR_RX_REPORT ?= $(BUILD)/signoff/tsc_rx/report.json
 IR_TOP_REPORT ?= $(BUILD)/signoff/tsc_top/report.json
+IR_TOP_NAME ?= tsc_top
 
 .PHONY: ir-sum
 ir-sum:
-	python3 scripts/ir_sum.py --rx $(IR_RX_REPORT) --top $(IR_TOP_REPORT)
+	python3 scripts/ir_sum.py --rx $(IR_RX_REPORT) --top $(IR_TOP_REPORT) --top-name $(IR_TOP_NAME)
 
 # Wide TopMetal2 spacing in the top's GDS, and the check itself on a small drawn layout
 TM2_GDS ?= $(BUILD)/tsc_top/6_final.gds

@@ -27,6 +27,8 @@ parser.add_argument("--top-netlist", default="build/signoff/tsc_top/layout/final
 parser.add_argument("--rx-spef", default="build/signoff/tsc_rx/parasitics/CORNER.spef",
                     help="CORNER stands for the sign-off corner's name")
 parser.add_argument("--top-spef", default="build/signoff/tsc_top/parasitics/CORNER.spef")
+parser.add_argument("--top-signoff", default="build/signoff/tsc_top",
+                    help="the top's sign-off run, whose constraints as read give the reference register of each corner")
 parser.add_argument("--rx-db", help="placed database of tsc_rx (default: the newest in build/tsc_rx)")
 parser.add_argument("--top-db", help="placed database of tsc_top (default: the newest in build/tsc_top)")
 parser.add_argument("--budget-only", action="store_true",
@@ -423,13 +425,23 @@ for mode in modes:
 
         # Hold the test pins in func, as the sign-off configuration's func mode does
         held = {"TEST_PINS": "held"} if mode == "func" else {}
+
+        # Refer the top's port delays to the register that the top's sign-off chose at this corner
+        reference = {}
+        if args.source == "final":
+            recorded = os.path.join(args.top_signoff, "timing", mode, SIGNOFF_CORNERS[corner], "effective.sdc")
+            if os.path.isfile(recorded):
+                reference = {"FLAT_SIGNOFF_SDC": recorded}
+            else:
+                say(f"note: no {recorded}, so the top's reference register is found here by the same rule")
+
         say(f"timing {mode} at the {corner} corner")
         log = os.path.join(session, "timing.log")
         with open(log, "w") as stream:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", threads,
                                      "scripts/flat_timing.tcl"], stdout=stream, stderr=subprocess.STDOUT,
-                                    env=dict(environment, **held, FLAT_OUT=session, FLAT_MODE=mode, FLAT_CORNER=corner,
-                                             FLAT_ESTIMATED=str(int(estimated)), FLAT_RX_NETLIST=rx_netlist,
+                                    env=dict(environment, **held, **reference, FLAT_OUT=session, FLAT_MODE=mode,
+                                             FLAT_CORNER=corner, FLAT_ESTIMATED=str(int(estimated)), FLAT_RX_NETLIST=rx_netlist,
                                              FLAT_TOP_NETLIST=top_netlist, FLAT_SPEF=spefs[corner],
                                              FLAT_BUDGETS=budget_files[mode],
                                              FLAT_BUDGET_ONLY=str(int(args.budget_only))))
@@ -457,6 +469,33 @@ if not args.budget_only:
                 failed = True
             for check, _, _, wns, tns in rows:
                 say(f"{check:<6} {mode:<8} {corner:<6} {float(wns):9.3f} {float(tns):11.3f}")
+
+# Reference register of the top's port delays, and the worst slack of its port paths by interface
+if not args.budget_only:
+    print(flush=True)
+    say("reference of the top's port delays, mid clock arrival in ns")
+    for mode in modes:
+        for corner in corners:
+            log = os.path.join(args.out, mode, corner, "timing.log")
+            for line in open(log).read().splitlines() if os.path.isfile(log) else []:
+                if line.startswith(f"FLAT reference {mode} {corner} "):
+                    say(line[len("FLAT reference "):])
+    print(flush=True)
+    say("worst slack of the top's port paths in ns, setup at the slow corner and hold at the fast corner")
+    say(f"{'interface':<9} {'dir':<3} " + " ".join(f"{mode + ' setup':>13} {mode + ' hold':>12}" for mode in modes))
+    port_rows = {}
+    for mode in modes:
+        for corner in corners:
+            table = os.path.join(args.out, mode, corner, "port_slack.txt")
+            for row in open(table).read().splitlines() if os.path.isfile(table) else []:
+                _, _, interface, direction, _, setup, hold = row.split()[:7]
+                port_rows.setdefault((interface, direction), {})[(mode, corner)] = (setup, hold)
+    for (interface, direction), figures in port_rows.items():
+        cells = []
+        for mode in modes:
+            cells.append(f"{figures.get((mode, 'slow'), ('-', '-'))[0]:>13}")
+            cells.append(f"{figures.get((mode, 'fast'), ('-', '-'))[1]:>12}")
+        say(f"{interface:<9} {direction:<3} " + " ".join(cells))
 
 # Worst budget margin of each instance and group over the modes, maximum at slow and minimum at fast
 group_order = ("adc", "ref", "seq", "cfg", "res", "scan")

@@ -152,6 +152,144 @@ foreach line [split $annotation_log \n] {
 }
 puts "FLAT parasitics: $unannotated loads without parasitics"
 
+# Refer the top's port delays to the register of the top's own sign-off
+#
+# Read here, the constraints pick their reference among the flops and SRAMs of both levels and before the parasitics,
+# since sta has no block masters to leave out. The top's sign-off averages its own flops alone on the extracted wires, so
+# every port delay is moved onto the register that it chose (FLAT_SIGNOFF_SDC), or without that run onto the top's own
+# flop nearest their mean.
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  puts "FLAT FAIL the constraints of $mode do not source the sign-off's at_mean_arrival"
+  exit 1
+}
+set port_delay_pattern \
+  {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]}
+
+# Find the mean of the top's own flops and the flop nearest it
+set references {}
+dict for {clock pins} [::clock_arrival::latencies [list $sram_cell]] {
+  set times {}
+  dict for {pin corners} $pins {
+    if {[regexp {^u_rx[0-9]+/} [get_full_name $pin]]} { continue }
+    lappend times [list [get_full_name $pin] [lindex [dict values $corners] 0]]
+  }
+  if {![llength $times]} { continue }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / [llength $times]}]
+  set nearest ""
+  foreach entry [lsort -index 0 $times] {
+    set pin [get_pins [lindex $entry 0]]
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} { continue }
+    set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+    if {$nearest eq "" || $off < [lindex $nearest 1]} {
+      set nearest [list [lindex $entry 0] $off]
+    }
+  }
+  dict set references $clock [dict create mean [expr {1e9 * $mean}] registers [llength $times] \
+    nearest [lindex $nearest 0] pin [lindex $nearest 0] source "nearest the mean here"]
+}
+
+# Take the sign-off's register of each clock where its constraints as read are given
+proc register_mid {name clock} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return "" }
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $clock]} { return "" }
+  return [expr {1e9 * [lindex [dict values [dict get $rising $clock]] 0]}]
+}
+
+set reference_tolerance_ns 0.005
+set signoff_sdc [expr {[info exists ::env(FLAT_SIGNOFF_SDC)] ? $::env(FLAT_SIGNOFF_SDC) : ""}]
+if {$signoff_sdc ne "" && [file exists $signoff_sdc]} {
+  set stream [open $signoff_sdc]
+  set signoff_text [read $stream]
+  close $stream
+  set signoff_pins {}
+  foreach {-> clock name} [regexp -all -inline -line $port_delay_pattern $signoff_text] {
+    dict set signoff_pins $clock $name 1
+  }
+  dict for {clock names} $signoff_pins {
+    if {[dict size $names] != 1} {
+      fail "reference: the top's sign-off refers $clock to [dict size $names] registers in $signoff_sdc"
+      continue
+    }
+    if {![dict exists $references $clock]} {
+      fail "reference: $clock of the top's sign-off reaches no top register here"
+      continue
+    }
+    set name [lindex [dict keys $names] 0]
+    set mid [register_mid $name $clock]
+    if {$mid eq ""} {
+      fail "reference: the top's sign-off register $name of $clock is no clock pin of this netlist"
+      continue
+    }
+    set offset [expr {$mid - [dict get $references $clock mean]}]
+    if {abs($offset) > $reference_tolerance_ns} {
+      fail [format "reference: the top's sign-off register %s of %s lies %+.4f ns from the mean here, so %s is not\
+        from these netlists and parasitics" $name $clock $offset $signoff_sdc]
+      continue
+    }
+    dict set references $clock pin $name
+    dict set references $clock source "the top's sign-off"
+  }
+  puts "FLAT reference: the top's sign-off registers from $signoff_sdc"
+} else {
+  puts "FLAT note: no constraints of the top's sign-off for $mode at $corner, so each clock's reference is the top's own\
+    flop nearest their mean here"
+}
+
+# Read the port delays back and move those on another register
+proc constraints_as_read {path} {
+  write_sdc -no_timestamp -digits 6 $path
+  set stream [open $path]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  return $text
+}
+
+set moved {}
+set constraint_pins {}
+foreach line [split [constraints_as_read $out/constraints.sdc] \n] {
+  if {![regexp $port_delay_pattern $line -> clock name]} {
+    continue
+  }
+  dict set constraint_pins $clock $name 1
+  if {![dict exists $references $clock]} {
+    fail "reference: $clock reaches no top register, so its port delays keep $name"
+    continue
+  }
+  set pin [dict get $references $clock pin]
+  if {$name ne $pin} {
+    uplevel #0 [string map [list "\[get_pins \{$name\}\]" "\[get_pins \{$pin\}\]"] $line]
+    dict incr moved "$clock $name"
+  }
+}
+dict for {clock reference} $references {
+  set pin [dict get $reference pin]
+  puts [format "FLAT reference %s %s %s: mean of the top's %d flops %.4f ns, %s %s at %.4f ns" $mode $corner $clock \
+    [dict get $reference registers] [dict get $reference mean] [dict get $reference source] $pin [register_mid $pin $clock]]
+  if {[dict get $reference nearest] ne $pin} {
+    puts [format "FLAT reference %s %s %s: the top's own flop nearest the mean here is %s at %.4f ns" $mode $corner $clock \
+      [dict get $reference nearest] [register_mid [dict get $reference nearest] $clock]]
+  }
+  if {[dict exists $constraint_pins $clock]} {
+    foreach name [dict keys [dict get $constraint_pins $clock]] {
+      set count [expr {[dict exists $moved "$clock $name"] ? [dict get $moved "$clock $name"] : 0}]
+      puts [format "FLAT reference %s %s %s: the constraints chose %s at %.4f ns (%+.4f ns), %d port delays moved" $mode \
+        $corner $clock $name [register_mid $name $clock] [expr {[register_mid $name $clock] - [register_mid $pin $clock]}] \
+        $count]
+    }
+  }
+}
+
+# Check that every port delay now names its clock's reference register
+foreach {-> clock name} [regexp -all -inline -line $port_delay_pattern [constraints_as_read $out/constraints.sdc]] {
+  if {[dict exists $references $clock] && $name ne [dict get $references $clock pin]} {
+    fail "reference: a port delay of $clock still refers to $name"
+    break
+  }
+}
+
 # Setup and hold of the whole design, unless only the port budgets are asked for
 set budget_only [expr {[info exists ::env(FLAT_BUDGET_ONLY)] && $::env(FLAT_BUDGET_ONLY)}]
 set whole_checks [expr {$budget_only ? "" : "setup max hold min"}]
@@ -170,6 +308,49 @@ foreach {check delay} $whole_checks {
   if {$wns < 0.0} {
     fail [format "%s %s %s: wns %.3f ns" $check $mode $corner $wns]
   }
+}
+
+# Worst slack of the top's port paths by interface, setup and hold
+set interfaces {
+  adc  in  {adc*_data[*] adc*_sync}
+  tx   out {tx_code[*] tx_sel[*] tx_en}
+  dma  in  {dma_ready}
+  dma  out {dma_data[*] dma_valid dma_last}
+  apb  in  {paddr[*] psel penable pwrite pwdata[*]}
+  apb  out {prdata[*] pready pslverr}
+  irq  out {irq_frame}
+  scan in  {scan_in[*]}
+  scan out {scan_out[*]}
+}
+if {!$budget_only} {
+  set port_table [open $out/port_slack.txt w]
+  foreach {interface direction patterns} $interfaces {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} {
+      fail "ports: no port matches $patterns"
+      continue
+    }
+    set figures {}
+    foreach delay {max min} {
+      set worst ""
+      set endpoint -
+      set side [expr {$direction eq "in" ? "-from" : "-to"}]
+      foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {[string is double -strict $slack] && abs($slack) < 1e3 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+          set endpoint [get_full_name [get_property $path [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]]
+        }
+      }
+      lappend figures [if {$worst eq ""} { list - } else { format %.3f $worst }] $endpoint
+    }
+    lassign $figures setup setup_port hold hold_port
+    set line [format "%-7s %-4s %-4s %-3s %4d %8s %8s  %s %s" $mode $corner $interface $direction [llength $ports] \
+      $setup $hold $setup_port $hold_port]
+    puts "FLAT port $line"
+    puts $port_table $line
+  }
+  close $port_table
 }
 
 # Insertion and skew per instance at the slow corner, functional mode
@@ -359,10 +540,6 @@ if {[info exists ::env(FLAT_BUDGETS)]} {
   # partition's own sessions, where they are blocks that at_mean_arrival skips. The partition's constraints count a
   # launch from its reference register's late arrival and a capture for setup from its early one, and the reverse for
   # hold, so each figure below takes the mean on the same side.
-  if {[info commands ::clock_arrival::latencies] eq ""} {
-    puts "FLAT FAIL the constraints of $mode do not source the sign-off's at_mean_arrival"
-    exit 1
-  }
   set arrivals_by_instance {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [list $sram_cell]] clk_core] {
     set instance top
