@@ -101,7 +101,7 @@ $(RX_DPL): | $(RX_GPL)
 	@echo "== detailed placement of tsc_rx"
 	$(call TIME,$(RX)/logs/3_2_detail_place) env $(RX_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 \
 	  | tee $(RX)/logs/3_2_detail_place.log
-	python3 flow/image.py $(RX)/3_2_detail_place.def runs/tsc_rx_place.png $(LEFS) > $(RX)/logs/3_3_image.log 2>&1
+	python3 flow/image.py $(RX)/3_2_detail_place.def $(BUILD)/tsc_rx_place.png $(LEFS) > $(RX)/logs/3_3_image.log 2>&1
 	$(stamp)
 
 # Views of the placed partition for the top, one session a corner. The top's placement reads the copies in abstract/,
@@ -180,7 +180,7 @@ $(TOP_DPL): | $(TOP_GPL)
 	@echo "== detailed placement of tsc_top"
 	$(call TIME,$(TOP)/logs/3_2_detail_place) env $(TOP_PLACE_ENV) $(OPENROAD) flow/place_detail.tcl 2>&1 \
 	  | tee $(TOP)/logs/3_2_detail_place.log
-	python3 flow/image.py $(TOP)/3_2_detail_place.def runs/tsc_top_place.png $(LEFS) $(RX)/abstract/tsc_rx.lef \
+	python3 flow/image.py $(TOP)/3_2_detail_place.def $(BUILD)/tsc_top_place.png $(LEFS) $(RX)/abstract/tsc_rx.lef \
 	  > $(TOP)/logs/3_3_image.log 2>&1
 	$(stamp)
 
@@ -240,6 +240,10 @@ ci:
 include flow/handoff.mk
 include flow/libcmp.mk
 
+# Release 1.1
+include eco/overrun_irq/eco.mk
+include eco/overrun_irq/checks.mk
+
 .PHONY: views
 views: gds-rx gds-top views-top
 	$(MAKE) --no-print-directory handoff
@@ -268,8 +272,18 @@ signoff: gds-rx gds-top views-top
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in $$(echo $$(cat $(SIGNOFF_FAILED)))"; exit 1; fi
 	@echo "signoff: no sign-off run or project check failed"
 
-.PHONY: place clean
+.PHONY: place pictures clean
 place: place-rx place-top
+
+# Layout pictures of the placed and routed levels, copied from the build folder into the run records
+PICTURES := tsc_rx_place.png tsc_top_place.png tsc_rx_route.png tsc_top_route.png
+
+pictures:
+	for picture in $(PICTURES); do \
+	  test -s $(BUILD)/$$picture || { echo "pictures: $(BUILD)/$$picture is missing"; exit 1; }; \
+	done
+	cp $(addprefix $(BUILD)/,$(PICTURES)) runs/
+	ls -l $(addprefix runs/,$(PICTURES))
 
 clean:
 	rm -rf $(RX) $(TOP) $(COUNT) $(VIEWS)

@@ -12,6 +12,7 @@ LEVELS = ("tsc_rx", "tsc_top")
 parser = argparse.ArgumentParser(description="Sum the static drop of each rail over the partition and the top")
 parser.add_argument("--rx", default="build/signoff/tsc_rx/report.json", help="sign-off report of tsc_rx")
 parser.add_argument("--top", default="build/signoff/tsc_top/report.json", help="sign-off report of tsc_top")
+parser.add_argument("--top-name", default="tsc_top", help="configuration name in the top's report")
 parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="limit of the sum per rail, in percent")
 args = parser.parse_args()
 
@@ -24,15 +25,15 @@ def fail(message):
 
 
 # Read the drop per net from the ir check of one level
-def level_drops(name, path):
+def level_drops(name, path, expected):
     try:
         with open(path) as stream:
             report = json.load(stream)
     except (OSError, ValueError) as error:
         fail(f"{name}: cannot read {path} ({error})")
         return {}
-    if report.get("name") != name:
-        fail(f"{path} is the report of {report.get('name')!r}, not of {name}")
+    if report.get("name") != expected:
+        fail(f"{path} is the report of {report.get('name')!r}, not of {expected}")
         return {}
     check = report.get("checks", {}).get("ir")
     if not check:
@@ -66,7 +67,8 @@ def level_drops(name, path):
     return drops
 
 
-drops = {name: level_drops(name, path) for name, path in zip(LEVELS, (args.rx, args.top))}
+report_names = {"tsc_rx": "tsc_rx", "tsc_top": args.top_name}
+drops = {name: level_drops(name, path, report_names[name]) for name, path in zip(LEVELS, (args.rx, args.top))}
 
 # Add the levels rail by rail
 rails = sorted(set().union(*(set(level) for level in drops.values())))

@@ -25,7 +25,7 @@ esac
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$pdk/sg13g2_stdcell/verilog
 sram=$pdk/sg13g2_sram/verilog
-bench=tb/xsim/tsc_xsim_tb.sv
+bench=${XSIM_BENCH:-tb/xsim/tsc_xsim_tb.sv}
 
 fail() {
     echo "xsim: FAIL $*"

@@ -85,3 +85,14 @@
          OP_MARK: begin
            $display("phase %0d at cycle %0d", argument[0], cycle);
          end
+--- a/tb/xsim/tsc_xsim_tb.sv
++++ b/tb/xsim/tsc_xsim_tb.sv
+@@ -8,7 +8,7 @@
+   localparam real APB_PERIOD_NS = 20.0;
+   localparam int RESET_CYCLES = 4;
+   localparam int CHECK_CYCLES = 600;
+-  localparam logic [31:0] ID_VALUE = 32'h5453_4301;
++  localparam logic [31:0] ID_VALUE = 32'h5453_4302;
+ 
+   logic        clk_core = 1'b0;
+   logic        pclk = 1'b0;

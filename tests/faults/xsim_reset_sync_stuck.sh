@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Deliberate test bug: the reset synchronizer never asserts, so no register leaves the unknown start state
 #
-# Usage: tests/faults/xsim_reset_sync_stuck.sh [COPY]
+# Usage: tests/faults/xsim_reset_sync_stuck.sh [COPY [SOURCE]]
 # Writes a damaged copy of rtl/tsc_reset_sync.sv, by default to build/checks/faults/xsim/, with a design list
 # beside it for scripts/xsim_reset.sh (XSIM_DESIGN=DIR/tsc_top.json). Given rtl/tsc_reset_sync.sv itself, as in
-# a throw-away copy of the project, it damages the file in place.
+# a throw-away copy of the project, it damages the file in place. SOURCE names another synchronizer to damage, such as
+# a patched copy of the RTL, and given the same path twice it is damaged in place.
 
 set -euo pipefail
 copy=${1:-build/checks/faults/xsim/tsc_reset_sync.sv}
-source=rtl/tsc_reset_sync.sv
+source=${2:-rtl/tsc_reset_sync.sv}
 mkdir -p "$(dirname "$copy")"
 
 # Ignore the reset input in both stages
