@@ -55,7 +55,7 @@ eco-check-xsim-netlist:
 	  XSIM_TOP_NETLIST=$(ECO_SYNTH_NETLIST) XSIM_RX_NETLIST=$(ECO_RX)/1_synth.v
 
 # Scan shift through all ten chains, then hold the top's own chains to their stitched lengths
-eco-check-scan:
+eco-check-scan: eco-netlist
 	mkdir -p $(ECO_CHECKS)
 	env TOP_STITCH_LOG=$(ECO_STITCH_LOG) $(MAKE) $(ECO_SUBMAKE_VARS) check-scan SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  SCAN_RX_NETLIST=$(ECO_RX)/6_final.v SCAN_OUT=$(ECO_CHECKS)/scan 2>&1 | tee $(ECO_CHECKS)/scan.log

@@ -86,6 +86,21 @@ $(ECO_GDS): | $(ECO_ROUTE) $(RX_GDS)
 	  2>&1 | tee $(ECO)/logs/7_4_gds.log
 	$(stamp)
 
+# Netlist of the changed top without fill, for the scan shift simulation
+ECO_NETLIST := $(ECO)/stamps/netlist.$(call hash,$(ECO_ROUTE),)
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST): | $(ECO_ROUTE)
+	@echo "== netlist of tsc_top, release 1.1"
+	printf '%s\n' 'read_db $(ECO)/6_final.odb' \
+	  'write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $(ECO)/6_final.v' \
+	  > $(ECO)/write_netlist.tcl
+	$(OPENROAD) $(ECO)/write_netlist.tcl > $(ECO)/logs/7_5_netlist.log 2>&1 || { tail -20 $(ECO)/logs/7_5_netlist.log; exit 1; }
+	ls -l $(ECO)/6_final.v
+	$(stamp)
+
 # Pictures of the changed top, with the added cells marked, under the build folder
 .PHONY: eco-picture
 eco-picture: $(ECO_GDS)
@@ -108,3 +123,12 @@ eco-signoff: $(ECO_GDS)
 	done
 	if [ -s $(ECO_SIGNOFF_FAILED) ]; then echo "eco-signoff: FAIL in $$(echo $$(cat $(ECO_SIGNOFF_FAILED)))"; exit 1; fi
 	@echo "eco-signoff: release 1.1 passed sign-off and every project check"
+
+# Copy the pictures of release 1.1 into the run records
+.PHONY: eco-pictures
+eco-pictures:
+	for picture in tsc_top_eco.png tsc_top_eco_zoom.png; do \
+	  test -s $(ECO)/$$picture || { echo "pictures: $(ECO)/$$picture is missing"; exit 1; }; \
+	  cp $(ECO)/$$picture runs/; \
+	done
+	ls -l runs/tsc_top_eco.png runs/tsc_top_eco_zoom.png

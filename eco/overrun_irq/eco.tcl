@@ -33,19 +33,28 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Every net that carries a net's value through non-inverting buffers, the net itself first
-proc buffered_copies {net} {
+# Every net that carries a net's value through buffers and delay cells
+proc delayed_copies {net} {
   set copies [list $net]
   for {set index 0} {$index < [llength $copies]} {incr index} {
     foreach iterm [[lindex $copies $index] getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { continue }
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} { lappend copies [$output getNet] }
     }
   }
   return $copies
+}
+
+# Count the readers of a net, antenna diodes aside
+proc fanout_of {net} {
+  set readers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr readers }
+  }
+  return $readers
 }
 
 # Find a cell by its netlist name, whose brackets the database keeps escaped
@@ -75,13 +84,14 @@ proc leaf_net {reference} {
   error "no leaf net for $reference"
 }
 
-# Pick the copy of a leaf nearest to a point, leaving a port's own net to its input buffer
+# Pick the copy of a leaf nearest to a point among those with a reader to spare (Liberty's fanout limit is 8), through
+# buffers and the delay cells of hold repair, leaving a port's own net to its input cell
 proc nearest_copy {net x y} {
-  set best $net
+  set best ""
   set best_distance 1e18
-  foreach copy [buffered_copies $net] {
+  foreach copy [delayed_copies $net] {
     set driver [driver_of $copy]
-    if {$driver eq ""} { continue }
+    if {$driver eq "" || [fanout_of $copy] >= 8} { continue }
     lassign [centre_of [$driver getInst]] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$distance < $best_distance} {
@@ -89,12 +99,27 @@ proc nearest_copy {net x y} {
       set best_distance $distance
     }
   }
-  return $best
+  if {$best ne ""} { return $best }
+
+  # Every copy is at the limit: drive a new buffer from the leaf's own net, placed by the cell that asks for it
+  global block added position touched leaf_buffers
+  if {[fanout_of $net] >= 8} { error "net [$net getName] and every copy of it are at the fanout limit" }
+  set name eco_leaf_buffer_$leaf_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lappend added $buffer
+  dict set position $name [list $x $y]
+  lappend touched [$net getName] [$output getName]
+  incr leaf_buffers
+  puts "ECO $name buffers [$net getName], whose copies are all at the fanout limit"
+  return $output
 }
+set leaf_buffers 0
 
 # Make the new registers as scan flops, and the cells of the changed cones
 set added {}
-set new_nets {}
 foreach register $eco_registers {
   lassign $register name master pins
   set scan_master [$db findMaster [string map {sg13g2_df sg13g2_sdf} $master]]
@@ -256,6 +281,7 @@ proc is_logic {inst} {
   return [expr {![regexp {^sg13g2_(s?df|s?dl|slgcp|lgcp|fill|decap|antenna)} [$master getName]]}]
 }
 set removed {}
+set holes {}
 set queue $old_nets
 while {[llength $queue] > 0} {
   set name [lindex $queue 0]
@@ -276,11 +302,13 @@ while {[llength $queue] > 0} {
   set driver [driver_of $net]
   if {$driver ne "" && ![is_logic [$driver getInst]]} { continue }
   foreach diode $diodes {
+    lappend holes [list "" [$diode getMaster] {*}[$diode getLocation] [$diode getOrient]]
     lappend removed [$diode getName]
     odb::dbInst_destroy $diode
   }
   if {$driver ne ""} {
     set inst [$driver getInst]
+    lappend holes [list "" [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend queue [[$iterm getNet] getName]
@@ -295,21 +323,6 @@ while {[llength $queue] > 0} {
 puts "ECO [llength $removed] cells of the old cones removed"
 
 # Stitch each new register into the pclk chain after its nearest chain member
-# Every net that carries a net's value through buffers and delay cells
-proc delayed_copies {net} {
-  set copies [list $net]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    foreach iterm [[lindex $copies $index] getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { continue }
-      set output [$inst findITerm X]
-      if {[$output getNet] ne "NULL"} { lappend copies [$output getNet] }
-    }
-  }
-  return $copies
-}
-
 proc chain_order {chain} {
   global block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -396,7 +409,7 @@ write_db $::env(ECO_RESULTS)/7_1_eco_placed.odb
 # Put the fill back where no new cell or diode stands, fill the gaps that they leave, free the start cells and write
 # the level
 proc close_round {round} {
-  global block status fill removed
+  global block status fill removed holes
   set boxes {}
   foreach inst [$block getInsts] {
     if {![dict exists $status [$inst getName]]} { lappend boxes [$inst getBBox] }
@@ -422,14 +435,14 @@ proc close_round {round} {
   }
   puts "ECO round $round: $covered_count fill cells under new cells"
 
-  # Fill what the new cells leave of each removed fill cell, largest fill first. filler_placement cannot do it, since
-  # it takes the fill that is put back for free sites
+  # Fill what the new cells leave of each removed fill cell and of the sites of the removed logic, largest fill first.
+  # filler_placement cannot do it, since it takes the fill that is put back for free sites
   set site [[lindex [$block getRows] 0] getSite]
   set site_width [$site getWidth]
   set pieces 0
-  foreach cell $fill {
+  foreach cell [concat $fill $holes] {
     lassign $cell name master x y orient
-    if {[$block findInst $name] ne "NULL"} { continue }
+    if {$name ne "" && [$block findInst $name] ne "NULL"} { continue }
     set x1 [expr {$x + [$master getWidth]}]
     set y1 [expr {$y + [$master getHeight]}]
     set free [list [list $x $x1]]
@@ -461,6 +474,7 @@ proc close_round {round} {
     }
   }
   puts "ECO round $round: $pieces fill cells in the gaps"
+  set holes {}
   foreach inst [$block getInsts] {
     if {[dict exists $status [$inst getName]]} {
       $inst setPlacementStatus [dict get $status [$inst getName]]
@@ -472,6 +486,27 @@ proc close_round {round} {
   check_placement -verbose
   write_db $::env(ECO_RESULTS)/6_final.odb
   write_def $::env(ECO_RESULTS)/6_final.def
+}
+
+# List a wire's points, vias and patches by layer, whatever order its encoding gives them
+proc wire_signature {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  set layer ""
+  set point {}
+  while {1} {
+    switch -- [$decoder next] {
+      0 - 1 - 2 - 3 { set layer [[$decoder getLayer] getName] }
+      4 { set point [$decoder getPoint]; lappend items "$layer $point" }
+      5 { set point [$decoder getPoint_ext]; lappend items "$layer $point" }
+      6 { lappend items "via [[$decoder getVia] getName] $point" }
+      7 { lappend items "via [[$decoder getTechVia] getName] $point" }
+      8 { lappend items "rect $layer $point" }
+      12 { break }
+    }
+  }
+  return [lsort -unique $items]
 }
 
 # Route the nets whose pins changed, and only those, then the antennas that the new wires break
@@ -521,28 +556,29 @@ proc route_round {round names} {
       -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   }
 
-  # Put the held wires and the spacing rules back, counting the nets that the router wrote anew
+  # Put back each held net's wires where the router wrote the same shapes in another encoding, and keep the router's
+  # where it moved a neighbour to make room
   set rewritten 0
+  set moved {}
   dict for {name entry} $held {
     lassign $entry copy pins
     set net [$block findNet $name]
-    if {[llength [$net getITerms]] != $pins} {
-      puts "ECO $name gained a pin in the antenna repair, its new wires stay"
+    set wire [$net getWire]
+    if {[llength [$net getITerms]] != $pins || $wire eq "NULL" || [wire_signature $wire] ne [wire_signature $copy]} {
+      lappend moved $name
       odb::dbWire_destroy $copy
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      if {[$wire length] != [$copy length] || [$wire count] != [$copy count]} { incr rewritten }
-      odb::dbWire_destroy $wire
-    }
+    if {[$wire length] != [$copy length] || [$wire count] != [$copy count]} { incr rewritten }
+    odb::dbWire_destroy $wire
     $copy attach $net
   }
+  puts "ECO round $round: [llength $moved] held nets moved by the router: [lrange $moved 0 9]"
   dict for {name rule} $rules {
     set net [$block findNet $name]
     if {$net ne "NULL"} { $net setNonDefaultRule $rule }
   }
-  puts "ECO round $round: $rewritten held nets had been written anew by the router, all put back"
+  puts "ECO round $round: $rewritten held nets written in another encoding by the router, put back as they were"
 }
 
 route_round 1 [concat $touched [lmap net $created_nets { $net getName }]]
