@@ -386,8 +386,15 @@ Known misses and weaknesses:
 
 - The top's sign-off ran the kit's main DRC rules only, as sign-off does above 10,000 cells, and metal density was not checked.
   The kit's DRC with its extra rules ran once on the released GDS outside sign-off. It flagged only the kit's own SRAM pin
-  shapes, which lie 1 nm off the 5 nm grid (3,072 ``metal1_pin_Offgrid`` markers inside the twelve SRAM macros). The layout holds no metal fill, so the SoC's fill and
-  density checks must cover the macro.
+  shapes, which lie 1 nm off the 5 nm grid (3,072 ``metal1_pin_Offgrid`` markers inside the twelve SRAM macros). The kit's main
+  rules run by KLayout outside sign-off flag the same shapes, 1,024 markers in the partition's GDS (run record Decap fill of the
+  partition), while sign-off's own DRC reports none. The layout holds no metal fill, so the SoC's fill and density checks must
+  cover the macro.
+- Neither level carries decoupling capacitance, because the rows are filled with plain fill cells. In a trial on a copy of the
+  released partition, the kit's decap cells replaced that fill after routing and added no marker under the kit's main DRC rules
+  (run record Decap fill of the partition). They would give about 1.4 nF per partition and an estimated 3.8 nF in the top's own
+  rows, 9.4 nF over the block at the typical corner, for about 0.21 mW more leakage. The fill has not been adopted, and its LVS
+  and density were not checked, so the block relies on the decoupling of the SoC's supply grid.
 - On run ``final2``'s layout the partition's ``res_valid`` drove about 0.2 pF at the top with a 1.26 ns edge at the slow corner.
   It was within every limit and budget, but the partition's constraints assume 10 fF on its outputs.
 - No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain on run

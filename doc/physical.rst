@@ -153,6 +153,40 @@ change on the extracted wires (``flow/eco.tcl``):
   sign-off's scaling) and buffers the nets over them, up to three times, with their antennas. Extraction runs in a separate
   session, because inside the routing session it drops the router's patch wires.
 
+Functional changes on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A functional change after a release is made on the released routed top, as in a chip's database: the partition, the pins,
+the clock tree and every placed cell stay, and only the cells of the change are added. The change lives in a folder under
+``eco/``, with its RTL, bench and model changes as patches that ``make`` applies to copies under ``build/``. Release 1.1, the
+overrun interrupt, is made by ``make eco-route`` in ``eco/overrun_irq``:
+
+- The patched RTL is synthesized as the release was. Both netlists are flattened, and every input of a register, clock gate,
+  macro and output port is compared by its function of the registers, ports and macro outputs
+  (``eco/overrun_irq/cones.py``). Cones of equal structure are equal, cones that differ in a random simulation of 512 patterns
+  are changed, and the rest are proved equal one by one with z3. For release 1.1 this finds the inputs of ``irq_frame``,
+  ``prdata[0]``, ``prdata[1]`` and ``prdata[9]`` and the new register ``ctrl_ovr_irq_en_q``.
+- The fan-in cones of the changed inputs are copied from the new netlist into the database, and the logic that only the old
+  cones read is removed. Each leaf of a cone is taken from the nearest buffered or delayed copy of its net that has a reader to
+  spare under the fanout limit of 8, and a new buffer is put on the leaf's net where none has. The new register becomes a
+  scan flop, takes its ``pclk`` from the nearest leaf of the tree below its clock gate, and is stitched into chain 9 after its
+  nearest member.
+- The new cells start at the mean of the cells that they connect to, and are legalised with every start cell locked. The fill
+  comes out for the placement and goes back under its own names and places except under a new cell, and the gaps are filled
+  again.
+- Only the nets whose pins changed lose their wires and are routed again. The router is given a copy of every other net's
+  wires and the clock nets without their spacing rule, because it reads the rule's tapered wires back as spacing faults at the
+  clock buffers' pins and routes the clock trunks again. Afterwards every net whose shapes the router left as they were gets its
+  own encoding back, and a net that the router moved to make room keeps its new wires.
+- Hold and the slew and capacitance limits are then checked on extracted routes in a session of their own, as the second
+  routing of the release does. A register input of the change that is short of hold gets a delay cell, a net over a limit a
+  strong buffer by its driver, and the changed nets are routed again. A start path that meets hold keeps its cells.
+
+The change has its own sign-off configuration (``signoff/tsc_top_1_1.toml``): the same limits, the released partition, the
+resynthesized patched RTL as ``files.synth``, and a ``[frozen]`` table that holds placement, pins, pin order, outline and clock
+tree to the released top, with the removed cells and the new clock sink listed. Its goals bound the change from the size of
+the patch before the run.
+
 Power grid
 ~~~~~~~~~~
 
