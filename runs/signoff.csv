@@ -32,3 +32,20 @@ tsc_top,setup_slack_ns,0.531571
 tsc_top,synth_cells,9647
 tsc_top,timed_endpoints,22646
 tsc_top,wire_length_um,1.19116e+06
+tsc_top_1_1,bench_cycles,101062
+tsc_top_1_1,bench_frame_cycles,16384
+tsc_top_1_1,bench_step_samples,64
+tsc_top_1_1,cell_area_um2,289041
+tsc_top_1_1,core_area_um2,7.32392e+06
+tsc_top_1_1,die_area_um2,7.40419e+06
+tsc_top_1_1,excepted_endpoints,7986
+tsc_top_1_1,exceptions,12
+tsc_top_1_1,frame_cycles_per_step_sample,256
+tsc_top_1_1,hold_slack_ns,0.045556
+tsc_top_1_1,max_delays_ns,8.68
+tsc_top_1_1,period_ns,8.68
+tsc_top_1_1,power_mw,86.0975
+tsc_top_1_1,setup_slack_ns,0.531373
+tsc_top_1_1,synth_cells,9629
+tsc_top_1_1,timed_endpoints,22656
+tsc_top_1_1,wire_length_um,1.19902e+06
