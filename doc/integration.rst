@@ -7,7 +7,28 @@ fed on its TopMetal2 straps. You place it whole, route nothing over it and time 
 ports and registers is given in the interface description, and how it is built in the specification.
 
 The figures in these notes come from run ``final4``, the signed-off layout of release 1.0 (``make signoff`` from an empty build
-folder, SIGNOFF PASS at both levels, and ``make views`` on the same databases).
+folder, SIGNOFF PASS at both levels, and ``make views`` on the same databases), unless they name release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the overrun interrupt (``CTRL.ovr_irq_en``, interface description, section Interrupt) and reads 0x5453_4302
+from ``ID``. Nothing else changes at the ports. It is an engineering change on release 1.0's routed top, so the outline, the
+pins, the partitions, the clock tree and every placed cell of 1.0 stay where they are, and 109 cells are added in the APB
+register file's region. ``make eco-signoff`` writes its views into ``build/eco/views`` in the same form as release 1.0's
+(run ``rel11``):
+
+- ``tsc_top.lef`` equals release 1.0's except for its first line, which names the database it was written from, so a
+  floorplan built on 1.0's abstract holds for 1.1.
+- The Liberty views' clock insertion is unchanged for ``clk_core`` at every corner (2.847 to 3.077 ns rising at slow, within
+  1 ps on the falling edge). ``pclk`` has one sink more (380) and reaches it up to 12 ps later (0.822 to 0.910 ns rising at
+  slow against 0.819 to 0.898 ns, and at most 4 ps later at fast).
+- Flat timing over both levels: setup +0.531 ns and hold +0.046 ns, insertion 3.396 ns, skew 0.540 ns with OCV and 0.228 ns
+  nominal, every partition budget met in all four positions with the same margins as release 1.0. The APB inputs keep
+  +4.378 ns of setup and +0.148 ns of hold, and ``irq_frame`` +8.522 ns and +0.392 ns, against the budgets below.
+- IR drop, channels and the pin table are unchanged.
+
+Take the views of the release that you integrate: 1.0's Liberty and netlist do not have the new register.
 
 Views
 -----

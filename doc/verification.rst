@@ -282,23 +282,23 @@ back, as the ``apb`` run does for ``irq``, and requires two rises. It ends with 
 On release 1.0's register file the run fails with 14 errors, among them the ``ID`` read (0x5453_4301), bit 9 not read back,
 ``irq_frame`` not raised by ``overrun`` and no rise under the back-to-back clears.
 
-The sign-off's bench, coverage and mutant checks on the patched sources give:
+Sign-off of release 1.1's top (run ``rel11``, ``signoff/tsc_top_1_1.toml``) gives:
 
 ==================  ===============  ==========================================================================
 figure              release 1.0      release 1.1
 ==================  ===============  ==========================================================================
-runs passing        11 of 11         12 of 12, 42 s in all on a loaded machine (``irq`` 2.4 s)
+runs passing        11 of 11         12 of 12, on the patched RTL, on the synthesized netlist and on the changed
+                                     layout's netlist (gatesim), 42 s in all (``irq`` 2.4 s)
 lines covered       98.9%            98.9% (1,008 of 1,019)
 branches covered    98.2%            98.2% (376 of 383)
-mutants, all        26 of 30         25 of 30
-mutants, control    20 of 20         19 of 20
+mutants, all        26 of 30         26 of 30
+mutants, control    20 of 20         20 of 20
 ==================  ===============  ==========================================================================
 
-Both releases draw the same mutants. The extra survivor in each draw is
-``tsc_ref_bcast.sv`` line 118, ``seq_run_q`` of the broadcast stage of ``u_rx2`` (all) and ``u_rx1`` (control) stuck at 1.
-Release 1.0's sign-off set it aside, because its proof showed that the mutant changes only an SRAM's pins while idle. On the
-patched RTL the same proof does not finish within its time limit, in two runs, so the mutant stays a survivor and is not
-replaced by a new draw. No run can catch it, since nothing at the pins changes.
+Both releases draw the same mutants, and the same four survive (section Mutants). The mutant of ``tsc_ref_bcast.sv`` line 118,
+``seq_run_q`` stuck at 1, changes only an SRAM's pins while idle, and sign-off sets it aside in both. In a trial run of the
+mutants on a scratch configuration without the top's ``patience = 3`` its proof ran out of time twice, so that mutant counted
+as a survivor there (25 of 30); with the project's configuration it is set aside as in release 1.0.
 
 Not covered
 -----------
@@ -307,4 +307,6 @@ For ``presetn`` during a transfer the bench accepts both outcomes that the speci
 starts carries the whole new configuration. SRAM pins are inside the design and are not checked at edges. The bench reads
 ``STATUS`` every two ``pclk`` cycles, so it cannot tell whether a word lost to a ``core_rst_n`` between three and five cycles
 before busy falls breaks the rule of the specification. Clearing ``init_done`` or ``overrun`` in the cycle that sets them is
-not aimed at, only ``irq``.
+not aimed at, only ``irq``: run ``irq`` meets that case for ``overrun`` only by chance, with two dropped frames that each have
+about an even chance of meeting a clear. An enable cleared in the cycle in which its sticky bit is set is stated in the interface
+description but not aimed at by any run.

@@ -44,6 +44,13 @@ final4  185eaa1   tsc_top   sign-off, PASS         +0.532      0        +0.046  
 final4  185eaa1   both      flat timing, PASS      +0.551      0        +0.046      n/a       n/a     skew 0.540 ns, 0.228 nominal
 final4  54023fd   tsc_rx    release, PASS          +0.799      0        +0.064      0         0       53.9%
 final4  54023fd   tsc_top   release, PASS          +0.532      0        +0.046      0         0       76.9%
+decap   c5067af   tsc_rx    decap fill trial       n/a         n/a      n/a         n/a       1024    SRAM pins only, as released
+fref    d2f0303   both      flat timing, PASS      +0.532      0        +0.046      n/a       n/a     final4 on sign-off's reference
+eco11a  5a3b739+  tsc_top   1.1 change, frozen     n/a         n/a      n/a         0         n/a     942 nets rerouted, trunks too
+eco11b  f1baa04   tsc_top   1.1 sign-off, FAIL     n/a         n/a      n/a         0         22      LVS 45 shorts, 222 rerouted
+eco11c  f1baa04+  tsc_top   1.1 routing checks     n/a         n/a      n/a         0         1       NW.b at a removed cell
+rel11   f5dd34e   tsc_top   1.1 sign-off, PASS     +0.531      0        +0.046      0         0       76.9%, recorded
+rel11   f5dd34e   both      1.1 flat timing, PASS  +0.531      0        +0.046      n/a       n/a     skew 0.540 ns, 0.228 nominal
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -71,8 +78,13 @@ sign-off runs recorded their figures, and ``signoff run --release`` passed at bo
 configuration of commit 54023fd, which changed only the inputs of the release faults. See the record
 Closure rebuilds.
 
+Run ``fref`` timed run ``final4``'s sign-off output flat again once flat timing referred the port budgets to the top
+sign-off's register. Runs ``eco11a`` to ``rel11`` are release 1.1's change on ``final4``'s routed top; a ``+`` marks scripts
+edited on top of the commit named. ``rel11`` is ``make eco-signoff``, and ``signoff run --release`` passed on its databases. See
+the record Release 1.1.
+
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``) and holds run ``final4``'s
-figures, one row per level and figure. A release run compares its figures with it.
+figures for ``tsc_rx`` and ``tsc_top`` and run ``rel11``'s for ``tsc_top_1_1``, one row per level and figure. A release run compares its figures with it.
 
 R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
