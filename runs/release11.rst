@@ -107,6 +107,10 @@ The stage took 168 s on 8 threads. Sign-off:
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS tsc_top_1_1: 33 passed; not applicable: rebuilt
 
+Release 1.0's top was released again at commit abea43a on run ``final4``'s databases, since flat timing, which its release
+faults run, now takes the top sign-off's reference: SIGNOFF PASS, 32 passed, the release faults 7 of 7. CI (``.ci/run`` on a
+clean clone with an empty HOME) passed at abea43a in 23 min 50 s and left its checkout unchanged.
+
 Figures
 -------
 

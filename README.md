@@ -9,7 +9,8 @@ The partition keeps its release 1.0 sign-off. Figures below are from run `rel11`
 `final4` for the partition, unless a row names another source.
 
 **Release 1.0, signed off,** is commit 54023fd (run `final4`, SIGNOFF PASS at `tsc_rx` and `tsc_top`, `signoff run --release`
-passed at both levels). `rtl/`, the bench and the flow are release 1.0's as released, and release 1.1's changes stand as
+passed at both levels; at commit abea43a, with flat timing on its new port reference, the top's `--release` run passed again on
+`final4`'s databases, 32 passed and the release faults 7 of 7). `rtl/`, the bench and the flow are release 1.0's as released, and release 1.1's changes stand as
 patches and scripts in `eco/overrun_irq/`.
 
 To rebuild from a clean checkout, make `build/` a link to an empty folder, then:
