@@ -285,5 +285,7 @@ pictures:
 	cp $(addprefix $(BUILD)/,$(PICTURES)) runs/
 	ls -l $(addprefix runs/,$(PICTURES))
 
+# Remove every result of the flow, the checks and sign-off, release 1.1's included
 clean:
-	rm -rf $(RX) $(TOP) $(COUNT) $(VIEWS)
+	rm -rf $(RX) $(TOP) $(COUNT) $(VIEWS) $(CHECKS) $(SCAN_OUT) $(LIBCMP_OUT) $(ECO) $(BUILD)/signoff $(BUILD)/release \
+	  $(BUILD)/ci $(SIGNOFF_FAILED)

@@ -11,9 +11,9 @@ run     commit    level     stage                  setup (ns)  TNS      hold (ns
 P1      76870f0   tsc_rx    detailed placement     +0.812      0        -0.539      n/a       n/a     52.5%, 912 x 1,285 um
 P1      76870f0   tsc_top   detailed placement     +1.321      0        -0.570      n/a       n/a     76.4%, 3,908 x 1,773 um
 P2      0aea2da   tsc_rx    detailed placement     +0.812      0        -0.539      n/a       n/a     52.5%, grid on Metal5
-R1      0aea2da   tsc_rx    detailed route         +0.520      0        +0.051      0         0       56.9% routed
-R2      80e2a1d   tsc_rx    detailed route         +0.131      0        +0.051      0         0       53.1%, 945 x 1,331 um
-S1      80e2a1d   tsc_rx    sign-off               +0.766      0        -0.021      0         0       53.1%
+route1  0aea2da   tsc_rx    detailed route         +0.520      0        +0.051      0         0       56.9% routed
+route2  80e2a1d   tsc_rx    detailed route         +0.131      0        +0.051      0         0       53.1%, 945 x 1,331 um
+sign1   80e2a1d   tsc_rx    sign-off               +0.766      0        -0.021      0         0       53.1%
 rel     06758f2   tsc_rx    detailed route         +0.128      0        +0.048      0         0       53.2%
 rel     06758f2   tsc_top   detailed route         +0.185      0        +0.050      0         0       76.6%, 4,039 x 1,833 um
 rel     0d1278c   tsc_rx    sign-off, PASS         +0.772      0        +0.042      0         0       53.2%
@@ -86,6 +86,6 @@ the record Release 1.1.
 ``signoff.csv`` is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``) and holds run ``final4``'s
 figures for ``tsc_rx`` and ``tsc_top`` and run ``rel11``'s for ``tsc_top_1_1``, one row per level and figure. A release run compares its figures with it.
 
-R1 and R2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
+route1 and route2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
 deck for the sign-off rows.

@@ -1,7 +1,7 @@
-First sign-off of the partition (run S1)
-========================================
+First sign-off of the partition (run sign1)
+===========================================
 
-The first whole sign-off run of ``tsc_rx`` (R2's layout) passed design, bench, coverage, mutants, gatesim, equivalence,
+The first whole sign-off run of ``tsc_rx`` (route2's layout) passed design, bench, coverage, mutants, gatesim, equivalence,
 structure, crossings, placement, macros, grid, routing, antenna, power, IR drop, DRC and LVS. Three checks missed::
 
     fail port_buffers: 113 ports meet logic with no buffer or pad between: cfg_base_shift[0], ...
@@ -16,7 +16,7 @@ is 0.0 ns against 0.1 ns in ``func``, the mode that the flow repairs. The hold m
 0.15 ns, which covers both.
 
 ===================================  ==========
-figure (S1)                          value
+figure (sign1)                          value
 ===================================  ==========
 setup, func, slow                    +0.766 ns
 hold, func, fast                     -0.021 ns

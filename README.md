@@ -101,7 +101,6 @@ Known weaknesses:
 - The change stage lets the router move nets beside the new wires (64 in run `rel11`); they are counted in the 286 nets rerouted
   and timed by sign-off, not one by one.
 - Release 1.1's twelve bench runs take 42 s together, over sign-off's guideline of 40 s, which only slows gatesim and mutants.
-- `make clean` leaves the check folders under `build/`, and the early runs R1, R2 and S1 share their names with review cases.
 - Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis, power and IR drop from the typical corner
   and activity without cell delays, clock-pin slew judged at the typical corner only) are listed in the integration notes,
   section Estimates and known weaknesses.
