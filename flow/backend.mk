@@ -99,7 +99,7 @@ $(RX_LATENCY): | $(RX_ECO)
 TOP_STITCH := $(TOP)/stamps/stitch.$(call hash,$(TOP_DPL),flow/stitch_scan.tcl)
 TOP_CTS := $(TOP)/stamps/cts.$(call hash,$(TOP_STITCH) $(RX_VIEWS) $(RX_LATENCY),flow/cts.tcl flow/backend_reports.tcl)
 TOP_ROUTE := $(TOP)/stamps/route.$(call hash,$(TOP_CTS),flow/route.tcl flow/backend_reports.tcl flow/image.py)
-# The top balances to a nominal skew of 0.24 ns, 0.11 ns inside the plan's 0.35 ns, since the partition's measured latency
+# The top balances to a nominal skew of 0.24 ns, 0.11 ns inside the specification's 0.35 ns, since the partition's measured latency
 # reads up to 0.04 ns off flat timing at the partitions' early edge and a second routing moved clock arrivals by up to 0.06 ns
 TOP_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.24
 TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY) $(TOP_ECO_SKEW),flow/eco.tcl flow/eco_route.tcl flow/limits_check.tcl flow/route.tcl flow/backend_reports.tcl flow/image.py)

@@ -3,7 +3,7 @@
 #
 # Usage: tests/faults/flat_source_latency.sh [COPY]
 # Writes a copy of constraints/ with the latency added to the functional mode, by default to
-# build/checks/faults/flat/constraints, for scripts/flat_timing.sh with FLAT_SDC_DIR=COPY. Given constraints
+# build/checks/faults/flat/constraints, for make flat-timing with FLAT_SDC_DIR=COPY. Given constraints
 # itself, as in a throw-away copy of the project, it damages the file in place.
 
 set -euo pipefail
