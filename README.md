@@ -3,15 +3,16 @@
 **Release 1.1, signed off.** Release 1.1 adds an overrun interrupt: `CTRL` bit 9 (`ovr_irq_en`) raises `irq_frame` while
 `STATUS.overrun` is set, and `ID` reads 0x5453_4302. It was made as an engineering change on release 1.0's routed top, which
 keeps the partition, the pins, the clock tree and every placed cell, and adds 109 cells, removes 30 and reroutes 286 nets. Run
-`rel11` (`make eco-signoff` at commit f5dd34e on run `final4`'s databases) gave SIGNOFF PASS at `tsc_top_1_1`, and every
-project check passed on 1.1. Release 1.1 is commit 59e0497, at which `signoff run --release` passed on the same databases (33 checks, the release faults 7 of 7, nothing open). Later commits change documents, records and CI only.
-The partition keeps its release 1.0 sign-off. Figures below are from run `rel11` for the top and flat timing and from run
-`final4` for the partition, unless a row names another source.
+`rel11` (`make eco-signoff` at commit f5dd34e on run `final4`'s databases) gave SIGNOFF PASS at `tsc_top_1_1`, and every project
+check passed on 1.1. Release 1.1 is commit 59e0497, at which `signoff run --release` passed on the same databases (33 checks,
+the release faults 7 of 7, nothing open). Later commits change documents, records, comments, CI's package list and `make
+clean` only. The partition keeps its release 1.0 sign-off. Figures below are from run `rel11` for the top and flat timing and from run `final4` for the partition, unless a
+row names another source.
 
 **Release 1.0, signed off,** is commit 54023fd (run `final4`, SIGNOFF PASS at `tsc_rx` and `tsc_top`, `signoff run --release`
 passed at both levels; at commit abea43a, with flat timing on its new port reference, the top's `--release` run passed again on
-`final4`'s databases, 32 passed and the release faults 7 of 7). `rtl/`, the bench and the flow are release 1.0's as released, and release 1.1's changes stand as
-patches and scripts in `eco/overrun_irq/`.
+`final4`'s databases, 32 passed and the release faults 7 of 7). `rtl/`, the bench and the flow are release 1.0's as released,
+and release 1.1's changes stand as patches and scripts in `eco/overrun_irq/`.
 
 To rebuild from a clean checkout, make `build/` a link to an empty folder, then:
 - release 1.0: `make signoff`, then `make views`;
