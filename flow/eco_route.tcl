@@ -73,7 +73,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set antennas [check_antennas]
     puts "ANTENNA limits round $round pass $pass: $antennas nets over the ratio"
     if {$antennas == 0} { break }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
     global_connect
     place_decap "limits round $round pass $pass"
     detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1

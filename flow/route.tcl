@@ -88,8 +88,12 @@ repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/grt_congestion_repair.rpt
 
-# Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Repair antennas on the global routes with diodes only. The repair's jumpers move a global route to a higher layer, and
+# the detailed router does not keep to them: on the top of run decap2 the global routes passed with 122 jumpers on 79 nets
+# and 20 diodes, and 51 nets broke the ratio after detailed routing, against 5 with diodes only (332 diodes). Each round of repair
+# after detailed routing costs a detailed route, and at the top one worker of that route's last iterations took 22 to 29
+# minutes in release 1.x and over 90 with decap in every site
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
 global_connect
 check_placement -verbose
 
@@ -117,7 +121,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas]
   puts "ANTENNA round $round: $violations nets over the ratio"
   if {$violations == 0} { break }
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
   global_connect
   place_decap "antenna round $round"
   detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt -output_maze $::env(RESULTS)/5_2_maze.log -verbose 1
