@@ -233,6 +233,15 @@ A first version filled every free site with decap (1.4 nF in the partition, 3.8 
 for each repair. Every routing after a repair then went over the whole level again, and the top's routing of its first
 antenna round did not finish in over 90 minutes (run record Release 2.0).
 
+Antennas are repaired with diodes alone, on the global routes and after each detailed routing. The repair's jumpers move a
+global route to a higher layer, and the detailed router does not keep to them: on the top of run ``decap2``, 122 jumpers on
+79 nets and 20 diodes passed the global routes, and 51 nets then broke the ratio after detailed routing, where with diodes
+alone (332 of them) 5 did. Each round of repair after detailed routing costs another detailed route. At the top, the last
+iterations of such a route work on boxes around the global routes of the nets in each remaining violation, and with the long
+nets of the top one of those boxes took 22 to 29 minutes in release 1.x's routing, and over 90 with decap in every site. In
+trial run ``ant1``, ``decap2``'s top routed with diodes alone on 4 threads, the round after detailed routing took 4.6
+minutes (8 diodes on 5 nets), and the second round found none.
+
 Functional changes on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -58,6 +58,7 @@ final5  116d993   tsc_top   clock tree             +0.077      0        +0.022  
 final5  116d993   tsc_top   routing, stopped       n/a         n/a      n/a         0         n/a     antenna round 98 min
 decap2  fa979a9   tsc_rx    second routing         +0.718      0        +0.056      0         0       53.69%, 1.08 nF decap
 decap2  fa979a9   tsc_rx    sign-off groups, pass  n/a         n/a      n/a         0         0       layout, timing, power
+ant1    98b1c82   tsc_top   routing                -0.013      -0.01    +0.069      0         0       diodes alone, 2 antenna rounds
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -103,3 +104,9 @@ made each stage: the partition's first routing ran at 2d4b381 and its second rou
 
 Run ``decap2`` routed ``final5``'s partition again from its clock tree with the decap step of commit fa979a9, in a scratch
 folder, and ran sign-off's layout, timing and power groups on it.
+
+Run ``ant1`` routed ``decap2``'s top from its clock tree with the routing script of commit 98b1c82 (antennas repaired with
+diodes alone) on 4 threads, in a scratch folder, and stopped after that stage. Its slack is the routing stage's own, on
+global-route parasitics: the repair on extracted routes and sign-off come after it. Its first detailed route left 5 nets
+over the antenna ratio, against 51 in ``decap2``'s top with the jumpers of the global repair, and its round of repair took 4.6
+minutes.
