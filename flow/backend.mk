@@ -104,15 +104,19 @@ TOP_ROUTE := $(TOP)/stamps/route.$(call hash,$(TOP_CTS),flow/route.tcl flow/deca
 TOP_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.24
 TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY) $(TOP_ECO_SKEW),flow/eco.tcl flow/eco_route.tcl flow/limits_check.tcl flow/spef_opens.py flow/route.tcl flow/decap.tcl flow/backend_reports.tcl flow/image.py)
 TOP_ECO_ENV = $(TOP_ENV) $(TOP_ECO_SKEW) RX_LATENCY=$(RX)/rx_latency.txt
-TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_ECO) $(RX_GDS),flow/gds.py)
+# Buffer partition outputs that the routed top loads over the partition's -max load, halfway along the net
+TOP_LOADS_ENV = $(TOP_ENV) LOADS_SDC=constraints/tsc_rx.loads.sdc LOADS_BLOCK=tsc_rx LOADS_SHARE=0.95 LOADS_ROUTE_ITERATIONS=12
+TOP_LOADS := $(TOP)/stamps/loads.$(call hash,$(TOP_ECO) $(TOP_LOADS_ENV),flow/eco_loads.tcl flow/loads_measure.tcl flow/setup.tcl flow/decap.tcl constraints/tsc_rx.loads.sdc)
+TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_LOADS) $(RX_GDS),flow/gds.py)
 TOP_VIEWS := $(TOP)/stamps/views.$(call hash,$(TOP_GDS),flow/views.tcl)
 TOP_VIEW_ENV = $(TOP_ENV) BLOCK_TYP_LIBS=$(RX)/tsc_rx_typ.lib
 
-.PHONY: stitch-top cts-top route-top eco-top gds-top views-top
+.PHONY: stitch-top cts-top route-top eco-top loads-top gds-top views-top
 stitch-top: $(TOP_STITCH)
 cts-top: $(TOP_CTS)
 route-top: $(TOP_ROUTE)
 eco-top: $(TOP_ECO)
+loads-top: $(TOP_LOADS)
 gds-top: $(TOP_GDS)
 views-top: $(TOP_VIEWS)
 
@@ -143,7 +147,14 @@ $(TOP_ECO): | $(TOP_ROUTE) $(RX_LATENCY)
 	  > $(TOP)/logs/5_route_image.log 2>&1
 	$(stamp)
 
-$(TOP_GDS): | $(TOP_ECO) $(RX_GDS)
+$(TOP_LOADS): | $(TOP_ECO)
+	@echo "== partition output loads of tsc_top"
+	$(call TIME,$(TOP)/logs/5_6_loads) env $(TOP_LOADS_ENV) $(OPENROAD) flow/eco_loads.tcl 2>&1 | tee $(TOP)/logs/5_6_loads.log
+	python3 flow/image.py $(TOP)/6_final.def $(BUILD)/tsc_top_route.png $(LEFS) $(RX)/tsc_rx.lef \
+	  > $(TOP)/logs/5_route_image.log 2>&1
+	$(stamp)
+
+$(TOP_GDS): | $(TOP_LOADS) $(RX_GDS)
 	@echo "== GDS of tsc_top"
 	$(call TIME,$(TOP)/logs/6_1_gds) python3 flow/gds.py --def $(TOP)/6_final.def --top tsc_top --map $(GDS_MAP) \
 	  --lef $(LEFS) $(RX)/tsc_rx.lef --gds $(CELL_GDS) $(SRAM_GDS) $(RX)/6_final.gds --out $(TOP)/6_final.gds \

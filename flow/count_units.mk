@@ -49,3 +49,8 @@ $(UNITS)/tsc_rx_lanes1.txt: $(UNITS_RX1) flow/count_units.py
 $(UNITS)/tsc_top.txt: $(UNITS_TOP) flow/count_units.py
 	$(UNITS_COUNT) --label "tsc_top by unit, partitions left out" --top tsc_top --report $@ \
 	  --netlist $(call UNITS_ORFS,tsc_top,base) $(addprefix --reference ,$(wildcard $(COUNT)/tsc_top.txt))
+
+# Cells of each level's final layout by kind (logic, clock tree, ties, diodes, spares, decap, fill) and logic by unit
+.PHONY: cells-by-kind
+cells-by-kind:
+	python3 scripts/cells_by_kind.py $(BUILD)/tsc_rx/6_final.def $(BUILD)/tsc_top/6_final.def
