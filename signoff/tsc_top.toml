@@ -140,7 +140,7 @@ name = "lef_pin_direction"
 build = "python3 tests/faults/lef_pin_direction.py build/views/tsc_top/tsc_top.lef build/views/tsc_top/tsc_top.lef"
 command = "python3 scripts/check_views.py build/views"
 says = "FAIL pin dma_ready"
-needs = ["build/views", "build/views/tsc_top/tsc_top.gds", "build/views/tsc_top/tsc_top.v", "build/views/tsc_top/tsc_top_slow.spef", "build/views/tsc_top/tsc_top_typ.spef", "build/views/tsc_top/tsc_top_fast.spef", "build/views/tsc_rx/tsc_rx.gds", "build/views/tsc_rx/tsc_rx.v", "build/views/tsc_rx/tsc_rx_slow.spef", "build/views/tsc_rx/tsc_rx_typ.spef", "build/views/tsc_rx/tsc_rx_fast.spef"]
+needs = ["build/views", "build/views/tsc_top/tsc_top.gds", "build/views/tsc_top/tsc_top.v", "build/views/tsc_top/tsc_top_scan.stil", "build/views/tsc_top/tsc_top_slow.spef", "build/views/tsc_top/tsc_top_typ.spef", "build/views/tsc_top/tsc_top_fast.spef", "build/views/tsc_rx/tsc_rx.gds", "build/views/tsc_rx/tsc_rx.v", "build/views/tsc_rx/tsc_rx_slow.spef", "build/views/tsc_rx/tsc_rx_typ.spef", "build/views/tsc_rx/tsc_rx_fast.spef"]
 release = true
 
 # IR sum with the top's drop raised past the share of both levels
