@@ -20,13 +20,15 @@ abstract-reference:
 	test -s "$(ABSTRACT_SOURCE)" || { echo "abstract: give ABSTRACT_SOURCE, the LEF view of the release"; exit 1; }
 	$(call abstract_copy,$(ABSTRACT_SOURCE),$(ABSTRACT_REFERENCE))
 
-# Compare an abstract with the reference; $(1): abstract, $(2): file for the differences
+# Compare an abstract with the reference; $(1): abstract, $(2): file for the differences. check-abstract runs it without
+# make's echo, since a release fault looks for its failure message in the output
 abstract_compare = test -s $(1) || { echo "abstract: FAIL $(1) is missing"; exit 1; }; \
   diff $(ABSTRACT_REFERENCE) $(1) > $(2) || { head -20 $(2); echo "abstract: FAIL the abstract differs from release 1.1's"; exit 1; }
 
 check-abstract:
 	@echo "== abstract of tsc_top against release 1.1's"
-	$(call abstract_compare,$(ABSTRACT_BUILT),$(TOP)/abstract.diff)
+	@echo "abstract: diff $(ABSTRACT_REFERENCE) $(ABSTRACT_BUILT)"
+	@$(call abstract_compare,$(ABSTRACT_BUILT),$(TOP)/abstract.diff)
 	@echo "abstract: PASS the abstract equals release 1.1's apart from the line that names its database"
 
 # The comparison on a copy of the abstract with adc0_data[0] moved 1 um east
