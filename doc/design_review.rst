@@ -84,3 +84,9 @@ P5    one partition output load for setup and hold, and 10 fF     medium    ``se
       where the top gives ``res_valid`` about 0.2 pF                        with a margin, ``-min`` from the lightest, taken  pin load lies outside the range
                                                                             from release 1.1's routed top
 ====  ==========================================================  ========  ================================================  ==============================================
+
+On release 2.0's top (run ``final6``) the check found one such pin: the routed top loaded ``u_rx0/scan_out[1]`` with 0.389 pF
+against the partition's ``-max`` of 0.3565 pF for its scan outputs, and flat timing failed on it. A stage after the top's
+second routing now buffers every partition output over 95% of its ``-max`` load halfway along its net, routes only the
+changed nets and measures again (``flow/eco_loads.tcl``); it left the pin at 0.1175 pF, inside the range (run record Release
+2.0).

@@ -8,25 +8,45 @@ ports and registers is given in the interface description, and how it is built i
 
 The figures in these notes come from run ``final4``, the signed-off layout of release 1.0 (``make signoff`` from an empty build
 folder, SIGNOFF PASS at both levels, and ``make views`` on the same databases), unless they name release 1.1 or 2.0. Release 2.0
-is not signed off yet, and its top has not been routed.
+is run ``final6``, signed off and released at both levels, and its own figures are in the run record Release 2.0.
 
 Releases
 --------
 
-Release 2.0 is the production base, not yet signed off. It has release 1.1's function in its RTL, and both levels are rebuilt
+Release 2.0 is the production base (run ``final6``). It has release 1.1's function in its RTL, and both levels are rebuilt
 from synthesis with the same outline, pins, pin order, partition placement, power grid and clock structure, so that you can
 take it in place of 1.1 without a change to your floorplan. At the ports it differs from 1.1 only in the low byte of ``ID`` (0x20 for 0x02).
 Inside it adds:
 
 - spare cells at both levels, for fixes made in the metal layers alone (specification, section Spare cells), and a metal
   revision in ``ID`` bits 3:0 that such a fix sets by moving one net;
-- decoupling capacitance in every free site of both levels' rows (section Decoupling capacitance below);
+- decoupling capacitance in both levels' rows, 5.2 nF over the block (section Decoupling capacitance below);
 - the partition's output loads taken from release 1.1's routed top (section Output loads of the partition below).
 
 ``tsc_top.lef`` equals release 1.1's apart from its first line, which names the database that it was written from. ``make
 check-abstract`` compares it with a copy of 1.1's abstract kept in ``signoff/reference``, and sign-off compares the same two
 files. ``make check-insertion`` compares the clock insertion of the Liberty views with release 1.1's at every corner (section
-Clocks).
+Clocks). On run ``final6``'s views, in ns, from the clock pin to the earliest and latest sink:
+
+======  ==========  ====  ===============  ===============  ================
+corner  clock       edge  release 1.1      release 2.0      change
+======  ==========  ====  ===============  ===============  ================
+slow    clk_core    rise  2.847 to 3.077   2.881 to 3.135   +0.034 / +0.058
+slow    clk_core    fall  2.876 to 3.124   2.888 to 3.198   +0.013 / +0.074
+slow    pclk        rise  0.822 to 0.910   0.821 to 0.893   -0.001 / -0.017
+slow    pclk        fall  0.812 to 0.934   0.803 to 0.937   -0.008 / +0.003
+typ     clk_core    rise  1.776 to 1.923   1.794 to 1.960   +0.018 / +0.037
+typ     clk_core    fall  1.815 to 1.988   1.822 to 2.047   +0.008 / +0.060
+typ     pclk        rise  0.521 to 0.577   0.519 to 0.566   -0.002 / -0.011
+typ     pclk        fall  0.518 to 0.601   0.512 to 0.602   -0.007 / +0.001
+fast    clk_core    rise  1.187 to 1.283   1.191 to 1.321   +0.004 / +0.038
+fast    clk_core    fall  1.204 to 1.328   1.203 to 1.375   -0.001 / +0.047
+fast    pclk        rise  0.356 to 0.394   0.351 to 0.390   -0.005 / -0.004
+fast    pclk        fall  0.348 to 0.408   0.343 to 0.407   -0.004 / -0.001
+======  ==========  ====  ===============  ===============  ================
+
+``clk_core`` arrives up to 0.074 ns later than in release 1.1 at its latest sink, and ``pclk`` within 0.017 ns of it. Balance
+the AFE capture logic and the fabric's registers to release 2.0's figures when you take it in place of 1.1.
 
 Release 1.1 (commit ee36fac, run ``rel11``) added the overrun interrupt to release 1.0 as a change on 1.0's routed top, and
 release 1.0's Liberty and netlist do not have its register. Take the views of the release that you integrate.
@@ -247,8 +267,24 @@ data   1.457            ``u_rx3/res_delta[4]``
 scan   0.463            ``u_rx0/scan_out[1]``
 =====  ===============  ======================
 
-Note that ``res_valid`` is the enable of the top's result clock gate, so that gate sees its 1.2 ns edge. Every slew lies
-within the 2.507 ns maximum transition of the kit's slow Liberty.
+Note that ``res_valid`` is the enable of the top's result clock gate, so that gate saw a 1.2 ns edge in release 1.1. Every
+slew lies within the 2.507 ns maximum transition of the kit's slow Liberty.
+
+Release 2.0's partition is built and signed off with these loads, so its output drivers are sized for them. On release 2.0's
+top (run ``final6``, ``make partition-loads`` into a folder of its own on the views of ``make views``) the outputs read:
+
+=====  =====================================  =====================================  ===============  ========================
+group  heaviest at slow (pF)                  lightest at fast (pF)                  worst slew (ns)  at
+=====  =====================================  =====================================  ===============  ========================
+valid  0.1526 (``u_rx0/res_valid``)           0.0290 (``u_rx2/res_valid``)           0.139            ``u_rx0/res_valid``
+data   0.2035 (``u_rx0/res_delta[15]``)       0.0061 (``u_rx1/res_delta[0]``)        0.173            ``u_rx0/res_delta[14]``
+scan   0.2911 (``u_rx0/scan_out[0]``)         0.0918 (``u_rx2/scan_out[1]``)         0.470            ``u_rx0/scan_out[0]``
+=====  =====================================  =====================================  ===============  ========================
+
+Every output lies inside its range, and the result clock gate's enable now has a 0.14 ns edge. The top's first routing in
+``final6`` had loaded ``u_rx0/scan_out[1]`` with 0.389 pF, over the scan maximum, since it ran 1.5 mm on Metal5 beside
+``u_rx0/scan_out[0]``. Flat timing failed on it, and the top's flow now buffers such an output halfway along its net before
+the GDS (floorplan document, section Clock tree), which left it at 0.1175 pF at slow and 0.0937 pF at fast.
 
 Flat timing (``make flat-timing``) reads the ranges from ``constraints/tsc_rx.loads.sdc`` and measures every output of each
 instance in the same way, against the maximum at the slow corner and against the minimum at the fast corner. It prints the
@@ -413,7 +449,7 @@ chain    ports                        clock       flops of                      
          ``scan_out[2P + 1]``
 8        ``scan_in[8]``,              clk_core    the top                       2,200
          ``scan_out[8]``
-9        ``scan_in[9]``,              pclk        the top                       379
+9        ``scan_in[9]``,              pclk        the top                       380
          ``scan_out[9]``
 =======  ===========================  ==========  ============================  =======
 
@@ -441,39 +477,47 @@ What the SoC must not do:
 Decoupling capacitance
 ----------------------
 
-Both levels of release 2.0 carry the kit's decap cells in their rows (specification, section Decoupling capacitance). The
-partition of run ``final5`` holds 42,511 of them in every free site, 1.41 nF at the typical corner, which add 0.03 mW of
-leakage to its 17.96 mW, and its sign-off LVS and DRC pass with them. The flow now places ten times the switched capacitance
-per cycle instead, 1.08 nF in each partition and 0.84 nF in the top's own rows, 5.2 nF over the block at the typical corner.
-The capacitance per cell comes from a simulation of the cell on the kit's device models (run record Decap fill of the
-partition), since the Liberty views carry none. Add the decoupling of your own supply grid to it.
+Both levels of release 2.0 carry the kit's decap cells in their rows (specification, section Decoupling capacitance), ten
+times the capacitance that each switches in a cycle of the workload. In run ``final6`` each partition holds 32,889 of them,
+1.08 nF at the typical corner, and the top's own rows 24,122, 0.84 nF, so 5.2 nF over the block. They add 0.024 mW of leakage
+to each partition's 18.15 mW and 0.019 mW at the top, and sign-off's LVS and DRC pass with them at both levels. The capacitance
+per cell comes from a simulation of the cell on the kit's device models (run record Decap fill of the partition), since the
+Liberty views carry none. Add the decoupling of your own supply grid to it.
 
 Layer density and the kit's extra rules
 ---------------------------------------
 
 ``make density`` measures each layer of a level's GDS flat, over the die and over the kit's windows of 800 um at a step of
-400 um. Release 2.0's partition (run ``final5``, decap in every free site) reads, in percent:
+400 um. Release 2.0 (run ``final6``) reads, in percent:
 
-==========  ======  =================  ==========================================  ====================================
-layer       die     windows            the kit's limits (die, windows)             result
-==========  ======  =================  ==========================================  ====================================
-Activ       39.29   39.06 to 41.12     AFil.g >= 35, AFil.g1 <= 55; AFil.g2 >= 25  within
-GatPoly     25.63                      GFil.g >= 15                                within
-Metal1      40.29   39.87 to 41.68     M1.j >= 35, M1.k <= 60; M1Fil.h >= 25       within
-Metal2      12.49   9.10 to 13.77      Mn.j >= 35, Mn.k <= 60; MnFil.h >= 25       under, for the SoC's fill
-Metal3      13.40   9.39 to 15.17      as Metal2                                   under, for the SoC's fill
-Metal4      11.25   5.70 to 13.35      as Metal2                                   under, for the SoC's fill
-Metal5      7.59    7.30 to 9.27       as Metal2                                   under, for the SoC's fill
-TopMetal1   5.99                       TM1.c >= 25, TM1.d <= 70                    under, for the SoC's fill
-==========  ======  =================  ==========================================  ====================================
+==========  ===============================  ===============================  ==========================================  ====================================
+layer       partition: die, windows          top with partitions: die,        the kit's limits (die, windows)             result
+                                             windows
+==========  ===============================  ===============================  ==========================================  ====================================
+Activ       38.07, 37.88 to 40.37            34.99, 32.10 to 39.20            AFil.g >= 35, AFil.g1 <= 55; AFil.g2 >= 25  partition within; top just under
+                                                                                                                          AFil.g, for the SoC's fill
+GatPoly     25.22                            25.40                            GFil.g >= 15                                within
+Metal1      37.16, 36.79 to 39.72            32.29, 23.91 to 38.16            M1.j >= 35, M1.k <= 60; M1Fil.h >= 25       partition within; top under, for
+                                                                                                                          the SoC's fill
+Metal2      12.50, 9.10 to 13.83             10.85, 6.34 to 18.10             Mn.j >= 35, Mn.k <= 60; MnFil.h >= 25       under, for the SoC's fill
+Metal3      13.40, 9.38 to 15.19             12.24, 7.30 to 21.69             as Metal2                                   under, for the SoC's fill
+Metal4      11.25, 5.72 to 13.32             10.04, 4.37 to 19.43             as Metal2                                   under, for the SoC's fill
+Metal5      7.62, 7.34 to 9.29               6.90, 2.89 to 8.93               as Metal2                                   under, for the SoC's fill
+TopMetal1   5.99                             6.13                             TM1.c >= 25, TM1.d <= 70                    under, for the SoC's fill
+TopMetal2   not drawn                        10.65                            TM2.c >= 25, TM2.d <= 70                    under, for the SoC's fill
+==========  ===============================  ===============================  ==========================================  ====================================
 
 Release 1.1's partition read Activ 33.86% and GatPoly 23.94%, and its top Activ 31.55%, both under AFil.g. The decap raises
-Activ and GatPoly, which no metal fill can lower, and keeps them well under their maxima. The metals stay under their minima
-in both releases and need the SoC's fill.
+Activ and GatPoly, which no metal fill can lower, and keeps them well under their maxima. The top's Activ stays 0.01 points
+under AFil.g over the die, and its windows read 32.10% to 39.20%: the SoC's Activ fill must cover it, as it must the metals
+at both levels.
 
-``make extra-drc`` runs the kit's DRC with its extra rules on one level's GDS (``run_drc.py``, deep mode, four processes).
-On release 2.0's partition it took 2,149 s. The extra deck gave no marker, and the main rules gave only the 1,024
-``metal1_pin_Offgrid`` markers on the SRAMs' own pin shapes, the same as on release 1.x.
+``make extra-drc`` runs the kit's DRC with its extra rules on one level's GDS (``run_drc.py``, deep mode, four processes), and
+``make density`` the measurement above. On release 2.0's partition the extra rules took 1,831 s. The extra deck gave no
+marker, and the main rules gave only the 1,024 ``metal1_pin_Offgrid`` markers on the SRAMs' own pin shapes, the same as on
+release 1.x. On release 2.0's top with its partitions they took 4,917 s, and again the
+extra deck gave no marker and the main rules only ``metal1_pin_Offgrid``: 3,072 markers, 1,024 in the partition's cell and
+2,048 on the four frame SRAMs, 6,144 counted flat.
 
 Estimates and known weaknesses
 ------------------------------
@@ -491,10 +535,9 @@ These figures rest on a simplified model and are estimates:
 Known misses and weaknesses:
 
 - The top's sign-off runs the kit's main DRC rules only, as sign-off does above 10,000 cells. The kit's DRC with its extra rules
-  ran outside sign-off on release 1.0's top GDS and on release 2.0's partition (section Layer density and the kit's extra
+  ran outside sign-off on release 1.0's top GDS and on release 2.0's levels (section Layer density and the kit's extra
   rules). Both flag only the kit's own SRAM pin shapes, which lie 1 nm off the 5 nm grid (``metal1_pin_Offgrid``), while
   sign-off's own DRC reports none. The layout holds no metal fill, so the SoC's fill and density checks must cover the macro.
-- Release 2.0's top has not been routed yet, so its decap, density and extra rules are not measured.
 - No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain on run
   ``final4``'s netlists.
 - Four mutants of the top survive the testbench. None changes what the pins show under the rules of the specification, but

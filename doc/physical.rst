@@ -152,6 +152,10 @@ change on the extracted wires (``flow/eco.tcl``):
 - At the top, the routing session then checks the limits again on an extraction of its own (capacitance x1.19, 6% inside
   sign-off's scaling) and buffers the nets over them, up to three times, with their antennas. Extraction runs in a separate
   session, because inside the routing session it drops the router's patch wires.
+- At the top, a last stage measures every partition output on its own extraction with sign-off's scaling, and buffers each
+  one that is over 95% of its ``-max`` load in the partition's constraints halfway along its net, with a diode beside the
+  buffer's input. Only the changed nets are routed, every other net's wires are held and put back, and the stage fails on a
+  pin that stays over (``flow/eco_loads.tcl``; one scan output of ``u_rx0`` in run ``final6``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -199,14 +203,17 @@ tsc_rx     control (the sequencing registers of the input, integrator, magnitude
            update units), node update, input, mixer, integrator, magnitude
 =========  ====================================================================================  ======
 
-Spares count as cells wherever utilization is measured. At the top the ten groups take 2,195 um2, about 1.4% of the top's own
-cells. The partition must stay within 53% +- 1% of its locked core, and release 1.x ended at 53.94%, which left about 740 um2.
+Spares count as cells wherever utilization is measured. At the top the ten groups take 2,195 um2, 170 cells or 1.2% of the
+top's 14,360 cells in run ``final6`` (130 spares and 40 tie cells). The partition must stay within 53% +- 1% of its locked core, and release 1.x ended at 53.94%, which left about 740 um2.
 Area is therefore recovered first, at global placement (``flow/recover_area.tcl``): every logic cell of drive 2 or more whose
 output keeps at least 1.2 ns of setup slack on placement parasitics is sized down to drive 1, and a cell that falls under 1.0 ns
 or drives a slew over 0.8 ns is sized back up. Nets at the SRAMs, the ports and the clock gates, and the registers on them, are
-left alone. In run ``final5`` this sized 590 cells down and recovered 2,288 um2, so the six groups of the partition (1,317 um2)
-fit with 970 um2 to spare, and the routed partition reads 53.78% with its spares. One group stands in each logic region, so a
-change in the integrator, the largest region, may have to reach 737 um for a spare (``make check-spares`` on run ``final5``).
+left alone. The budget was 740 um2 plus what the recovery gives. In runs ``final5`` and ``final6`` it sized 590 cells down
+and recovered 2,288 um2, so the six groups of the partition (1,317 um2) fit with 970 um2 to spare. The routed partition read
+53.78% with its spares in ``final5`` and 53.97% in ``final6``, whose repairs on extracted routes added 2,339 um2 more: 0.03
+points inside the band. One group stands in each logic region, so a change in the integrator, the largest region, may have to
+reach 737 um for a spare (``make check-spares`` on both runs). At the top, the port buffers along the die's edges lie up to
+2.9 mm from a spare, and the broadcast copies by the partitions up to 1.0 mm (run record Release 2.0).
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -59,6 +59,13 @@ final5  116d993   tsc_top   routing, stopped       n/a         n/a      n/a     
 decap2  fa979a9   tsc_rx    second routing         +0.718      0        +0.056      0         0       53.69%, 1.08 nF decap
 decap2  fa979a9   tsc_rx    sign-off groups, pass  n/a         n/a      n/a         0         0       layout, timing, power
 ant1    98b1c82   tsc_top   routing                -0.013      -0.01    +0.069      0         0       diodes alone, 2 antenna rounds
+final6  98b1c82   tsc_rx    sign-off, PASS         +0.822      0        +0.073      0         0       53.97%, recorded
+final6  98b1c82   tsc_rx    release, PASS          +0.822      0        +0.073      0         0       53.97%
+final6  98b1c82   tsc_top   sign-off, PASS         +0.488      0        +0.047      0         0       before the loads stage
+final6  98b1c82   both      flat timing, FAIL      +0.488      0        +0.047      n/a       n/a     u_rx0/scan_out[1] 0.389 pF
+final6  31f638d   tsc_top   sign-off, PASS         +0.488      0        +0.047      0         0       77.09%, recorded
+final6  31f638d   both      flat timing, PASS      +0.488      0        +0.047      n/a       n/a     skew 0.567 ns, 0.251 nominal
+final6  31f638d   tsc_top   release, PASS          +0.488      0        +0.047      0         0       77.09%
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -91,8 +98,8 @@ sign-off's register. Runs ``eco11a`` to ``rel11`` are release 1.1's change on ``
 edited on top of the commit named. ``rel11`` is ``make eco-signoff``, and ``signoff run --release`` passed on its databases. See
 the record Release 1.1.
 
-``signoff.csv`` is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``) and holds run ``final4``'s
-figures for ``tsc_rx`` and ``tsc_top`` and run ``rel11``'s for ``tsc_top_1_1``, one row per level and figure. A release run compares its figures with it.
+``signoff.csv`` is written by ``signoff run --record`` (``make signoff SIGNOFF_FLAGS=--record``) and holds run ``final6``'s
+figures for ``tsc_rx`` and ``tsc_top`` (release 2.0) and run ``rel11``'s for ``tsc_top_1_1``, one row per level and figure. A release run compares its figures with it.
 
 route1 and route2 ran the back-end stages (scan stitching, clock tree, routing) from scripts that were committed later, in the commit that
 adds them. The overflow column is global routing's, and DRC counts the router's markers for the route rows and the kit's KLayout
@@ -110,3 +117,10 @@ diodes alone) on 4 threads, in a scratch folder, and stopped after that stage. I
 global-route parasitics: the repair on extracted routes and sign-off come after it. Its first detailed route left 5 nets
 over the antenna ratio, against 51 in ``decap2``'s top with the jumpers of the global repair, and its round of repair took 4.6
 minutes.
+
+Run ``final6`` is ``make signoff`` from an empty build folder for release 2.0, on 8 threads a job. It started at 43a24be, was
+taken up again at 98b1c82 from the partition's routing, and again at 31f638d from the top's new loads stage; the rows give the
+commit of the flow that made each level. The partition's sign-off ran beside the top's routing (``make signoff-rx``), and its
+release run and sign-off read the configuration of commit e1b43e2, which changed records only; the top's release run read
+that of commit 0607386, whose changes after 31f638d touch only what two release faults copy and print. Release 2.0 is this
+run (record Release 2.0).

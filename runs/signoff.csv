@@ -2,36 +2,36 @@ name,figure,value
 tsc_rx,bench_cycles,101062
 tsc_rx,bench_frame_cycles,16384
 tsc_rx,bench_step_samples,64
-tsc_rx,cell_area_um2,501328
+tsc_rx,cell_area_um2,503668
 tsc_rx,core_area_um2,1.22873e+06
 tsc_rx,die_area_um2,1.2569e+06
 tsc_rx,excepted_endpoints,1024
 tsc_rx,exceptions,8
-tsc_rx,hold_slack_ns,0.07528
+tsc_rx,hold_slack_ns,0.072785
 tsc_rx,max_delays_ns,8.68
 tsc_rx,period_ns,8.68
-tsc_rx,power_mw,17.9597
-tsc_rx,setup_slack_ns,0.825016
+tsc_rx,power_mw,18.1501
+tsc_rx,setup_slack_ns,0.822318
 tsc_rx,synth_cells,22482
 tsc_rx,timed_endpoints,26653
-tsc_rx,wire_length_um,1.3347e+06
+tsc_rx,wire_length_um,1.33758e+06
 tsc_top,bench_cycles,101062
 tsc_top,bench_frame_cycles,16384
 tsc_top,bench_step_samples,64
-tsc_top,cell_area_um2,288372
+tsc_top,cell_area_um2,299790
 tsc_top,core_area_um2,7.32392e+06
 tsc_top,die_area_um2,7.40419e+06
-tsc_top,excepted_endpoints,7980
+tsc_top,excepted_endpoints,8044
 tsc_top,exceptions,12
 tsc_top,frame_cycles_per_step_sample,256
-tsc_top,hold_slack_ns,0.045544
+tsc_top,hold_slack_ns,0.046875
 tsc_top,max_delays_ns,8.68
 tsc_top,period_ns,8.68
-tsc_top,power_mw,86.0959
-tsc_top,setup_slack_ns,0.531571
-tsc_top,synth_cells,9647
-tsc_top,timed_endpoints,22646
-tsc_top,wire_length_um,1.19116e+06
+tsc_top,power_mw,87.8552
+tsc_top,setup_slack_ns,0.487882
+tsc_top,synth_cells,9640
+tsc_top,timed_endpoints,22685
+tsc_top,wire_length_um,1.19423e+06
 tsc_top_1_1,bench_cycles,101062
 tsc_top_1_1,bench_frame_cycles,16384
 tsc_top_1_1,bench_step_samples,64
