@@ -54,8 +54,9 @@ Release 2.0 from run `final6`, release 1.1 from run `rel11` (its partition is re
 RTL freeze is commit 7debaf8, which folds release 1.1's change into `rtl/` and adds the metal revision. Coverage at the top
 is 98.9% of lines and 98.2% of branches, and the mutant bars pass at both levels (top 26 of 30 and 20 of 20 in control
 logic, partition 26 of 30 and 16 of 20), the same as in 1.x. The twelve bench runs take about 28 s together on a quiet
-machine and 34 s at a load of 15, under sign-off's guideline of 40 s; CI's run at the commit of release 2.0, beside a sign-off
-run and the kit's DRC, took 45 s, and sign-off noted it.
+machine and 34 s at a load of 15, under sign-off's guideline of 40 s, and run `final6`'s sign-off runs gave no note on
+them; in CI's two runs of this session (sign-off on 4 cores, beside coverage and mutants) they summed 45 s and 44 s, and
+sign-off noted it there.
 
 Closed in release 2.0:
 - release 1.1's change, model, cases and bench in `rtl/`, `model/`, `tests/cases` and `tb/`; `ID` 0x5453_4320 with its metal
@@ -98,6 +99,8 @@ Known weaknesses:
 - `flow/eco_loads.tcl` repeats the supply join and marker count of `flow/eco_route.tcl`, and its measurement session the
   extraction setup of `flow/limits_check.tcl`: moving them into one place changes the routing stages' inputs of both levels,
   so it waits for the next rebuild.
+- The bench's runs sum over sign-off's guideline of 40 s in CI (44 s and 45 s this session), though not on a quiet machine or
+  in the release's sign-off runs.
 - Four mutants of the top survive; three change nothing at the pins and the fourth only with a reset shorter than the
   specification allows (see the verification document).
 - Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis, power and IR drop from the typical corner
