@@ -141,7 +141,8 @@ step          value                                                             
 ============  =================================================================================  ==================================================
 residual      ``rf = Mf - Bf``                                                                   17-bit signed, 12.4
 square        ``qf = (rf x rf) >> 4``                                                            29-bit unsigned, 12.4 in counts squared, floor
-hold          ``hold = (r1 <= -thr) and (r2 <= -thr)``                                           both frequencies see a touch
+disturbed     ``d1 = floor(V1 / 1024) > floor(V2 / 256)``, ``d2`` likewise                       V1 at least 1,024 and about 4 V2 or more
+hold          ``hold = ((r1 <= -thr) or d1) and ((r2 <= -thr) or d2)``                           every frequency that is not disturbed sees a touch
 variance      ``Vf' = Vf`` if hold, else ``clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``            round half up, clamped to 0 to 65535
 weight        ``w = 128`` if ``V1' + V2' = 0``, else ``min(255, floor(256 V2' / (V1' + V2')))``  17-bit sum, 8-bit weight
 fused         ``F = (w r1 + (256 - w) r2 + 128) >>> 8``                                          round half up
@@ -154,6 +155,14 @@ The weight of f1 is ``v2 / (v1 + v2)``, its inverse-variance weight. A touch cha
 its squared residual would drive both variances to their ceiling and the weight to 128 for as long as the finger stays. The hold
 keeps both variances, and so the weight, at their values from before the touch. Noise at one frequency alone still updates its
 variance.
+
+Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays. Once the noise has
+raised the frequency's variance to at least 1,024 (8 counts rms) and to about four times the other's or more, the frequency
+is disturbed, and the hold needs only the other frequency to see the touch. The comparison takes the upper bits of each
+variance alone, so that it costs little logic. The touch is then flagged from the clean frequency in
+every frame, and neither baseline learns the finger. Below that level the ratio of two small variances tells nothing about
+the noise, so a node whose one frequency dips alone, as at the onset of noise there, is not held: the dip enters that
+frequency's variance, the weight leans away from it in the same frame, and no touch is flagged.
 
 In an initialisation frame every node is written with ``Bf' = Mf`` and ``Vf' = VSTART``, its delta is 0 and its touch flag 0.
 A frame initialises the baselines when it is the first frame after the run bit is set, when N, FREQ1, FREQ2, A1 or A2 differs from

@@ -128,7 +128,9 @@ def node_update(m1, m2, base1, var1, base2, var2, config):
     threshold = config.threshold
     r1 = m1 - base1
     r2 = m2 - base2
-    hold = r1 <= -threshold and r2 <= -threshold
+    disturbed1 = var1 >> 10 > var2 >> 8
+    disturbed2 = var2 >> 10 > var1 >> 8
+    hold = (r1 <= -threshold or disturbed1) and (r2 <= -threshold or disturbed2)
 
     variances = []
     for residual, variance in ((r1, var1), (r2, var2)):

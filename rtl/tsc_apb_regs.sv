@@ -135,7 +135,7 @@ module tsc_apb_regs (
 
   // Decode the access
   assign word = paddr[11:2];
-  assign respond = psel & ~(penable & pready);
+  assign respond = preset_n & psel & ~(penable & pready);
   assign known = word <= WORD_ID;
   assign read_only = (word == WORD_FRAMES) | (word == WORD_TOUCH) | (word == WORD_ID);
   assign step_invalid = (word == WORD_STEP) & ((pwdata[3:0] < 4'd6) | (pwdata[3:0] > 4'd11));

@@ -156,19 +156,25 @@ module tsc_rx_node_update (
     residual2_q <= $signed({1'b0, magnitude2_q}) - $signed({1'b0, baseline2});
   end
 
-  // Hold both variances when both frequencies see a touch
+  // Hold both variances when every frequency that is not disturbed sees a touch
+  // A frequency is disturbed when its variance is at least 1,024 (8 counts rms) and about four times the other's or
+  // more, compared on the upper bits alone. Its residual then says nothing about a touch, and the other frequency decides.
   logic signed [17:0] threshold_wide;
   logic signed [17:0] residual1_margin;
   logic signed [17:0] residual2_margin;
+  logic               disturbed1;
+  logic               disturbed2;
   logic               hold_q;
 
   assign threshold_wide   = $signed({2'b00, step_threshold});
   assign residual1_margin = 18'(residual1_q) + threshold_wide;
   assign residual2_margin = 18'(residual2_q) + threshold_wide;
+  assign disturbed1       = {2'b00, variance1[15:10]} > variance2[15:8];
+  assign disturbed2       = {2'b00, variance2[15:10]} > variance1[15:8];
 
   always_ff @(posedge clock) begin
     if (at_square1) begin
-      hold_q <= (residual1_margin <= 18'sd0) && (residual2_margin <= 18'sd0);
+      hold_q <= ((residual1_margin <= 18'sd0) || disturbed1) && ((residual2_margin <= 18'sd0) || disturbed2);
     end
   end
 
