@@ -244,7 +244,7 @@ def touch_count(touches):
 
 # Register file and interrupt
 
-ID_VALUE = 0x54534320
+ID_VALUE = 0x54534330
 CTRL_RUN = 1 << 0
 CTRL_INIT = 1 << 1
 CTRL_IRQ_EN = 1 << 8
