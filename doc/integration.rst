@@ -409,12 +409,12 @@ presetn       4 cycles of          two ``pclk`` cycles after the pin rises, and 
 reset alone            effect                                                      pins meanwhile
 =====================  ==========================================================  ===========================================
 ``core_rst_n``         The scan stops, and the sequencer, the partitions'          From the first ``clk_core`` edge
-                       pipelines, frame assembly, the DMA and the counters are     ``tx_en``, ``tx_code`` and ``tx_sel`` are 0,
-                       cleared and both banks are emptied. The ``pclk``            and ``dma_valid`` is 0, so a frame on the
-                       registers keep their values. A configuration transfer       stream is abandoned without ``dma_last``.
-                       that had not completed is taken when the reset ends, so     APB works as usual.
-                       a scan that software had started restarts with an
-                       initialisation frame.
+                       pipelines, frame assembly, the DMA and the counters,        ``tx_en``, ``tx_code`` and ``tx_sel`` are 0,
+                       ``FRAMES`` and ``TOUCH`` among them, are cleared and both   and ``dma_valid`` is 0, so a frame on the
+                       banks are emptied. The ``pclk`` registers keep their        stream is abandoned without ``dma_last``.
+                       values. A configuration transfer that had not completed     APB works as usual.
+                       is taken when the reset ends, so a scan that software had
+                       started restarts with an initialisation frame.
 ``presetn``            The ``pclk`` registers, the interrupt and the handshakes    From the first ``pclk`` edge ``pready``,
                        are cleared. The scan goes on with the configuration held   ``prdata``, ``pslverr`` and ``irq_frame``
                        in ``clk_core``, and a transfer in flight is taken whole    are 0, and no access completes. The TX

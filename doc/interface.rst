@@ -4,8 +4,12 @@ Brill-TSC interface
 This is what you see of Brill-TSC at its ports and registers. The function behind it, with the formats of every arithmetic step,
 is in the specification. All times are cycles of the port's clock, at the block's pins.
 
-This description is of release 2.0. Release 1.1 differs only in the low byte of ``ID``. Release 1.0 also has no ``ovr_irq_en``
-in ``CTRL`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and ``CTRL.irq_en`` alone).
+This description is of release 3.0. Release 2.0 differs in the low byte of ``ID`` and in two faults: a ``CTRL`` write on the
+bus while ``presetn`` is asserted reloads the configuration holding register, so ``clk_core`` can take a word that no write
+completed, and the node update holds the variances only when both frequencies see a touch, so a touched node with conducted
+noise at one frequency loses its touch. Release 1.1 has the same faults and differs from 2.0 only in the low byte of ``ID``.
+Release 1.0 also has no ``ovr_irq_en`` in ``CTRL`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and ``CTRL.irq_en``
+alone).
 
 Ports of tsc_top
 ----------------
@@ -21,7 +25,8 @@ port                 dir    width   clock       function
 ``adcK_sync``        in     1       clk_core    1 on the word of channels 0 and 1
 ``tx_code``          out    10      clk_core    drive code to the TX DAC, two's complement
 ``tx_sel``           out    5       clk_core    driven TX line
-``tx_en``            out    1       clk_core    1 while a frame is driven
+``tx_en``            out    1       clk_core    1 from a scan's first frame start to the end of its last frame, including a gap
+                                                before a delayed frame start (``tx_sel`` 31 and ``tx_code`` 0 there)
 ``paddr``            in     12      pclk        APB address (byte address, word aligned)
 ``psel``             in     1       pclk        APB select
 ``penable``          in     1       pclk        APB enable (access phase)
@@ -65,7 +70,7 @@ port                   dir    width   function
 ``cfg_step_log2``      in     4       s, with N = 2^s, taken with ``seq_frame``
 ``cfg_var_shift``      in     4       kv, taken with ``seq_frame``
 ``cfg_base_shift``     in     4       kb, taken with ``seq_frame``
-``cfg_threshold``      in     16      touch threshold, 12.4, taken with ``seq_frame``
+``cfg_threshold``      in     16      touch threshold, unsigned 12.4, taken with ``seq_frame``
 ``cfg_var_start``      in     16      start variance, 12.4, taken with ``seq_frame``
 ``cfg_init``           in     1       1 for an initialisation frame, taken with ``seq_frame``
 ``res_valid``          out    1       one result
@@ -88,6 +93,7 @@ The register file is an APB slave with no wait states. ``prdata`` and ``pslverr`
 valid in the access phase. An access is an error (``pslverr`` = 1) if its address is not one of the registers below, is not word
 aligned, writes a read-only register, or writes ``STEP`` with s outside 6 to 11. An access in error changes nothing and reads 0.
 While ``presetn`` is asserted, and for two ``pclk`` cycles after it is released, ``pready`` is 0 and no access completes.
+An access on the bus then waits. It takes effect at the first edge after those two cycles and completes at the next.
 Outside the access phase ``prdata`` and ``pslverr`` are 0.
 
 Registers
@@ -102,23 +108,24 @@ address    name    fields                                                       
 0x00C      FREQ2   31:0 phase increment of f2                                              rw       0
 0x010      AMP     8:0 A1, 24:16 A2                                                        rw       0
 0x014      FILTER  3:0 kv, 7:4 kb                                                          rw       0x0000_0044
-0x018      THRESH  15:0 touch threshold, 12.4                                              rw       0x0000_0320
+0x018      THRESH  15:0 touch threshold, unsigned 12.4                                     rw       0x0000_0320
 0x01C      VSTART  15:0 start variance, 12.4                                               rw       0x0000_0010
 0x020      STATUS  0 ``busy``, 1 ``running``, 2 ``init_done``, 3 ``overrun``, 4 ``irq``    r, w1c   0
 0x024      FRAMES  15:0 delivered frames, 31:16 dropped frames                             r        0
 0x028      TOUCH   11:0 touched nodes in the last delivered frame                          r        0
-0x02C      ID      31:8 0x54_5343, 7:4 base revision, 3:0 metal revision                   r        0x5453_4320
+0x02C      ID      31:8 0x54_5343, 7:4 base revision, 3:0 metal revision                   r        0x5453_4330
 =========  ======  ======================================================================  =======  ===========
 
-``STATUS.busy`` is 1 from a write of ``CTRL`` until its transfer is complete (confirmed by a status snapshot, about 40 ``pclk``
-cycles), and while one is pending, and ``running`` is 1 while a scan runs in
-``clk_core``. ``init_done``, ``overrun`` and ``irq`` are sticky and cleared by writing 1. ``irq`` is set when a frame is
+``STATUS.busy`` is 1 from a write of ``CTRL`` until its transfer is complete, and while one is pending. A transfer is complete
+when a status snapshot confirms it, at most 22 ``pclk`` cycles after the edge at which the write takes effect where no reset of
+``clk_core`` intervenes. ``running`` is set when ``clk_core`` takes a word with run and cleared when the last window of the
+scan's last frame ends. ``init_done``, ``overrun`` and ``irq`` are sticky and cleared by writing 1. ``irq`` is set when a frame is
 complete in its bank, ``init_done`` when every node of an initialisation frame has been written, and ``overrun`` when a frame is
-dropped. ``FRAMES``, ``TOUCH`` and the running bit come from the last status snapshot and lag ``clk_core`` by about 30 ``pclk``
-cycles. The counters wrap.
+dropped. ``FRAMES``, ``TOUCH`` and the running bit come from the last status snapshot and show a change in ``clk_core`` at most 15
+``pclk`` cycles after it, or after a reset of ``clk_core`` ends. The counters wrap.
 
-``ID`` identifies the block and its revision. Release 2.0 reads 0x5453_4320, base revision 2 and metal revision 0. Releases 1.0
-and 1.1 read 0x01 and 0x02 in the low byte. The base revision changes with a new set of base masks. Each bit of the metal
+``ID`` identifies the block and its revision. Release 3.0 reads 0x5453_4330, base revision 3 and metal revision 0. Releases
+1.0, 1.1 and 2.0 read 0x01, 0x02 and 0x20 in the low byte. The base revision changes with a new set of base masks. Each bit of the metal
 revision is driven by a tie cell of its own, with a tie cell of the other value placed beside it, so that a change made in the
 metal layers alone also sets a bit of the metal revision by moving one net.
 
@@ -205,4 +212,6 @@ word k of the window of row T at ``adcK_data``         F + D + 8 N T + k
 frame period in continuous scanning                    256 N cycles of ``clk_core``
 first frame start after a ``CTRL`` write with run      within 20 ``clk_core`` cycles after the transfer completes
 results of a frame in the bank                         before F + 256 N + D + 8 N + 64, where F is the frame's start
+first word of a full bank on the stream                6 cycles after the frame is complete in its bank, if the stream is free;
+                                                       then one word in every cycle while ``dma_ready`` is 1
 =====================================================  ===========================================================================

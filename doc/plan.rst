@@ -99,7 +99,10 @@ Input and lanes
 
 Each AFE slice sends one 24-bit word per cycle on ``adc_data`` and marks with ``adc_sync`` the word that carries channels 0 and 1.
 A channel-pair counter p is loaded with 0 by every word with ``adc_sync`` at 1 and otherwise counts up modulo 8, so it runs on
-when the sync marks are lost and realigns when one appears at another phase. Bits 11:0 of the word hold channel 2p (lane 0) and
+when the sync marks are lost and realigns when one appears at another phase. The counter is 0 after ``core_rst_n``. A partition
+takes its first ADC word at the fifth ``clk_core`` edge after ``core_rst_n`` rises at the top's pin and ignores the marks of the
+words before it, so the counter counts on from 0 until the first mark after that word, and a window that holds words from before
+that mark gives undefined results. Bits 11:0 of the word hold channel 2p (lane 0) and
 bits 23:12 channel 2p + 1 (lane 1), both as 12-bit two's-complement samples. With ``LANES`` = 1 the counter counts modulo 16, bits
 11:0 hold channel p, and bits 23:12 are not used.
 
@@ -134,7 +137,7 @@ Node update
 The two node SRAMs of a partition, one per frequency, hold 512 words. The word of node (T, c) is at address ``16 T + c`` and holds
 the baseline B (bits 31:16) and the variance V (bits 15:0), both unsigned in 12.4 format (V in counts squared). The node update
 takes the nodes of a step in channel order 0 to 15, reads both words of a node at once, and writes both back. With ``thr`` the touch
-threshold (12.4), ``kv`` and ``kb`` the variance and baseline shifts (0 to 15) and ``h(k) = 2^(k - 1)`` for k >= 1, h(0) = 0:
+threshold (unsigned 12.4), ``kv`` and ``kb`` the variance and baseline shifts (0 to 15) and ``h(k) = 2^(k - 1)`` for k >= 1, h(0) = 0:
 
 ============  =================================================================================  ==================================================
 step          value                                                                              width and rounding
@@ -221,7 +224,8 @@ again from its holding register. The transfer is complete in ``clk_core`` when t
 ``pclk`` cycles after the copy, and while a transfer is pending.
 
 The sequencer applies the last word taken at the next frame start, or at once while no scan runs. Init requests taken since the
-last frame start are combined. Clearing ``CTRL.run`` ends the scan after the current frame.
+last frame start are combined. Clearing ``CTRL.run`` ends the scan after the current frame. A stop and a restart taken before
+the same frame start leave the scan running, with no initialisation frame.
 
 Status travels the other way by a repeated snapshot. The ``pclk`` side requests, the ``clk_core`` side copies its counters into a
 holding register and acknowledges, and the ``pclk`` side takes the copy. A snapshot is taken about every 12 ``pclk`` cycles. The
@@ -256,7 +260,7 @@ presetn       4 ``pclk``          likewise for the ``pclk`` domain
 ============  ==================  ===========================================================================================
 
 A reset of ``clk_core`` alone stops the scan, clears the sequencer, the partitions' pipelines, frame assembly, the DMA and the
-counters, and empties both banks. A frame partly sent on the stream is abandoned without ``dma_last``. The ``pclk`` registers keep
+counters, ``FRAMES`` and ``TOUCH`` among them, and empties both banks. A frame partly sent on the stream is abandoned without ``dma_last``. The ``pclk`` registers keep
 their values. A configuration transfer that is not complete is never lost: it is taken once the reset ends, or taken again if
 the reset cleared it, so a scan that software had started restarts then, with an initialisation frame. A reset that asserts
 while ``STATUS.busy`` reads 1 and more than three ``pclk`` cycles before it falls therefore never loses the word. A reset after
