@@ -24,7 +24,7 @@ hand-worked cases:
 Cases
 -----
 
-``model/gen_cases.py`` writes the inputs and the expected frames of every run into ``tests/cases``, about 1 MB in all. You
+``model/gen_cases.py`` writes the inputs and the expected frames of every run into ``tests/cases``, about 1.2 MB in all. You
 must run it again after any change to the model or to a run:
 
 .. code-block:: sh
@@ -44,11 +44,14 @@ file             content
                  partition-symmetric) and masks
 ===============  ===========================================================================================
 
-The generator also checks the model's own results for the cases that the design review names, for example that the
-ghost of a touch appears at D = 0 and not at D equal to the loop latency, and stops with an error when one of them does not
-hold. The leakage of tones off the grid (R13) is shown by the model alone: the magnitude of f1 spreads by 0.25% from step
-to step with tones on the grid and by 65% with tones at 1.0 and 1.3 MHz. At the pins the first frame of a scan streams only
-zeros, and a later frame repeats the same leakage, so the bench cannot show it.
+The generator also checks the model's own results for the cases that the design review names, for example that the ghost of
+a touch appears at D = 0 and not at D equal to the loop latency, and stops with an error when one of them does not hold.
+Under conducted noise at f1 alone it requires that every finger is flagged in every touched frame with both baselines held,
+that the noise lifts f1 above minus the threshold under a finger at least once, that no other node is ever flagged, and that
+a node whose f1 dips by twice the threshold at the onset of the noise raises its f1 variance past 1,024. The leakage of
+tones off the grid (R13) is shown by the model alone: the magnitude of f1 spreads by 0.25% from step to step with tones on
+the grid and by 65% with tones at 1.0 and 1.3 MHz. At the pins the first frame of a scan streams only zeros, and a later
+frame repeats the same leakage, so the bench cannot show it.
 
 AFE model
 ---------
@@ -105,8 +108,8 @@ Runs
 ----
 
 The runs are listed in the ``bench`` key of ``designs/tsc_top.json``. The cycle counts are those of ``clk_core`` at
-8.68 ns. Together the twelve runs take about 28 s of simulation in the sign-off on a quiet machine (34 s at a load of 15, against
-the guideline of 40 s), and the long run alone takes over a third of that. It is kept at two frames because a frame after the first one of a scan is the only one
+8.68 ns. Together the twelve runs take an estimated 30 s of simulation in the sign-off on a quiet machine (43 to 45 s at a load of 9,
+against the guideline of 40 s), and the long run alone takes over a third of that. It is kept at two frames because a frame after the first one of a scan is the only one
 whose stream shows the arithmetic at N = 2,048.
 
 ===========  =========  ================================================================================  ============
@@ -115,14 +118,16 @@ run          cycles     stimulus and checks                                     
 workload     101,062    6 frames at N = 64 with tones on the grid, noise, touches, tone amplitudes that   R2, R3, R7,
                         change every frame, random ``dma_ready``. Prints ``FIGURE frame_cycles`` and      R13, R14
                         ``FIGURE step_samples``. No software initialisation.
-resets       317,793    ``core_rst_n`` while a frame streams (abandoned without ``dma_last``) and a       R1, R9
+resets       428,328    ``core_rst_n`` while a frame streams (abandoned without ``dma_last``) and a       R1, R9
                         ``CTRL`` write in the first cycle after it, ``presetn`` at its minimum length
                         during a scan (registers back to reset values, scan goes on, first access
                         waits), both resets together, ``core_rst_n`` at its minimum length at random
                         points and at 16 points of the result cadence of the first row, ``core_rst_n``
                         at its minimum length swept in 5 ns steps over the whole time that
-                        ``STATUS.busy`` is 1 and beyond, and ``presetn`` swept in 14 ns steps over a
-                        transfer
+                        ``STATUS.busy`` is 1 and beyond, ``presetn`` swept in 14 ns steps over a
+                        transfer, and a ``CTRL`` write held through ``presetn`` from the edge at which a
+                        pending transfer starts, 200 points over clock phases and reset offsets, each
+                        group timed by a scan from the pending transfer alone
 apb          68,920     reset values, read back, unmapped, unaligned, read-only and STEP errors,
                         ``busy``, ``running``, ``init_done``, ``irq`` and W1C, ``irq_frame`` with
                         ``irq_en``, ID, back-to-back clears of ``irq`` while two frames complete, and
@@ -145,10 +150,12 @@ frames       152,666    a single frame and a restart, full-scale amplitudes (sat
                         tone amplitudes that change every frame, both amplitudes lowered by 20% (the      R15, S5
                         next frame initialises, no node stays touched), N changed mid-scan, known
                         touches and the ``TOUCH`` count
-node_limits  269,928    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2
+node_limits  354,567    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2
                         f2 alone, noise of 1, 2, 4 and 8 counts, baselines 10 counts above and below
                         (the offset halves every frame), a noisy touch (40 counts at f1, 4 at f2, 400
-                        counts deep)
+                        counts deep), conducted noise of 120 counts at f1 alone on every node from a
+                        quiet start, then a finger 70 counts deep on eight nodes while the noise stays
+                        (each flagged in both frames, no other node ever flagged)
 settle       106,067    loop latency 64 with a touch at D = 0 (ghost) and D = 64 (none), latency 40 with  R10, S1
                         settling 24 at D = 40 (no ghost on the row before)
 bank_edge    117,488    power-up in test mode with both resets at their minimum length, then frames at    R1, R9
@@ -195,12 +202,30 @@ a restart right after a stop        ``CTRL`` with run written 3 cycles before th
                                     end of the last frame, with D lowered by 16,    last one plus 16 cycles (at ``pclk`` phases
                                     so that the transfer arrives just after the     0.4 and 13.3 ns it starts exactly then)
                                     stop decision
+a ``CTRL`` write held through       ``STEP`` (s = 11), ``FREQ1``, ``FREQ2`` and     ``tx_en`` 0 until the held write takes effect
+``presetn`` from the edge at which  ``AMP`` written, ``CTRL`` = 0 twice, then       at the third edge after the release, then a
+a pending transfer starts           ``CTRL`` = 1 put on the bus just after an edge  scan with the reset values of the other
+                                    12 to 21 cycles after the first write, and      registers (N = 64, no drive) within 60 cycles,
+                                    ``presetn`` asserted 0.5 to 19.5 ns after that  ``CTRL`` reads 1, ``STEP`` reads 6 and busy
+                                    edge for 12 cycles. 20 groups of ten points,    falls. The timed scan starts 320 to 470 ns
+                                    each from both resets at one place of the       after the first write, so the pending transfer
+                                    217-cycle pattern in which the clock phases     starts 13 to 20 cycles after it
+                                    repeat. Each group first writes ``CTRL`` = 0
+                                    and then 1 with no reset, and times the scan
+                                    that the pending transfer starts
 ==================================  ==============================================  ==============================================
 
 Of the 112 points of the ``core_rst_n`` sweep, 59 fall while busy is 1. At 18 of them busy falls within five ``pclk``
 cycles after the reset and the word is lost (a scan starts, stops with the reset and does not start again). At the other 41
 a scan starts after the reset. The bench does not check that a scan restarted after a reset begins with an
 initialisation frame, since every restarted scan is cut by the next point of the sweep.
+
+Within a group of the held write the pending transfer starts at the same edge, so exactly one of its ten points puts the
+write there. A scan starts 61 to 70 ns after the edge at which its transfer starts, so the timed scan of a group tells that
+edge to the cycle. On this RTL it lies 14 to 18 cycles after the first write. Of the 20 points at it, ``clk_core`` takes
+the announced word after the edge that ends the write's setup phase at 7 and before it at 8, and at 5 ``presetn`` clears
+the request before ``clk_core`` has sampled it. These counts were read from the RTL's own request and capture signals by a
+probe outside the bench, which is not kept. The pins show the same in all three cases.
 
 Mutants
 -------
@@ -272,7 +297,7 @@ Releases
 Run ``irq`` came with release 1.1, where the bench, the model and the cases were patches on release 1.0's, and release 2.0
 has them in ``tb/``, ``model/`` and ``tests/cases``. On release 1.0's register file the run fails with 14 errors, among them
 the ``ID`` read, bit 9 not read back, ``irq_frame`` not raised by ``overrun`` and no rise under the back-to-back clears.
-Release 2.0 reads 0x5453_4320 from ``ID``, which every case that reads ``ID`` checks through the model.
+Release 3.0 reads 0x5453_4330 from ``ID``, which every case that reads ``ID`` checks through the model.
 
 Releases 1.0, 1.1 and 2.0 draw the same mutants, and the same four survive at the top (section Mutants). The mutant of
 ``tsc_ref_bcast.sv`` line 118, ``seq_run_q`` stuck at 1, changes only an SRAM's pins while idle, and sign-off sets it aside
@@ -284,7 +309,9 @@ Not covered
 -----------
 
 For ``presetn`` during a transfer the bench accepts both outcomes that the specification allows, and checks that a scan that
-starts carries the whole new configuration. SRAM pins are inside the design and are not checked at edges. The bench reads
+starts carries the whole new configuration. At a held write it cannot tell whether ``clk_core`` took the announced word or
+none, since neither starts a scan. The bounds of the timed scan rest on the 61 to 70 ns from the start of a transfer to its
+scan, which the specification does not give. SRAM pins are inside the design and are not checked at edges. The bench reads
 ``STATUS`` every two ``pclk`` cycles, so it cannot tell whether a word lost to a ``core_rst_n`` between three and five cycles
 before busy falls breaks the rule of the specification. Clearing ``init_done`` or ``overrun`` in the cycle that sets them is
 not aimed at, only ``irq``: run ``irq`` meets that case for ``overrun`` only by chance, with two dropped frames that each have

@@ -1,6 +1,7 @@
 """Brill-TSC bench case generator"""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -26,7 +27,7 @@ OP_CRST, OP_PRST, OP_BRST, OP_DMAR, OP_NEXTF = 6, 7, 8, 9, 10
 OP_IDLE, OP_AFE, OP_PIN, OP_MARK, OP_SWEEP, OP_END = 11, 12, 13, 14, 16, 17
 OP_WAITIRQ, OP_POLLBUSY, OP_STARTED = 19, 20, 21
 OP_SYNCOFF, OP_W1CLOOP, OP_RDLOOP = 22, 23, 24
-OP_POWERUP, OP_EDGE, OP_IRQWR = 25, 26, 27
+OP_POWERUP, OP_EDGE, OP_IRQWR, OP_HELDWR, OP_ALIGN, OP_PENDING = 25, 26, 27, 28, 29, 30
 
 DMA_RANDOM, DMA_ALWAYS, DMA_HOLD, DMA_SLOW, DMA_AIM = 0, 1, 2, 3, 4
 EVENT_SYNC_OFF, EVENT_SLIP, EVENT_SYNC_ON = 1, 2, 3
@@ -787,7 +788,43 @@ def case_node_limits():
                 f"weight of node {touch_node} stays near {int(before[touch_node])}: {seen}")
         require(all(int(s["deltas"][touch_node]) <= -16 * 300 for s in case.summary[-2:]), "touch still seen")
     case.check_counters()
+
+    # Conducted noise at f1 alone from a quiet start, then a finger on nodes whose f1 stays noisy
+    case.mark(4)
+    conducted = BASE.with_fields(var_shift=2)
+    fingers = [node(p, 5 + 9 * k + p, (6 + 5 * k + 3 * p) % 16) for p in range(4) for k in range(2)]
+    dipped = node(0, 23, 3)
+    frames = [(conducted, Afe(seed=650), False)]
+    frames += [(conducted, Afe(seed=651 + index, jitter1=NOISE_F1), False) for index in range(2)]
+    frames += [(conducted, Afe(seed=653 + index, jitter1=NOISE_F1, touches=[(n, FINGER) for n in fingers]), False)
+               for index in range(2)]
+    case.scan(frames, label="noise at f1")
+    scan = case.summary[-len(frames):]
+    threshold = conducted.threshold
+    lifted = 0
+    for before, after in zip(scan[2:4], scan[3:5]):
+        residual1 = after["mags"][0] - before["base"][0]
+        lifted += int((residual1[fingers] > -threshold).sum())
+        require(all(int(after["deltas"][n]) <= -threshold for n in fingers), "every finger flagged in a noisy frame")
+        require(all((after["base"][:, n] == before["base"][:, n]).all() for n in fingers), "both baselines held")
+    require(lifted > 0, f"noise lifts f1 above -thr under a finger in {lifted} of {2 * len(fingers)} node frames")
+    untouched = np.ones(tm.NODES, dtype=bool)
+    untouched[fingers] = False
+    flagged = [int((s["deltas"][untouched] <= -threshold).sum()) for s in scan]
+    require(sum(flagged) == 0, f"no untouched node flagged: {flagged}")
+    onset = scan[1]["mags"][:, dipped] - scan[0]["base"][:, dipped]
+    require(onset[0] <= -2 * threshold and onset[1] > -threshold,
+            f"node {dipped} dips at f1 alone at the onset: residuals {onset.tolist()}")
+    variance = [int(s["var"][0][dipped]) for s in scan[:3]]
+    require(variance[0] == conducted.var_start and variance[1] >= 1024 and variance[2] >= 1024,
+            f"V1 of node {dipped} rises from the start: {variance}")
+    case.check_counters()
     return case
+
+
+# Conducted noise at f1 of +-120 counts against a tone of about 220 counts, and a finger 70 counts (30%) deep
+NOISE_F1 = 120
+FINGER = 70
 
 
 def case_settle():
@@ -872,6 +909,22 @@ def case_bank_edge():
 
 CORE_PS = 8680
 PCLK_PS = 20000
+
+# The second of two CTRL writes starts its transfer one edge after the first one completes, 12 to 21 pclk cycles
+# after the first write, depending on where the status snapshot falls
+HELD_EDGES = range(12, 22)
+HELD_GROUPS = 20
+HELD_RESET_CYCLES = 12
+
+# A scan starts 61 to 70 ns after the edge at which its transfer starts (synchronizer, capture and sequencer, plus the
+# phase of clk_core). A scan from the pending transfer within these bounds of the first write puts the start of that
+# transfer inside the swept window, with a cycle to spare at each end.
+PENDING_SCAN_PS = ((HELD_EDGES[0] + 1) * PCLK_PS + 60000, (HELD_EDGES[-1] - 1) * PCLK_PS + 70000)
+
+# The phases of the two clocks repeat every 217 pclk cycles. Reset times 10 ps off the 20 ps grid of both clocks' edges
+# never meet an edge.
+PHASE_CYCLES = math.lcm(CORE_PS, PCLK_PS) // PCLK_PS
+OFF_GRID_PS = 10
 
 
 def case_resets():
@@ -964,6 +1017,47 @@ def case_resets():
             if kind == 1:
                 case.registers = dict(RESET_VALUES)
                 case.unknown = True
+
+    # Hold a CTRL write through presetn from the edge at which a pending transfer starts
+    # The points of a group start from both resets at one place in the pattern of clock phases, so the pending transfer
+    # starts at the same edge in each, and one of them puts the write there. The announced word carries a drive
+    # amplitude, so a scan started from it would show at tx_code at once.
+    case.mark(7)
+    held = BASE.with_fields(step_log2=11, freq1=grid(3, 11), freq2=grid(5, 11))
+    images = case.images(held)
+    for group in range(HELD_GROUPS):
+        start = (11 * group) % PHASE_CYCLES
+        offset = 500 + OFF_GRID_PS + 1000 * ((7 * group) % 20)
+
+        # Time a scan from the pending transfer alone
+        case.op(OP_ALIGN, PHASE_CYCLES, start)
+        case.both_reset(4 * PCLK_PS, 1000 + OFF_GRID_PS)
+        entry = case.table_entry(held, Afe(), False)
+        case.op(OP_NEXTF, entry)
+        for key in (STEP, FREQ1, FREQ2, AMP):
+            case.write(key, images[key])
+        case.write(CTRL, 0)
+        case.write(CTRL, tm.CTRL_RUN)
+        case.op(OP_PENDING, entry, *PENDING_SCAN_PS)
+        case.op(OP_POLLBUSY, 60)
+
+        for edges in HELD_EDGES:
+            case.op(OP_ALIGN, PHASE_CYCLES, start)
+            case.both_reset(4 * PCLK_PS, 1000 + OFF_GRID_PS)
+            entry = case.table_entry(tm.Config(), Afe(), False)
+            case.op(OP_NEXTF, entry)
+            for key in (STEP, FREQ1, FREQ2, AMP):
+                case.write(key, images[key])
+            case.write(CTRL, 0)
+            case.write(CTRL, 0)
+            case.op(OP_HELDWR, edges, offset, HELD_RESET_CYCLES, tm.CTRL_RUN)
+            case.registers = dict(RESET_VALUES)
+            case.unknown = True
+            case.op(OP_STARTED, entry, 600)
+            case.op(OP_WAITF, entry, 0, 64)
+            case.read(CTRL, tm.CTRL_RUN, 0x303)
+            case.read(STEP, RESET_VALUES[STEP], 0xFF0F)
+            case.op(OP_POLLBUSY, 60)
     case.core_reset(4 * CORE_PS, 0)
     case.op(OP_WAITC, 8)
     case.scan(frames_of(1, 910), label="after sweep")

@@ -30,6 +30,9 @@ module tsc_tb;
   localparam int OP_POWERUP  = 25;
   localparam int OP_EDGE     = 26;
   localparam int OP_IRQWR    = 27;
+  localparam int OP_HELDWR   = 28;
+  localparam int OP_ALIGN    = 29;
+  localparam int OP_PENDING  = 30;
 
   localparam int KIND_REPEATED = 4;
   localparam int DMA_AIM       = 4;
@@ -246,6 +249,7 @@ module tsc_tb;
   int      core_reset_edges = 0;
   int      pclk_reset_edges = 0;
   int      pclk_since_release = 1000;
+  longint  pclk_edges = 0;
 
   always @(posedge clk_core) begin
     if (!core_rst_n) core_reset_edges++;
@@ -253,6 +257,7 @@ module tsc_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_edges++;
     if (!presetn) begin
       pclk_reset_edges++;
       pclk_since_release = 0;
@@ -313,6 +318,7 @@ module tsc_tb;
   int          last_frame_entry = -1;
   longint      frame_period_seen = 0;
   longint      drive_index = 0;
+  realtime     tx_en_rise_time = -1.0;
   logic        previous_en = 1'b0;
   logic [4:0]  previous_sel = '0;
   bit          reset_cut = 1'b0;
@@ -546,6 +552,7 @@ module tsc_tb;
     history_en[cycle % HISTORY] = tx_en && frame_active;
     history_entry[cycle % HISTORY] = current_entry;
     history_index[cycle % HISTORY] = drive_index;
+    if (tx_en && !previous_en) tx_en_rise_time = $realtime - period_ns / 2.0;
     previous_en = tx_en;
     previous_sel = tx_sel;
 
@@ -708,6 +715,10 @@ module tsc_tb;
 
   // APB master
   realtime apb_done_time = 0.0;
+  realtime apb_ready_time = 0.0;
+  int      apb_ready_edges = 0;
+  longint  apb_edges [2] = '{0, 0};
+  realtime apb_edge_times [2] = '{0.0, 0.0};
   bit      apb_after_reset = 1'b0;
   logic    access_irq = 1'b0;
 
@@ -724,6 +735,8 @@ module tsc_tb;
     @(negedge pclk);
     penable = 1'b1;
     access_irq = irq_frame;
+    apb_edges = '{apb_edges[1], pclk_edges};
+    apb_edge_times = '{apb_edge_times[1], $realtime - pclk_period_ns / 2.0};
     waits = 0;
     while (!pready) begin
       if (pclk_since_release >= 3 && presetn)
@@ -739,6 +752,8 @@ module tsc_tb;
       fail($sformatf("pready 1 only %0d pclk edges after presetn release", pclk_since_release));
     if (waits > 0) $display("apb: access to %03h waited %0d cycles, %0d edges after presetn release", address,
                             waits, pclk_since_release);
+    apb_ready_time = $realtime - pclk_period_ns / 2.0;
+    apb_ready_edges = pclk_since_release;
     read_data = prdata;
     error = pslverr;
     @(posedge pclk);
@@ -945,6 +960,46 @@ module tsc_tb;
           if (value != argument[1][0]) fail($sformatf("pin %0d is %0d, expected %0d", argument[0], value,
                                                       argument[1][0]));
         end
+        OP_HELDWR: begin
+          // Put a CTRL write on the bus just after the edge argument[0] cycles after the setup edge of the write two
+          // accesses back, and assert presetn argument[1] ps after that edge, so that the write is held through the
+          // reset. No scan may start before the write takes effect after the release.
+          realtime start;
+          realtime asserted;
+          int length_ps;
+          longint remaining;
+          @(negedge pclk);
+          remaining = apb_edges[0] + longint'(argument[0]) - pclk_edges;
+          if (remaining < 1) fail("held write: its start edge has passed");
+          repeat (remaining) @(posedge pclk);
+          start = $realtime;
+          asserted = start + real'(argument[1]) / 1000.0;
+          length_ps = int'(argument[2]) * int'(pclk_period_ns * 1000.0);
+          if (tx_en) fail("held write: tx_en is 1 before the write starts");
+          tx_en_rise_time = -1.0;
+          fork
+            apb(1'b1, 12'h000, argument[3], read_data, error);
+            pulse_reset(1, length_ps, int'(argument[1]));
+          join
+          if (error) fail("held write: pslverr");
+          if (apb_ready_edges != 3)
+            fail($sformatf("held write took effect at edge %0d after the release, not 3", apb_ready_edges));
+          if (tx_en_rise_time >= start && tx_en_rise_time < apb_ready_time)
+            fail($sformatf("held write at %0d cycles, presetn at %0d ps: tx_en rose %0.1f ns before the write took effect",
+                           argument[0], argument[1], apb_ready_time - tx_en_rise_time));
+          else
+            $display("held write at %0d cycles, presetn at %0d ps: the write took effect %0.1f ns after the release",
+                     argument[0], argument[1], apb_ready_time - asserted - real'(length_ps) / 1000.0);
+        end
+        OP_ALIGN: begin
+          // Wait for a pclk edge at one place in the pattern of clock phases, which repeats every argument[0] pclk
+          // cycles, so that a sequence started there meets clk_core at the same phases every time
+          longint remaining;
+          @(negedge pclk);
+          remaining = (longint'(argument[1]) - pclk_edges) % longint'(argument[0]);
+          if (remaining <= 0) remaining += longint'(argument[0]);
+          repeat (remaining) @(posedge pclk);
+        end
         OP_IRQWR: begin
           // Write, then compare irq_frame in the access phase (old level) and one edge later (new level)
           apb(1'b1, argument[0][11:0], argument[1], read_data, error);
@@ -989,6 +1044,25 @@ module tsc_tb;
             $display("scan: entry %0d started %0d cycles after the CTRL write", entry, frame_start[entry] - written);
             if (frame_start[entry] - written > 60)
               fail($sformatf("frame start %0d cycles after the CTRL write", frame_start[entry] - written));
+          end
+        end
+        OP_PENDING: begin
+          // Time the scan that a pending transfer starts from the setup edge of the write two accesses back, to show
+          // that the held writes of a group meet the edge at which that transfer starts
+          int entry;
+          longint limit;
+          realtime delay;
+          entry = int'(argument[0]);
+          limit = cycle + 2000;
+          while (!entry_started[entry] && cycle < limit) @(posedge clk_core);
+          if (!entry_started[entry]) begin
+            fail($sformatf("pending: the scan of entry %0d did not start", entry));
+          end else begin
+            delay = tx_en_rise_time - apb_edge_times[0];
+            $display("pending: the scan of entry %0d starts %0.2f ns after the first write", entry, delay);
+            if (delay < real'(argument[1]) / 1000.0 || delay > real'(argument[2]) / 1000.0)
+              fail($sformatf("pending: scan %0.2f ns after the first write, outside %0.2f to %0.2f ns", delay,
+                             real'(argument[1]) / 1000.0, real'(argument[2]) / 1000.0));
           end
         end
         OP_SWEEP: begin
