@@ -42,8 +42,8 @@ The flow synthesizes each level with its units kept as modules, so the cells of 
 exactly to the level's count. ``make count-units`` repeats that synthesis with the flow's settings and library in a folder of its
 own, and ``flow/count_units.py`` prints the cells without buffers and ties, the flops and the area of each unit. Clock gates count
 with the unit that they serve. The requirements estimate 16,000 cells per partition and 11,000 for the top's own logic, and the
-first floorplan split the partition's into 3,200 flops and 12,800 other cells. On the frozen RTL
-(commit 6c4f05b) the partition gives these figures, whose totals equal the flat counts of 21,081 and 16,711 cells:
+first floorplan split the partition's into 3,200 flops and 12,800 other cells. On release 3.0's RTL
+(commit 9bd8953) the partition gives these figures, whose totals equal the flat counts of 21,149 and 16,729 cells:
 
 ========================  =======  ===========  =======  =============  ==================
 unit                      flops    other cells  cells    area (mm2)     cells, LANES = 1
@@ -52,14 +52,14 @@ unit                      flops    other cells  cells    area (mm2)     cells, L
 ``tsc_rx_mixer``          160      3,385        3,545    0.0418         1,908
 ``tsc_rx_integrator``     2,616    4,299        6,915    0.1696         5,790
 ``tsc_rx_magnitude``      774      4,253        5,027    0.0757         3,351
-``tsc_rx_node_update``    616      4,823        5,439    0.0738         5,491
+``tsc_rx_node_update``    616      4,891        5,507    0.0745         5,509
 wrappers                  2        8            10       0.0002         10
-total                     4,289    16,792       21,081   0.3672         16,711
+total                     4,289    16,860       21,149   0.3679         16,729
 estimate                  3,200    12,800       16,000
 ========================  =======  ===========  =======  =============  ==================
 
-The wrappers are the reset synchronizer and the two SRAM wrappers. At ``LANES`` = 1 the partition has 12,851 cells other than
-flops, which matches the estimate's 12,800, so the estimate held the logic of one lane. The second lane adds 4,370 cells: 1,637 in
+The wrappers are the reset synchronizer and the two SRAM wrappers. At ``LANES`` = 1 the partition has 12,869 cells other than
+flops, which matches the estimate's 12,800, so the estimate held the logic of one lane. The second lane adds 4,420 cells: 1,637 in
 the mixer for four more 12 x 8 multipliers, 1,676 in the magnitude stage for two more scaling, ordering and estimate units at the
 sample rate, and 1,125 in the integrator for four more 32-bit adders and a wider read path. The node update and the input stage
 do not depend on ``LANES``.
@@ -72,7 +72,7 @@ its 160 product bits, and the input stage registers every port. Flops are a fift
 cell averages 9.3 um2, so the extra cells weigh less than their number suggests. The outline above is derived from the real area
 and already holds them.
 
-The top's own logic has 8,848 cells, 20% below its estimate:
+The top's own logic has 8,886 cells, 19% below its estimate:
 
 ========================  =======  ===========  =======  =============
 unit                      flops    other cells  cells    area (mm2)
@@ -80,12 +80,12 @@ unit                      flops    other cells  cells    area (mm2)
 ``tsc_nco``               178      2,121        2,299    0.0271
 ``tsc_tx_drive``          82       1,029        1,111    0.0136
 ``tsc_ref_bcast``         425      66           491      0.0214
-``tsc_sequencer``         324      723          1,047    0.0222
+``tsc_sequencer``         324      744          1,068    0.0223
 ``tsc_frame_asm``         524      861          1,385    0.0348
 ``tsc_dma``               465      892          1,357    0.0306
-``tsc_apb_regs``          577      561          1,138    0.0335
+``tsc_apb_regs``          578      577          1,155    0.0336
 wrappers                  4        16           20       0.0003
-total                     2,579    6,269        8,848    0.1835
+total                     2,580    6,306        8,886    0.1838
 estimate                                        11,000
 ========================  =======  ===========  =======  =============
 

@@ -160,12 +160,12 @@ keeps both variances, and so the weight, at their values from before the touch. 
 variance.
 
 Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays. Once the noise has
-raised the frequency's variance to at least 1,024 (8 counts rms) and to about four times the other's or more, the frequency
-is disturbed, and the hold needs only the other frequency to see the touch. The comparison takes the upper bits of each
-variance alone, so that it costs little logic. The touch is then flagged from the clean frequency in
-every frame, and neither baseline learns the finger. Below that level the ratio of two small variances tells nothing about
-the noise, so a node whose one frequency dips alone, as at the onset of noise there, is not held: the dip enters that
-frequency's variance, the weight leans away from it in the same frame, and no touch is flagged.
+raised the frequency's variance to at least 1,024 (8 counts rms) and to about four times the other's or more, the frequency is
+disturbed, and the hold needs only the other frequency to see the touch. The comparison takes the upper bits of each variance
+alone, so that it costs little logic. The touch is then flagged from the clean frequency in every frame, and neither baseline
+learns the finger. Below that level the ratio of two small variances tells nothing about the noise, so a node whose one
+frequency dips alone, as at the onset of noise there, is not held: the dip enters that frequency's variance, the weight leans
+away from it in the same frame, and no touch is flagged.
 
 In an initialisation frame every node is written with ``Bf' = Mf`` and ``Vf' = VSTART``, its delta is 0 and its touch flag 0.
 A frame initialises the baselines when it is the first frame after the run bit is set, when N, FREQ1, FREQ2, A1 or A2 differs from
