@@ -7,13 +7,20 @@ fed on its TopMetal2 straps. You place it whole, route nothing over it and time 
 ports and registers is given in the interface description, and how it is built in the specification.
 
 The figures in these notes come from run ``final4``, the signed-off layout of release 1.0 (``make signoff`` from an empty build
-folder, SIGNOFF PASS at both levels, and ``make views`` on the same databases), unless they name release 1.1 or 2.0. Release 2.0
-is run ``final6``, signed off and released at both levels, and its own figures are in the run record Release 2.0.
+folder, SIGNOFF PASS at both levels, and ``make views`` on the same databases), unless they name a later release. Release 3.0
+is run ``final7`` and release 2.0 run ``final6``, and their own figures are in the run records Release 3.0 and Release 2.0.
 
 Releases
 --------
 
-Release 2.0 is the production base (run ``final6``). It has release 1.1's function in its RTL, and both levels are rebuilt
+Release 3.0 (run ``final7``) mends two faults of release 2.0 and is laid out again from synthesis with 2.0's outline, pins,
+pin order, partition placement, power grid, clock structure, spares and decap, so that you can take it in place of 2.0 or
+1.1 without a change to your floorplan. A ``CTRL`` write held on the bus through ``presetn`` no longer reloads the
+configuration holding register, and a touched node whose one frequency carries conducted noise keeps its touch
+(interface description, first section). ``ID`` reads 0x5453_4330, base revision 3. Balance the AFE capture logic and the
+fabric's registers to release 3.0's clock insertion below.
+
+Release 2.0 (run ``final6``) was the first production base. It has release 1.1's function in its RTL, and both levels are rebuilt
 from synthesis with the same outline, pins, pin order, partition placement, power grid and clock structure, so that you can
 take it in place of 1.1 without a change to your floorplan. At the ports it differs from 1.1 only in the low byte of ``ID`` (0x20 for 0x02).
 Inside it adds:

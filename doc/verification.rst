@@ -278,6 +278,29 @@ the frame SRAMs enabled for reads           takes that SRAM's data only in the c
                                             reach no output.
 ==========================================  ===================================================================================
 
+The partition's own sign-off (``signoff/tsc_rx.toml``) draws its mutants from the partition's RTL alone and passes its bars
+with 26 of 30 and 16 of 20 caught. Its eight survivors are the same on release 2.0's RTL and on 3.0's. They have no better
+test yet and are listed here as a weakness; only the first two have been worked through:
+
+=================================================  ============================================================================
+mutant                                             note
+=================================================  ============================================================================
+``tsc_rx_node_update.sv``, ``residual2_margin``    changes the hold only where r2 + thr is exactly 512, one value in 2^17
+bit 9 stuck at 0
+``tsc_rx_node_update.sv``, ``at_square1`` stuck    the average unit then loads in every phase, the extra loads take baseline 2's
+at 1 in ``average_load`` (two mutants)             operands, and the last result before the node's write-back is the same
+``tsc_rx_node_update.sv``, ``variance2_q`` bit 11  not worked through
+stuck at 0 in the write-back
+``tsc_rx_magnitude.sv``, bit 15 of one buffered    not worked through
+magnitude inverted
+``tsc_rx_magnitude.sv``, ``order_valid_q`` stuck   not worked through
+at 1 in one buffer's clock enable
+``tsc_clock_gate.sv``, an integrator bank's gated  not worked through
+clock inverted at a magnitude buffer's gate
+``tsc_rx_input.sv``, ``seq_run_q`` stuck at 1 in   not worked through
+``window_start``
+=================================================  ============================================================================
+
 Running the bench
 -----------------
 
