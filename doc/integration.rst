@@ -33,27 +33,27 @@ Inside it adds:
 ``tsc_top.lef`` equals release 1.1's apart from its first line, which names the database that it was written from. ``make
 check-abstract`` compares it with a copy of 1.1's abstract kept in ``signoff/reference``, and sign-off compares the same two
 files. ``make check-insertion`` compares the clock insertion of the Liberty views with release 1.1's at every corner (section
-Clocks). On run ``final6``'s views, in ns, from the clock pin to the earliest and latest sink:
+Clocks). On the views of runs ``final6`` and ``final7``, in ns, from the clock pin to the earliest and latest sink:
 
-======  ==========  ====  ===============  ===============  ================
-corner  clock       edge  release 1.1      release 2.0      change
-======  ==========  ====  ===============  ===============  ================
-slow    clk_core    rise  2.847 to 3.077   2.881 to 3.135   +0.034 / +0.058
-slow    clk_core    fall  2.876 to 3.124   2.888 to 3.198   +0.013 / +0.074
-slow    pclk        rise  0.822 to 0.910   0.821 to 0.893   -0.001 / -0.017
-slow    pclk        fall  0.812 to 0.934   0.803 to 0.937   -0.008 / +0.003
-typ     clk_core    rise  1.776 to 1.923   1.794 to 1.960   +0.018 / +0.037
-typ     clk_core    fall  1.815 to 1.988   1.822 to 2.047   +0.008 / +0.060
-typ     pclk        rise  0.521 to 0.577   0.519 to 0.566   -0.002 / -0.011
-typ     pclk        fall  0.518 to 0.601   0.512 to 0.602   -0.007 / +0.001
-fast    clk_core    rise  1.187 to 1.283   1.191 to 1.321   +0.004 / +0.038
-fast    clk_core    fall  1.204 to 1.328   1.203 to 1.375   -0.001 / +0.047
-fast    pclk        rise  0.356 to 0.394   0.351 to 0.390   -0.005 / -0.004
-fast    pclk        fall  0.348 to 0.408   0.343 to 0.407   -0.004 / -0.001
-======  ==========  ====  ===============  ===============  ================
+======  ==========  ====  ===============  ===============  ===============  ================
+corner  clock       edge  release 1.1      release 2.0      release 3.0      3.0 against 1.1
+======  ==========  ====  ===============  ===============  ===============  ================
+slow    clk_core    rise  2.847 to 3.077   2.881 to 3.135   2.801 to 3.111   -0.046 / +0.034
+slow    clk_core    fall  2.876 to 3.124   2.888 to 3.198   2.838 to 3.108   -0.038 / -0.016
+slow    pclk        rise  0.822 to 0.910   0.821 to 0.893   0.813 to 0.899   -0.009 / -0.011
+slow    pclk        fall  0.812 to 0.934   0.803 to 0.937   0.797 to 0.938   -0.014 / +0.004
+typ     clk_core    rise  1.776 to 1.923   1.794 to 1.960   1.751 to 1.943   -0.025 / +0.020
+typ     clk_core    fall  1.815 to 1.988   1.822 to 2.047   1.790 to 1.966   -0.024 / -0.021
+typ     pclk        rise  0.521 to 0.577   0.519 to 0.566   0.516 to 0.568   -0.005 / -0.009
+typ     pclk        fall  0.518 to 0.601   0.512 to 0.602   0.509 to 0.609   -0.009 / +0.008
+fast    clk_core    rise  1.187 to 1.283   1.191 to 1.321   1.166 to 1.298   -0.021 / +0.015
+fast    clk_core    fall  1.204 to 1.328   1.203 to 1.375   1.180 to 1.314   -0.023 / -0.014
+fast    pclk        rise  0.356 to 0.394   0.351 to 0.390   0.350 to 0.394   -0.006 / +0.001
+fast    pclk        fall  0.348 to 0.408   0.343 to 0.407   0.343 to 0.417   -0.005 / +0.009
+======  ==========  ====  ===============  ===============  ===============  ================
 
-``clk_core`` arrives up to 0.074 ns later than in release 1.1 at its latest sink, and ``pclk`` within 0.017 ns of it. Balance
-the AFE capture logic and the fabric's registers to release 2.0's figures when you take it in place of 1.1.
+In release 3.0 ``clk_core`` arrives up to 0.046 ns earlier and 0.034 ns later than in release 1.1, and ``pclk`` within
+0.014 ns of it. Balance the AFE capture logic and the fabric's registers to the figures of the release that you integrate.
 
 Release 1.1 (commit ee36fac, run ``rel11``) added the overrun interrupt to release 1.0 as a change on 1.0's routed top, and
 release 1.0's Liberty and netlist do not have its register. Take the views of the release that you integrate.
@@ -291,7 +291,9 @@ scan   0.2911 (``u_rx0/scan_out[0]``)         0.0918 (``u_rx2/scan_out[1]``)    
 Every output lies inside its range, and the result clock gate's enable now has a 0.14 ns edge. The top's first routing in
 ``final6`` had loaded ``u_rx0/scan_out[1]`` with 0.389 pF, over the scan maximum, since it ran 1.5 mm on Metal5 beside
 ``u_rx0/scan_out[0]``. Flat timing failed on it, and the top's flow now buffers such an output halfway along its net before
-the GDS (floorplan document, section Clock tree), which left it at 0.1175 pF at slow and 0.0937 pF at fast.
+the GDS (floorplan document, section Clock tree), which left it at 0.1175 pF at slow and 0.0937 pF at fast. On release
+3.0's top (run ``final7``) that stage found ``u_rx0/scan_out[0]`` at 0.3968 pF and left it at 0.1437 pF, and flat timing
+then found every output inside its range, the heaviest data output at 0.2303 pF (``u_rx3/res_delta[2]``) against 0.2844 pF.
 
 Flat timing (``make flat-timing``) reads the ranges from ``constraints/tsc_rx.loads.sdc`` and measures every output of each
 instance in the same way, against the maximum at the slow corner and against the minimum at the fast corner. It prints the
@@ -484,10 +486,11 @@ What the SoC must not do:
 Decoupling capacitance
 ----------------------
 
-Both levels of release 2.0 carry the kit's decap cells in their rows (specification, section Decoupling capacitance), ten
-times the capacitance that each switches in a cycle of the workload. In run ``final6`` each partition holds 32,889 of them,
-1.08 nF at the typical corner, and the top's own rows 24,122, 0.84 nF, so 5.2 nF over the block. They add 0.024 mW of leakage
-to each partition's 18.15 mW and 0.019 mW at the top, and sign-off's LVS and DRC pass with them at both levels. The capacitance
+Both levels carry the kit's decap cells in their rows (specification, section Decoupling capacitance), ten times the
+capacitance that each switches in a cycle of the workload. In release 3.0 (run ``final7``) each partition holds 32,799 of
+them, 1.08 nF at the typical corner, and the top's own rows 24,194, 0.84 nF, so 5.2 nF over the block. In release 2.0 they
+added 0.024 mW of leakage to each partition's 18.15 mW and 0.019 mW at the top, and sign-off's LVS and DRC pass with them at
+both levels of both releases. The capacitance
 per cell comes from a simulation of the cell on the kit's device models (run record Decap fill of the partition), since the
 Liberty views carry none. Add the decoupling of your own supply grid to it.
 

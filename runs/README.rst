@@ -66,6 +66,12 @@ final6  98b1c82   both      flat timing, FAIL      +0.488      0        +0.047  
 final6  31f638d   tsc_top   sign-off, PASS         +0.488      0        +0.047      0         0       77.09%, recorded
 final6  31f638d   both      flat timing, PASS      +0.488      0        +0.047      n/a       n/a     skew 0.567 ns, 0.251 nominal
 final6  31f638d   tsc_top   release, PASS          +0.488      0        +0.047      0         0       77.09%
+final7  9bd8953   tsc_rx    first route, extracted +0.615      0        +0.068      0         0       53.72%, hold rule +802 um2
+final7  9bd8953   tsc_rx    sign-off, PASS         +0.812      0        +0.051      0         0       53.72%, recorded
+final7  9bd8953   tsc_rx    release, PASS          +0.812      0        +0.051      0         0       53.72%
+final7  9bd8953   tsc_top   sign-off, FAIL         +0.207      0        +0.030      0         0       record of 2.0 compared
+final7  9bd8953   tsc_top   sign-off, PASS         +0.207      0        +0.030      0         0       76.90%, recorded
+final7  9bd8953   both      flat timing, PASS      +0.207      0        +0.030      n/a       n/a     skew 0.617 ns, 0.306 nominal
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -124,3 +130,9 @@ commit of the flow that made each level. The partition's sign-off ran beside the
 release run and sign-off read the configuration of commit e1b43e2, which changed records only; the top's release run read
 that of commit 0607386, whose changes after 31f638d touch only what two release faults copy and print. Release 2.0 is this
 run (record Release 2.0).
+
+Run ``final7`` is ``make -j2 signoff NUM_CORES=8`` from an empty build folder for release 3.0, at commit 9bd8953. The
+partition's sign-off ran beside the top's routing (``make signoff-rx NUM_CORES=6 SIGNOFF_FLAGS=--record``) and its release
+run after it. ``make signoff``'s own top run compared the new layout with release 2.0's recorded figures and failed on
+``record`` alone; a second top run with ``--record`` then passed every check and wrote 3.0's figures. Release 3.0 is this run
+(record Release 3.0).

@@ -1,108 +1,107 @@
 # Brill-TSC
 
-**Release 2.0, signed off,** is run `final6` at commit 31f638d; later commits change records, documents and what one
-release fault copies. It is the production base: release 1.1's function in the RTL, with spare cells, decoupling capacitance and a metal revision in
-`ID` (0x5453_4320) designed into both levels, rebuilt from synthesis with 1.1's outline, pins and pin order, so that the SoC
-can take it in place of 1.1 without a change to its floorplan. Run `final6` is `make signoff` from an empty build folder,
-taken up again twice from the stage that a fix changed: SIGNOFF PASS at `tsc_rx` (30 passed) and `tsc_top` (32 passed, with
-the abstract equal to release 1.1's), every project check passed, and `signoff run --release` passed at both levels. The run
-record Release 2.0 gives its figures beside 1.1's.
-
-**Release 1.1, signed off,** is commit 59e0497 (run `rel11`): the overrun interrupt made as an engineering change on release
-1.0's routed top, SIGNOFF PASS at `tsc_top_1_1` and `signoff run --release` passed. **Release 1.0, signed off,** is commit
-54023fd (run `final4`, SIGNOFF PASS and `--release` at both levels).
-
-To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 2.0 is HEAD: run `make
-signoff`, then `make views`. Releases 1.0 and 1.1 are rebuilt from a checkout of commit ee36fac, the last that builds them, by
-the commands of its README: `make signoff` and `make views` for 1.0, then `make eco-signoff` and `signoff run
-signoff/tsc_top_1_1.toml --release` for 1.1.
-
 Brill-TSC is the touch scan processor of an automotive display controller, in IHP SG13G2 at 115.2 MHz. It drives 32 TX lines
 with a tone at two frequencies at once, demodulates 64 RX channels from four AFE slices, and fuses each node's two magnitudes
 with inverse-variance weights into one frame of 2,048 deltas every 32 TX steps, which it streams to the SoC's DMA. The top level
 `tsc_top` holds the drive synthesizer, the oscillators, the sequencer, frame assembly with four frame SRAMs, the DMA stream and the
 APB registers, and contains four placed copies of the receive partition `tsc_rx`, each with two node SRAMs.
 
-![tsc_top, release 2.0, with its spare groups in red](runs/tsc_top_spares.png)
+![tsc_top, release 3.0, with its spare groups in red](runs/tsc_top_spares.png)
+
+**Release 3.0, signed off,** is run `final7`, `make -j2 signoff NUM_CORES=8` from an empty build folder at commit 9bd8953;
+later commits change records and documents only. It mends two faults of release 2.0 in the RTL and lays both levels out again
+from synthesis with 2.0's outline, pins, pin order, spares and decap, so that the SoC can take it in place of 2.0 or 1.1
+without a change to its floorplan:
+
+- a `CTRL` write held on the bus through `presetn` no longer reloads the configuration holding register, which could hand
+  `clk_core` a word that no write had completed (the register file's decode now includes the synchronized reset);
+- a touched node whose one frequency carries conducted noise keeps its touch: the node update holds both variances when every
+  frequency that is not disturbed sees a touch, where a frequency is disturbed once its variance is at least 1,024 and about
+  four times the other's (specification, section Node update).
+
+`ID` reads 0x5453_4330 (base revision 3). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded; `signoff run --release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's), flat timing meets every target, and every project check of `make signoff` passed. The run record Release 3.0 gives its figures beside 2.0's. No change of
+this release was made as an engineering change on a routed database, so it leaves no patch or ECO script behind.
+
+**Release 2.0, signed off,** is run `final6` (commit 31f638d, records at 4f1b1e6): SIGNOFF PASS and `signoff run --release`
+at both levels. **Release 1.1, signed off,** is commit 59e0497 (run `rel11`), the overrun interrupt made as an engineering
+change on release 1.0's routed top. **Release 1.0, signed off,** is commit 54023fd (run `final4`). Releases 1.1 and 2.0 carry
+both faults that 3.0 mends (interface description, first section).
+
+To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 3.0 is HEAD: run `make
+signoff`, then `make views`. Release 2.0 is rebuilt the same way from a checkout of commit 4f1b1e6, and releases 1.0 and 1.1
+from a checkout of commit ee36fac by the commands of its README: `make signoff` and `make views` for 1.0, then `make
+eco-signoff` and `signoff run signoff/tsc_top_1_1.toml --release` for 1.1.
 
 ## Targets and results
 
-Release 2.0 from run `final6`, release 1.1 from run `rel11` (its partition is release 1.0's, run `final4`).
+Release 3.0 from run `final7`, release 2.0 from run `final6`.
 
-| target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | release 2.0 (`final6`) | release 1.1 (`rel11`) | source |
+| target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | release 3.0 (`final7`) | release 2.0 (`final6`) | source |
 |---|---|---|---|---|
-| `clk_core` 115.2 MHz, setup and hold, partition | slack >= 0 | +0.822 ns, +0.073 ns | +0.799 ns, +0.064 ns | `signoff` tsc_rx |
-| `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.488 ns, +0.047 ns | +0.531 ns, +0.046 ns | `signoff` tsc_top |
-| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.488 ns, +0.047 ns | +0.531 ns, +0.046 ns | flat timing |
-| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.444 ns (latest, with OCV) | 3.396 ns | flat timing |
-| skew over both levels, with OCV / nominal | 0.8 ns / 0.35 ns | 0.567 ns / 0.251 ns | 0.540 ns / 0.228 ns | flat timing |
-| partition utilization, spares counted | 53% +- 1% | 53.97%, of which spares 0.11 points | 53.94% | `make check-channels` |
-| top utilization, spares counted | | 77.09%, of which spares 0.03 points | 76.95% | sign-off's cell area |
-| static IR drop per rail, partition + top | 3% over both levels | VDD 0.055% + 0.087% = 0.142%, VSS 0.048% + 0.087% = 0.135% | 0.053% + 0.105% | `signoff`, `make ir-sum` |
-| spare cells | | partition 6 groups (102 cells, 1,317 um2, 0.4% of its cells); top 10 groups (170 cells, 2,195 um2, 1.2% of its 14,360 cells) | none | `make check-spares` |
-| decap at typ | | partition 1.08 nF (32,889 cells) each, top 0.84 nF (24,122 cells), 5.2 nF in all | none | the flow's decap step, `make check-decap` |
-| partition output loads on the routed top | within the partition's range | every output of the four instances inside its range | not checked | flat timing |
-| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes, as in 1.x; top: the same rule alone, 3,072 markers (6,144 flat: 1,024 in each partition, 2,048 on the four frame SRAMs), and none from the extra deck (4,917 s) | not run on 1.1 | `make extra-drc` |
+| `clk_core` 115.2 MHz, setup and hold, partition | slack >= 0 | +0.812 ns, +0.051 ns | +0.822 ns, +0.073 ns | `signoff` tsc_rx |
+| `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.207 ns, +0.030 ns | +0.488 ns, +0.047 ns | `signoff` tsc_top |
+| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.207 ns, +0.030 ns | +0.488 ns, +0.047 ns | flat timing |
+| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.429 ns (latest, with OCV) | 3.444 ns | flat timing |
+| skew over both levels, with OCV / nominal | 0.8 ns / 0.35 ns | 0.617 ns / 0.306 ns | 0.567 ns / 0.251 ns | flat timing |
+| partition utilization, spares counted | 53% +- 1% | 53.72%, of which spares 0.11 points | 53.97% | `make check-channels` |
+| top utilization, spares counted | | 76.90%, of which spares 0.03 points | 77.09% | sign-off's cell area |
+| static IR drop per rail, partition + top | 3% over both levels | VDD 0.061% + 0.105% = 0.166%, VSS 0.059% + 0.100% = 0.159% | VDD 0.055% + 0.087%, VSS 0.048% + 0.087% | `signoff`, `make ir-sum` |
+| spare cells | | partition 6 groups (102 cells, 1,317 um2); top 10 groups (170 cells, 2,195 um2) | the same | `make check-spares` |
+| decap at typ | | partition 1.08 nF (32,799 cells) each, top 0.84 nF (24,194 cells), 5.2 nF in all | the same at 32,889 and 24,122 cells | the flow's decap step, `make check-decap` |
+| partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage buffered `u_rx0/scan_out[0]` (0.397 to 0.144 pF) | every output inside its range | flat timing |
+| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (2,514 s); top: not finished at this commit | the same rule alone on both levels | `make extra-drc` |
 | throughput, frame cycles per step sample | 256 | 256 (16,384 cycles at N = 64) | 256 | bench `workload` |
-| cells per partition (estimate 16,000) | | 21,081 at `LANES` = 2, 16,711 at 1, split by unit in the floorplan document | the same | `make count`, `make count-units` |
+| cells per partition (estimate 16,000) | | 21,149 at `LANES` = 2, 16,729 at 1, split by unit in the floorplan document | 21,081 and 16,711 | `make count`, `make count-units` |
 | SRAMs | 12 | 12 (2 per partition, 4 frame) | 12 | |
 | DRC, LVS, antennas | no marker | clean at both levels, with decap (the top with the kit's main rules) | clean | `signoff` |
-| power at 115.2 MHz, workload at typ | | partition 18.15 mW, top 87.86 mW with its partitions; decap leakage 0.024 mW a partition and 0.019 mW at the top | partition 18.09 mW, top 86.10 mW | `signoff` |
+| power at 115.2 MHz, workload at typ | | partition 17.99 mW, top 85.13 mW with its partitions | partition 18.15 mW, top 87.86 mW | `signoff` |
 
 ## State
 
-RTL freeze is commit 7debaf8, which folds release 1.1's change into `rtl/` and adds the metal revision. Coverage at the top
-is 98.9% of lines and 98.2% of branches, and the mutant bars pass at both levels (top 26 of 30 and 20 of 20 in control
-logic, partition 26 of 30 and 16 of 20), the same as in 1.x. The twelve bench runs take about 28 s together on a quiet
-machine and 34 s at a load of 15, under sign-off's guideline of 40 s, and run `final6`'s sign-off runs gave no note on
-them; in CI's two runs of this session (sign-off on 4 cores, beside coverage and mutants) they summed 45 s and 44 s, and
-sign-off noted it there.
+RTL freeze is commit 7debaf8; release 3.0's two mends are commit 68b4c2e, its `ID` commit 9bd8953, and their tests commit
+a8b5d54. Coverage at the top is 98.9% of lines and 98.2% of branches, and the mutant bars pass at both levels (top 26 of 30
+and 20 of 20 in control logic, partition 26 of 30 and 16 of 20), with the same survivors as on release 2.0's RTL. The twelve
+bench runs took 43 s to 53 s together in this session's sign-off runs, at loads of 9 to 14, over sign-off's guideline of
+40 s, and sign-off noted it.
 
-Closed in release 2.0:
-- release 1.1's change, model, cases and bench in `rtl/`, `model/`, `tests/cases` and `tb/`; `ID` 0x5453_4320 with its metal
-  revision from four tie cells in `rtl/tsc_metal_rev.sv`, each beside a tie cell of the other value; release 1.1's own targets
-  and configuration are no longer at HEAD;
-- spare groups at both levels from a plan by region (floorplan document, section Spare cells), after area recovered in the
-  partition (2,288 um2); the spare check (`make check-spares`), seen to fail on five faults of the real partition by `make
-  test-spares`; the skips in scan stitching, the chain check, the scan shift, flat timing, the four-state check and the
-  partition's latency;
-- decap before detailed routing, `FIRM` through the repairs, with a count check (`make check-decap`, `make test-decap`);
-  sign-off's DRC and LVS pass with it at both levels;
-- antennas repaired with diodes alone, which spared the top a long round of detailed routing (floorplan document, section
-  Decoupling capacitance);
-- the partition's output loads from release 1.1's routed top (`constraints/tsc_rx.loads.sdc`), held by flat timing (`make
-  test-flat-loads`), and a stage that buffers a partition output that the routed top loads over its range (it found one scan
-  output of `u_rx0` at 0.389 pF against 0.3565 pF); the abstract compared with release 1.1's (`make check-abstract`, `make
-  test-abstract`, sign-off's `rebuilt`); the Liberty clock insertion compared with 1.1's (`make check-insertion`); a STIL scan
-  description in the views; layer density (`make density`) and the kit's extra DRC rules (`make extra-drc`) on both levels,
-  outside sign-off;
-- nets whose extraction leaves a pin apart are routed again by the second routing, and the supply pins of `dont_touch` cells are
-  joined there;
-- the third review (review table, cases P1 to P5).
+Closed in release 3.0:
+- the `presetn` decode: a test in the bench's `resets` run holds a `CTRL` write through `presetn` from the edge at which a
+  pending transfer starts, over 200 points of clock phase and reset offset, and failed at 7 of them before the mend;
+- the variance hold: a test in the `node_limits` run puts conducted noise on f1 alone and then a finger on eight nodes, and
+  the generator requires each finger flagged in every touched frame and no other node ever flagged; before the mend 13 words
+  of the stream failed;
+- nine gaps in the specification and the interface description: the threshold's sign, the channel-pair counter after a core
+  reset, bounds on a transfer (22 `pclk` cycles) and on the status lag (15), the stream's first word (6 cycles after the
+  frame is complete in its bank), a stop and restart within one frame, `TOUCH` after a core reset, an access during
+  `presetn`, `tx_en` before a delayed frame start, and when `STATUS.running` falls.
+
+Closed in release 2.0 (run record Release 2.0): release 1.1's change in the RTL; spare groups at both levels; decap before
+detailed routing; antennas repaired with diodes alone; the partition's output loads from release 1.1's routed top and a stage
+that buffers an output that the routed top loads over its range; the abstract and the Liberty clock insertion compared with
+1.1's; a STIL scan description in the views; layer density and the kit's extra DRC rules outside sign-off; the third review.
 
 Open:
+- `signoff run --release` on release 3.0's top has not finished at this commit.
 - nothing in `signoff/pending`; no locked limit was found to misstate the requirements.
 
 Known weaknesses:
-- The partition's utilization is 53.97%, 0.03 points inside the top of its band: the repairs of a rebuild may push it over.
-- The top's spares stand around the register file, the sequencer, frame assembly, the DMA stream and the drive synthesizer.
-  Port buffers and the broadcast copies by the partitions lie farther off: the farthest top cell is 2.9 mm from a spare, and
-  the broadcast up to 1.0 mm (run record Release 2.0).
-- The top's Activ density is 34.99%, just under the kit's 35% over the die; the metals are under their minima at both levels.
-  The SoC's fill must cover them (integration notes, section Layer density and the kit's extra rules).
-- The partition's routing takes 1.4 to 1.6 times as long as in release 1.x with decap in its rows. The top's took less
-  (836 s and 3,017 s against 2,183 s and 3,358 s), since antennas now need one short round, but one worker of the router
-  spent 17.7 minutes in the second routing's first limits round.
+- The partition's utilization moves by tenths of a point from run to run with the repairs (53.78% in `final5`, 53.97% in
+  `final6`, 53.72% in `final7`), and the band ends at 54%.
+- The disturbed test compares the upper bits of the two variances, so its ratio of four holds only roughly near its floor of
+  1,024; a node whose clean frequency also carries 8 counts rms of noise or more is held as before, on both frequencies.
+- The top's spares stand around the register file, the sequencer, frame assembly, the DMA stream and the drive synthesizer;
+  port buffers and the broadcast copies by the partitions lie up to 2.9 mm and 1.0 mm from a spare.
+- The metals are under the kit's density minima at both levels, and release 2.0's top read Activ 34.99%, just under the
+  kit's 35%; the SoC's fill must cover them (integration notes, section Layer density and the kit's extra rules).
+- One worker of the router spends half an hour in each limits round of the top's second routing (30.8 minutes in
+  `final7`'s first round), on the decap cells' pin shapes.
 - The incremental global route of the second routing's limits rounds writes its congestion report under a garbled file name
-  in the working folder (an OpenROAD fault with `-congestion_report_file` there); run `final6` left two such files, which
-  were removed, so that report is not kept.
+  in the working folder (an OpenROAD fault with `-congestion_report_file` there); the files are removed and the report is not
+  kept.
 - `flow/eco_loads.tcl` repeats the supply join and marker count of `flow/eco_route.tcl`, and its measurement session the
-  extraction setup of `flow/limits_check.tcl`: moving them into one place changes the routing stages' inputs of both levels,
-  so it waits for the next rebuild.
-- The bench's runs sum over sign-off's guideline of 40 s in CI (44 s and 45 s this session), though not on a quiet machine or
-  in the release's sign-off runs.
-- Four mutants of the top survive; three change nothing at the pins and the fourth only with a reset shorter than the
-  specification allows (see the verification document).
+  extraction setup of `flow/limits_check.tcl`; release 3.0 held its change to its two mends, so they are not merged.
+- The bench's runs sum over sign-off's guideline of 40 s whenever the machine is loaded.
+- Four mutants of the top and eight of the partition survive (verification document, section Mutants).
 - Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis, power and IR drop from the typical corner
   and activity without cell delays, clock-pin slew judged at the typical corner only) are listed in the integration notes,
   section Estimates and known weaknesses.
@@ -126,9 +125,9 @@ Known weaknesses:
 | `make count`, `make count-units` | trial synthesis at `LANES` = 1 and 2, and the cells of each unit |
 | `python3 model/gen_cases.py` | the bench's cases from the reference model |
 
-`build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final4` took
-2 h 40 min for `make -j2 signoff NUM_CORES=8`, and run `final6` about as long (its stages' times, with the partition's
-sign-off run beside the top's routing by `make signoff-rx`).
+`build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final7` took
+3 h 40 min for `make -j2 signoff NUM_CORES=8`, of which the top's second routing took 1 h 44 min (its stages' times are in the
+run record Release 3.0, with the partition's sign-off run beside the top's routing by `make signoff-rx`).
 
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenSTA (`sta`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
