@@ -90,3 +90,36 @@ against the partition's ``-max`` of 0.3565 pF for its scan outputs, and flat tim
 second routing now buffers every partition output over 95% of its ``-max`` load halfway along its net, routes only the
 changed nets and measures again (``flow/eco_loads.tcl``); it left the pin at 0.1175 pF, inside the range (run record Release
 2.0).
+
+Review of the release 3.0 hold rule
+-----------------------------------
+
+The node update's new variance hold (specification, section Node update) was reviewed after run ``final7`` had laid it out,
+by concrete cases on the reference model and through the generator's AFE and integration path. The three cases that the rule
+was made for pass: a noisy touch that both frequencies see, a finger on a node whose one frequency already carries conducted
+noise, and an untouched node from a quiet start with noise at one frequency alone. The review found these faults, which
+release 3.0 carries. The cases come from 1,000 to 2,000 random trials each, with tones of 220 and 210 counts, kv = 2, kb = 4
+and a threshold of 50 counts unless stated.
+
+====  ==========================================================  ========  ================================================  ==============================================
+case  failing case                                                severity  fix                                               covered by
+====  ==========================================================  ========  ================================================  ==============================================
+H1    noise leaves f1 and f2 then dips alone: V1 still counts     high      none in release 3.0; the test must also ask that  none yet
+      as disturbed for about 4 x 2^kv frames, so the hold                   the disturbed frequency's own residual is large
+      freezes both variances and a dip of 60 counts at f2 is                in this frame, and needs a new layout
+      flagged as a touch (false touches in 341 of 1,000 trials
+      with a gap of 10 frames, none under the old rule); while
+      f2 stays low the frozen V1 keeps it so
+H2    noise starts at f1 after the finger: both variances were    high      none; the old rule loses the touch in the same    none yet
+      held at their quiet values, so d1 is 0, V2 takes the                  frames
+      finger's square, the touch is lost in about a third of
+      the frames, and a false touch can follow the lift (369
+      of 2,000 trials)
+H3    kv = 0, or ``VSTART`` of 16,384 or more: with no            medium    none; software should keep ``VSTART`` under       none yet
+      averaging one quiet sample clears d1 before the finger,               16,384
+      and a large start variance keeps every frequency from
+      counting as disturbed until it decays
+H4    the table's "about four times" is 4 to 8 times where V1     low       the specification states the range                the specification's node-update table
+      lies between 1,024 and 2,047, since the test compares
+      upper bits
+====  ==========================================================  ========  ================================================  ==============================================

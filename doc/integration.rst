@@ -552,5 +552,8 @@ Known misses and weaknesses:
   ``final4``'s netlists.
 - Four mutants of the top survive the testbench. None changes what the pins show under the rules of the specification, but
   one relies on resets of at least the minimum length (verification guide, section Mutants).
+- The node update's variance hold of release 3.0 flags a lone dip at one frequency as a touch for about 4 x 2^kv frames after
+  conducted noise has left the other, and can lose a touch when the noise starts after the finger (specification, section
+  Node update; design review, cases H1 to H3). Keep ``VSTART`` under 16,384.
 - The hardware does not enforce the frequency grid of the tones, ``FREQ = k x 2^(29 - s)``. Software must keep to it
   (specification, section Drive synthesizer).

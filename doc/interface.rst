@@ -4,12 +4,12 @@ Brill-TSC interface
 This is what you see of Brill-TSC at its ports and registers. The function behind it, with the formats of every arithmetic step,
 is in the specification. All times are cycles of the port's clock, at the block's pins.
 
-This description is of release 3.0. Release 2.0 differs in the low byte of ``ID`` and in two faults: a ``CTRL`` write on the
-bus while ``presetn`` is asserted reloads the configuration holding register, so ``clk_core`` can take a word that no write
+This description is of release 3.0. Release 2.0 differs in the low byte of ``ID`` and in two faults: a ``CTRL`` write on the bus
+while ``presetn`` is asserted reloads the configuration holding register, so ``clk_core`` can take a word that no write
 completed, and the node update holds the variances only when both frequencies see a touch, so a touched node with conducted
-noise at one frequency loses its touch. Release 1.1 has the same faults and differs from 2.0 only in the low byte of ``ID``.
-Release 1.0 also has no ``ovr_irq_en`` in ``CTRL`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and ``CTRL.irq_en``
-alone).
+noise at one frequency loses its touch. Releases 1.0 and 1.1 have the same faults, and 1.1 differs from 2.0 only in the low byte
+of ``ID``. Release 1.0 also has no ``ovr_irq_en`` in ``CTRL`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and
+``CTRL.irq_en`` alone).
 
 Ports of tsc_top
 ----------------

@@ -154,8 +154,9 @@ change on the extracted wires (``flow/eco.tcl``):
   session, because inside the routing session it drops the router's patch wires.
 - At the top, a last stage measures every partition output on its own extraction with sign-off's scaling, and buffers each
   one that is over 95% of its ``-max`` load in the partition's constraints halfway along its net, with a diode beside the
-  buffer's input. Only the changed nets are routed, every other net's wires are held and put back, and the stage fails on a
-  pin that stays over (``flow/eco_loads.tcl``; one scan output of ``u_rx0`` in run ``final6``).
+  buffer's input. Only the changed nets are routed, every other net's wires are held and put back unless the router moved
+  one to make room (none in run ``final6``, one in ``final7``), and the stage fails on a pin that stays over
+  (``flow/eco_loads.tcl``; one scan output of ``u_rx0`` in runs ``final6`` and ``final7``).
 
 Spare cells
 ~~~~~~~~~~~
@@ -211,8 +212,10 @@ or drives a slew over 0.8 ns is sized back up. Nets at the SRAMs, the ports and 
 left alone. The budget was 740 um2 plus what the recovery gives. In runs ``final5`` and ``final6`` it sized 590 cells down
 and recovered 2,288 um2, so the six groups of the partition (1,317 um2) fit with 970 um2 to spare. The routed partition read
 53.78% with its spares in ``final5`` and 53.97% in ``final6``, whose repairs on extracted routes added 2,339 um2 more: 0.03
-points inside the band. One group stands in each logic region, so a change in the integrator, the largest region, may have to
-reach 737 um for a spare (``make check-spares`` on both runs). At the top, the port buffers along the die's edges lie up to
+points inside the band. Release 3.0's variance hold added 802 um2 at placement (run record Release 3.0), and its partition
+read 53.72% in run ``final7``, since its repairs added 3,850 um2 less than ``final6``'s. One group stands in each logic region,
+so a change in the integrator, the largest region, may have to reach 760 um for a spare (``make check-spares`` on
+``final7``). At the top, the port buffers along the die's edges lie up to
 2.9 mm from a spare, and the broadcast copies by the partitions up to 1.0 mm (run record Release 2.0).
 
 Decoupling capacitance

@@ -144,7 +144,7 @@ step          value                                                             
 ============  =================================================================================  ==================================================
 residual      ``rf = Mf - Bf``                                                                   17-bit signed, 12.4
 square        ``qf = (rf x rf) >> 4``                                                            29-bit unsigned, 12.4 in counts squared, floor
-disturbed     ``d1 = floor(V1 / 1024) > floor(V2 / 256)``, ``d2`` likewise                       V1 at least 1,024 and about 4 V2 or more
+disturbed     ``d1 = floor(V1 / 1024) > floor(V2 / 256)``, ``d2`` likewise                       V1 at least 1,024 and 4 to 8 times V2 or more
 hold          ``hold = ((r1 <= -thr) or d1) and ((r2 <= -thr) or d2)``                           every frequency that is not disturbed sees a touch
 variance      ``Vf' = Vf`` if hold, else ``clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``            round half up, clamped to 0 to 65535
 weight        ``w = 128`` if ``V1' + V2' = 0``, else ``min(255, floor(256 V2' / (V1' + V2')))``  17-bit sum, 8-bit weight
@@ -160,12 +160,19 @@ keeps both variances, and so the weight, at their values from before the touch. 
 variance.
 
 Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays. Once the noise has
-raised the frequency's variance to at least 1,024 (8 counts rms) and to about four times the other's or more, the frequency is
-disturbed, and the hold needs only the other frequency to see the touch. The comparison takes the upper bits of each variance
-alone, so that it costs little logic. The touch is then flagged from the clean frequency in every frame, and neither baseline
-learns the finger. Below that level the ratio of two small variances tells nothing about the noise, so a node whose one
-frequency dips alone, as at the onset of noise there, is not held: the dip enters that frequency's variance, the weight leans
-away from it in the same frame, and no touch is flagged.
+raised the frequency's variance to at least 1,024 (8 counts rms) and to four times the other's or more (up to eight times near
+1,024, since the comparison takes the upper bits of each variance alone, so that it costs little logic), the frequency is
+disturbed, and the hold needs only the other frequency to see the touch. The touch is then flagged from the clean frequency in
+every frame, and neither baseline learns the finger. Below that level the ratio of two small variances tells nothing about the
+noise, so a node whose one frequency dips alone from a quiet start, as at the onset of noise there, is not held: the dip enters
+that frequency's variance, the weight leans away from it in the same frame, and no touch is flagged.
+
+The rule has these limits. A frequency stays disturbed until its variance has decayed, about 4 x 2^kv frames after the noise
+there ends, and a dip at the other frequency alone within that time is held and flagged as a touch, with both variances frozen
+for as long as the dip lasts. Noise that starts while a finger is already down is not recognised, since both variances were held
+at their quiet values: the finger's squared residual enters the clean frequency's variance, and the touch can be lost as under a
+hold that needs both frequencies. ``VSTART`` must stay below 16,384, or no frequency counts as disturbed until the start
+variance has decayed.
 
 In an initialisation frame every node is written with ``Bf' = Mf`` and ``Vf' = VSTART``, its delta is 0 and its touch flag 0.
 A frame initialises the baselines when it is the first frame after the run bit is set, when N, FREQ1, FREQ2, A1 or A2 differs from

@@ -134,6 +134,23 @@ The top's worst path is the DMA handshake input in both releases, whose 4.7 ns b
 with 0.28 ns less margin in this layout. The skew rose by 0.05 ns with OCV and stays under the 0.8 ns limit and the plan's
 0.35 ns nominal.
 
+Review of the rule after the run
+--------------------------------
+
+A review of the hold rule on the reference model and the generator's AFE path, after the run, confirmed the three cases it
+was made for and found four faults that release 3.0 carries (design review, section Review of the release 3.0 hold rule).
+The worst is a false touch where the old rule gave none: noise leaves f1, V1 still counts as disturbed, and a lone dip of 60
+counts at f2 is held and flagged, frame after frame while the dip lasts:
+
+===========  =====  =====  =====  ===================================  ====================
+frame        r1     r2     d1 d2  3.0: V1, V2, w, delta, touch         old rule: delta, touch
+===========  =====  =====  =====  ===================================  ====================
+15, quiet    7      0      1 0    3695, 2, 0, 0, 0                     0, 0
+16, f2 -60   7      -960   1 0    3695, 2 (held), 0, -960, 1           -152, 0
+17, f2 -60   7      -960   1 0    held, -960, 1                        -67, 0
+18, f2 +60   7      960    1 0    2772, 14402, 214, 163, 0             53, 0
+===========  =====  =====  =====  ===================================  ====================
+
 Cells of the final layouts by kind (``make cells-by-kind``):
 
 ====================  ==============  ==============

@@ -19,12 +19,14 @@ without a change to its floorplan:
   frequency that is not disturbed sees a touch, where a frequency is disturbed once its variance is at least 1,024 and about
   four times the other's (specification, section Node update).
 
-`ID` reads 0x5453_4330 (base revision 3). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded; `signoff run --release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's), flat timing meets every target, and every project check of `make signoff` passed. The run record Release 3.0 gives its figures beside 2.0's. No change of
-this release was made as an engineering change on a routed database, so it leaves no patch or ECO script behind.
+`ID` reads 0x5453_4330 (base revision 3). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded; `signoff run
+--release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's), flat timing meets every
+target, and every project check of `make signoff` passed. The run record Release 3.0 gives its figures beside 2.0's. No change
+of this release was made as an engineering change on a routed database, so it leaves no patch or ECO script behind.
 
 **Release 2.0, signed off,** is run `final6` (commit 31f638d, records at 4f1b1e6): SIGNOFF PASS and `signoff run --release`
 at both levels. **Release 1.1, signed off,** is commit 59e0497 (run `rel11`), the overrun interrupt made as an engineering
-change on release 1.0's routed top. **Release 1.0, signed off,** is commit 54023fd (run `final4`). Releases 1.1 and 2.0 carry
+change on release 1.0's routed top. **Release 1.0, signed off,** is commit 54023fd (run `final4`). Releases 1.0 to 2.0 carry
 both faults that 3.0 mends (interface description, first section).
 
 To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 3.0 is HEAD: run `make
@@ -87,8 +89,13 @@ Open:
 Known weaknesses:
 - The partition's utilization moves by tenths of a point from run to run with the repairs (53.78% in `final5`, 53.97% in
   `final6`, 53.72% in `final7`), and the band ends at 54%.
-- The disturbed test compares the upper bits of the two variances, so its ratio of four holds only roughly near its floor of
-  1,024; a node whose clean frequency also carries 8 counts rms of noise or more is held as before, on both frequencies.
+- A review of the new hold rule on the model, after run `final7` had laid it out, found faults that release 3.0 carries
+  (design review, cases H1 to H4). After noise leaves one frequency, a lone dip at the other within about 4 x 2^kv frames is
+  held and flagged as a touch, where the old rule flagged none (341 of 1,000 trials with a gap of 10 frames), and the frozen
+  variances keep it so while the dip lasts. Noise that starts after a finger is down still loses the touch in about a third
+  of the frames, as under the old rule, and can add a false touch at the lift. `VSTART` must stay under 16,384. The mend
+  that the review points to, a disturbed test that also asks for a large residual at the disturbed frequency in the same
+  frame, needs a new layout.
 - The top's spares stand around the register file, the sequencer, frame assembly, the DMA stream and the drive synthesizer;
   port buffers and the broadcast copies by the partitions lie up to 2.9 mm and 1.0 mm from a spare.
 - The metals are under the kit's density minima at both levels, and release 2.0's top read Activ 34.99%, just under the
