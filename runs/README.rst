@@ -66,12 +66,13 @@ final6  98b1c82   both      flat timing, FAIL      +0.488      0        +0.047  
 final6  31f638d   tsc_top   sign-off, PASS         +0.488      0        +0.047      0         0       77.09%, recorded
 final6  31f638d   both      flat timing, PASS      +0.488      0        +0.047      n/a       n/a     skew 0.567 ns, 0.251 nominal
 final6  31f638d   tsc_top   release, PASS          +0.488      0        +0.047      0         0       77.09%
-final7  9bd8953   tsc_rx    first route, extracted +0.615      0        +0.068      0         0       53.72%, hold rule +802 um2
+final7  9bd8953   tsc_rx    route 1, extracted     +0.615      0        +0.068      0         0       53.72%, hold rule +802 um2
 final7  9bd8953   tsc_rx    sign-off, PASS         +0.812      0        +0.051      0         0       53.72%, recorded
 final7  9bd8953   tsc_rx    release, PASS          +0.812      0        +0.051      0         0       53.72%
 final7  9bd8953   tsc_top   sign-off, FAIL         +0.207      0        +0.030      0         0       record of 2.0 compared
 final7  9bd8953   tsc_top   sign-off, PASS         +0.207      0        +0.030      0         0       76.90%, recorded
 final7  9bd8953   both      flat timing, PASS      +0.207      0        +0.030      n/a       n/a     skew 0.617 ns, 0.306 nominal
+final7  9bd8953   tsc_top   release, PASS          +0.207      0        +0.030      0         0       76.90%
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -134,5 +135,6 @@ run (record Release 2.0).
 Run ``final7`` is ``make -j2 signoff NUM_CORES=8`` from an empty build folder for release 3.0, at commit 9bd8953. The
 partition's sign-off ran beside the top's routing (``make signoff-rx NUM_CORES=6 SIGNOFF_FLAGS=--record``) and its release
 run after it. ``make signoff``'s own top run compared the new layout with release 2.0's recorded figures and failed on
-``record`` alone; a second top run with ``--record`` then passed every check and wrote 3.0's figures. Release 3.0 is this run
+``record`` alone; a second top run with ``--record`` then passed every check and wrote 3.0's figures, and the release runs of both levels
+passed after ``make views``. Release 3.0 is this run
 (record Release 3.0).

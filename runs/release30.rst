@@ -39,7 +39,8 @@ top, partition output loads           247 s; the routed top loaded ``u_rx0/scan_
 top sign-off                          ``make signoff``'s own run passed 32 checks and failed ``record`` alone, since it
                                       compared the new layout's figures with release 2.0's record (setup 0.207 against
                                       0.488 ns, power 85.13 against 87.86 mW, cell area, excepted endpoints); a run with
-                                      ``--record`` gave SIGNOFF PASS, 32 passed, and wrote 3.0's figures
+                                      ``--record`` gave SIGNOFF PASS, 32 passed, and wrote 3.0's figures, and
+                                      ``signoff run --release`` then passed, 33 passed, the record compared
 project checks                        every project check passed: the four-state check, the scan shift through every chain of both
                                       levels, flat timing, the budget and loads tests, the IR sum (0.166% / 0.159%),
                                       TM2.bR, the channels and utilization (53.72%), the abstract against 1.1's, the

@@ -20,9 +20,10 @@ without a change to its floorplan:
   four times the other's (specification, section Node update).
 
 `ID` reads 0x5453_4330 (base revision 3). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded; `signoff run
---release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's), flat timing meets every
-target, and every project check of `make signoff` passed. The run record Release 3.0 gives its figures beside 2.0's. No change
-of this release was made as an engineering change on a routed database, so it leaves no patch or ECO script behind.
+--release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's; `signoff run --release` 33
+passed), flat timing meets every target, and every project check of `make signoff` passed. The run record Release 3.0 gives its
+figures beside 2.0's. No change of this release was made as an engineering change on a routed database, so it leaves no patch or
+ECO script behind.
 
 **Release 2.0, signed off,** is run `final6` (commit 31f638d, records at 4f1b1e6): SIGNOFF PASS and `signoff run --release`
 at both levels. **Release 1.1, signed off,** is commit 59e0497 (run `rel11`), the overrun interrupt made as an engineering
@@ -83,7 +84,7 @@ that buffers an output that the routed top loads over its range; the abstract an
 1.1's; a STIL scan description in the views; layer density and the kit's extra DRC rules outside sign-off; the third review.
 
 Open:
-- `signoff run --release` on release 3.0's top has not finished at this commit.
+- the variance hold's faults H1 to H3 of the design review, which need a new layout.
 - nothing in `signoff/pending`; no locked limit was found to misstate the requirements.
 
 Known weaknesses:
