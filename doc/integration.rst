@@ -498,36 +498,36 @@ Layer density and the kit's extra rules
 ---------------------------------------
 
 ``make density`` measures each layer of a level's GDS flat, over the die and over the kit's windows of 800 um at a step of
-400 um. Release 2.0 (run ``final6``) reads, in percent:
+400 um. Release 3.0 (run ``final7``) reads, in percent:
 
 ==========  ===============================  ===============================  ==========================================  ====================================
 layer       partition: die, windows          top with partitions: die,        the kit's limits (die, windows)             result
                                              windows
 ==========  ===============================  ===============================  ==========================================  ====================================
-Activ       38.07, 37.88 to 40.37            34.99, 32.10 to 39.20            AFil.g >= 35, AFil.g1 <= 55; AFil.g2 >= 25  partition within; top just under
+Activ       38.01, 37.58 to 40.54            34.90, 31.59 to 39.08            AFil.g >= 35, AFil.g1 <= 55; AFil.g2 >= 25  partition within; top just under
                                                                                                                           AFil.g, for the SoC's fill
-GatPoly     25.22                            25.40                            GFil.g >= 15                                within
-Metal1      37.16, 36.79 to 39.72            32.29, 23.91 to 38.16            M1.j >= 35, M1.k <= 60; M1Fil.h >= 25       partition within; top under, for
+GatPoly     25.24                            25.44                            GFil.g >= 15                                within
+Metal1      37.07, 36.16 to 40.26            32.16, 23.30 to 38.01            M1.j >= 35, M1.k <= 60; M1Fil.h >= 25       partition within; top under, for
                                                                                                                           the SoC's fill
-Metal2      12.50, 9.10 to 13.83             10.85, 6.34 to 18.10             Mn.j >= 35, Mn.k <= 60; MnFil.h >= 25       under, for the SoC's fill
-Metal3      13.40, 9.38 to 15.19             12.24, 7.30 to 21.69             as Metal2                                   under, for the SoC's fill
-Metal4      11.25, 5.72 to 13.32             10.04, 4.37 to 19.43             as Metal2                                   under, for the SoC's fill
-Metal5      7.62, 7.34 to 9.29               6.90, 2.89 to 8.93               as Metal2                                   under, for the SoC's fill
-TopMetal1   5.99                             6.13                             TM1.c >= 25, TM1.d <= 70                    under, for the SoC's fill
-TopMetal2   not drawn                        10.65                            TM2.c >= 25, TM2.d <= 70                    under, for the SoC's fill
+Metal2      12.51, 9.16 to 13.76             10.84, 6.32 to 18.04             Mn.j >= 35, Mn.k <= 60; MnFil.h >= 25       under, for the SoC's fill
+Metal3      13.40, 9.44 to 15.16             12.19, 7.32 to 21.43             as Metal2                                   under, for the SoC's fill
+Metal4      11.13, 5.41 to 13.21             9.96, 4.13 to 19.43              as Metal2                                   under, for the SoC's fill
+Metal5      7.56, 7.25 to 9.21               6.88, 2.91 to 8.99               as Metal2                                   under, for the SoC's fill
+TopMetal1   5.99                             6.12                             TM1.c >= 25, TM1.d <= 70                    under, for the SoC's fill
+TopMetal2   not drawn                        10.75                            TM2.c >= 25, TM2.d <= 70                    under, for the SoC's fill
 ==========  ===============================  ===============================  ==========================================  ====================================
 
-Release 1.1's partition read Activ 33.86% and GatPoly 23.94%, and its top Activ 31.55%, both under AFil.g. The decap raises
-Activ and GatPoly, which no metal fill can lower, and keeps them well under their maxima. The top's Activ stays 0.01 points
-under AFil.g over the die, and its windows read 32.10% to 39.20%: the SoC's Activ fill must cover it, as it must the metals
-at both levels.
+Release 2.0 read within 0.1 points of these figures, and release 1.1's partition Activ 33.86% and GatPoly 23.94%, and its top
+Activ 31.55%, both under AFil.g. The decap raises Activ and GatPoly, which no metal fill can lower, and keeps them well under
+their maxima. The top's Activ stays 0.10 points under AFil.g over the die, and its windows read 31.59% to 39.08%: the SoC's
+Activ fill must cover it, as it must the metals at both levels.
 
 ``make extra-drc`` runs the kit's DRC with its extra rules on one level's GDS (``run_drc.py``, deep mode, four processes), and
-``make density`` the measurement above. On release 2.0's partition the extra rules took 1,831 s. The extra deck gave no
-marker, and the main rules gave only the 1,024 ``metal1_pin_Offgrid`` markers on the SRAMs' own pin shapes, the same as on
-release 1.x. On release 2.0's top with its partitions they took 4,917 s, and again the
-extra deck gave no marker and the main rules only ``metal1_pin_Offgrid``: 3,072 markers, 1,024 in the partition's cell and
-2,048 on the four frame SRAMs, 6,144 counted flat.
+``make density`` the measurement above. On release 3.0's partition the extra rules took 2,514 s with two processes. The
+extra deck gave no marker, and the main rules gave only the 1,024 ``metal1_pin_Offgrid`` markers on the SRAMs' own pin shapes,
+the same as on releases 1.x and 2.0. On release 3.0's top with its partitions they took 6,383 s, and again the extra deck gave
+no marker and the main rules only ``metal1_pin_Offgrid``: 3,072 markers, 1,024 in the partition's cell and 2,048 on the four
+frame SRAMs, 6,144 counted flat, as on release 2.0.
 
 Estimates and known weaknesses
 ------------------------------
@@ -545,8 +545,8 @@ These figures rest on a simplified model and are estimates:
 Known misses and weaknesses:
 
 - The top's sign-off runs the kit's main DRC rules only, as sign-off does above 10,000 cells. The kit's DRC with its extra rules
-  ran outside sign-off on release 1.0's top GDS and on release 2.0's levels (section Layer density and the kit's extra
-  rules). Both flag only the kit's own SRAM pin shapes, which lie 1 nm off the 5 nm grid (``metal1_pin_Offgrid``), while
+  ran outside sign-off on release 1.0's top GDS and on the levels of releases 2.0 and 3.0 (section Layer density and the
+  kit's extra rules). Both flag only the kit's own SRAM pin shapes, which lie 1 nm off the 5 nm grid (``metal1_pin_Offgrid``), while
   sign-off's own DRC reports none. The layout holds no metal fill, so the SoC's fill and density checks must cover the macro.
 - No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain on run
   ``final4``'s netlists.

@@ -170,9 +170,12 @@ plain fill            23,242          83,125
 The node update holds 5,834 cells of the partition's final layout against 5,785 in release 2.0.
 
 Layer density and the kit's extra DRC rules, outside sign-off: the partition reads Activ 38.01% and GatPoly 25.24% over the
-die (38.07% and 25.22% in 2.0), and its metals lie under their minima as before. The kit's DRC with its extra rules
+die (38.07% and 25.22% in 2.0), the top with its partitions Activ 34.90% (34.99%), just under the kit's 35%, and the metals
+of both levels lie under their minima as before. The kit's DRC with its extra rules
 (``make extra-drc``, two processes) took 2,514 s on the partition and gave only the 1,024 ``metal1_pin_Offgrid`` markers on
-the SRAMs' own pin shapes, as in every earlier release. The top's run had not finished at this commit.
+the SRAMs' own pin shapes, as in every earlier release. On the top with its partitions the run took 6,383 s (the extra deck alone
+6,321 s on one thread) and again gave only ``metal1_pin_Offgrid``: 3,072 markers, 1,024 in the partition's cell and 2,048 on
+the four frame SRAMs, 6,144 counted flat, the same as release 2.0; the extra deck gave none.
 
 Not run on release 3.0: the partition-load measurement on the views (``make partition-loads``) with its slews, which release
 2.0's record gives; flat timing's load check covers the ranges.

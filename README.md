@@ -52,7 +52,7 @@ Release 3.0 from run `final7`, release 2.0 from run `final6`.
 | spare cells | | partition 6 groups (102 cells, 1,317 um2); top 10 groups (170 cells, 2,195 um2) | the same | `make check-spares` |
 | decap at typ | | partition 1.08 nF (32,799 cells) each, top 0.84 nF (24,194 cells), 5.2 nF in all | the same at 32,889 and 24,122 cells | the flow's decap step, `make check-decap` |
 | partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage buffered `u_rx0/scan_out[0]` (0.397 to 0.144 pF) | every output inside its range | flat timing |
-| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (2,514 s); top: not finished at this commit | the same rule alone on both levels | `make extra-drc` |
+| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (2,514 s); top: the same rule alone, 3,072 markers (6,144 flat), none from the extra deck (6,383 s) | the same rule alone on both levels | `make extra-drc` |
 | throughput, frame cycles per step sample | 256 | 256 (16,384 cycles at N = 64) | 256 | bench `workload` |
 | cells per partition (estimate 16,000) | | 21,149 at `LANES` = 2, 16,729 at 1, split by unit in the floorplan document | 21,081 and 16,711 | `make count`, `make count-units` |
 | SRAMs | 12 | 12 (2 per partition, 4 frame) | 12 | |
@@ -99,8 +99,9 @@ Known weaknesses:
   frame, needs a new layout.
 - The top's spares stand around the register file, the sequencer, frame assembly, the DMA stream and the drive synthesizer;
   port buffers and the broadcast copies by the partitions lie up to 2.9 mm and 1.0 mm from a spare.
-- The metals are under the kit's density minima at both levels, and release 2.0's top read Activ 34.99%, just under the
-  kit's 35%; the SoC's fill must cover them (integration notes, section Layer density and the kit's extra rules).
+- The top's Activ density is 34.90% (`make density` on `final7`), just under the kit's 35% over the die, and the metals are
+  under their minima at both levels; the SoC's fill must cover them (integration notes, section Layer density and the kit's
+  extra rules).
 - One worker of the router spends half an hour in each limits round of the top's second routing (30.8 minutes in
   `final7`'s first round), on the decap cells' pin shapes.
 - The incremental global route of the second routing's limits rounds writes its congestion report under a garbled file name
