@@ -135,7 +135,7 @@ Known weaknesses:
 | `python3 model/gen_cases.py` | the bench's cases from the reference model |
 
 `build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final7` took
-3 h 40 min for `make -j2 signoff NUM_CORES=8`, of which the top's second routing took 1 h 44 min (its stages' times are in the
+3 h 42 min for `make -j2 signoff NUM_CORES=8`, of which the top's second routing took 1 h 44 min (its stages' times are in the
 run record Release 3.0, with the partition's sign-off run beside the top's routing by `make signoff-rx`).
 
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
