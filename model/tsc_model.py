@@ -128,19 +128,24 @@ def node_update(m1, m2, base1, var1, base2, var2, config):
     threshold = config.threshold
     r1 = m1 - base1
     r2 = m2 - base2
-    disturbed1 = var1 >> 10 > var2 >> 8
-    disturbed2 = var2 >> 10 > var1 >> 8
-    hold = (r1 <= -threshold or disturbed1) and (r2 <= -threshold or disturbed2)
+    dip1 = r1 <= -threshold
+    dip2 = r2 <= -threshold
 
-    variances = []
+    # A frequency that sees no touch always takes its update
+    updated = []
     for residual, variance in ((r1, var1), (r2, var2)):
         square = (residual * residual) >> 4
-        if hold:
-            variances.append(variance)
-        else:
-            step = (square - variance + half(config.var_shift)) >> config.var_shift
-            variances.append(clamp16(variance + step))
-    v1, v2 = variances
+        step = (square - variance + half(config.var_shift)) >> config.var_shift
+        updated.append(clamp16(variance + step))
+    u1, u2 = updated
+
+    # A frequency that sees a touch holds its variance where the other sees it too or is disturbed
+    disturbed1 = u1 >> 10 > var2 >> 8
+    disturbed2 = u2 >> 10 > var1 >> 8
+    hold1 = dip1 and (dip2 or disturbed2)
+    hold2 = dip2 and (dip1 or disturbed1)
+    v1 = var1 if hold1 else u1
+    v2 = var2 if hold2 else u2
 
     w = weight(v1, v2)
     fused = (w * r1 + (256 - w) * r2 + 128) >> 8
@@ -244,7 +249,7 @@ def touch_count(touches):
 
 # Register file and interrupt
 
-ID_VALUE = 0x54534330
+ID_VALUE = 0x54534340
 CTRL_RUN = 1 << 0
 CTRL_INIT = 1 << 1
 CTRL_IRQ_EN = 1 << 8
@@ -313,10 +318,13 @@ def self_test():
                                                                 result.touch, result.base1, result.base2),
                           (100, 300, 192, -800, 1, 16000, 16000)))
 
-    # Check one frequency below threshold: no hold
+    # Check one frequency above -thr: it takes its update, and the other holds only once that one is disturbed
+    result = node_update(15200, 16000, 16000, 100, 16000, 300, config)
+    results.append(_check("a lone dip is not held", (result.var1, result.var2),
+                          (100 + ((40000 - 100 + 8) >> 4), 300 + ((0 - 300 + 8) >> 4))))
     result = node_update(15200, 15201, 16000, 100, 16000, 300, config)
-    results.append(_check("no hold when one residual is above -thr", (result.var1, result.var2),
-                          (100 + ((40000 - 100 + 8) >> 4), 300 + ((39900 - 300 + 8) >> 4))))
+    results.append(_check("a dip is held where the other frequency turns disturbed", (result.var1, result.var2),
+                          (100, 300 + ((39900 - 300 + 8) >> 4))))
 
     # Check variance rounding half up
     quiet = config.with_fields(threshold=0xFFFF)

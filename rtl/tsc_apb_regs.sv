@@ -50,7 +50,7 @@ module tsc_apb_regs (
   localparam logic [9:0]  WORD_FRAMES = 10'h009;
   localparam logic [9:0]  WORD_TOUCH  = 10'h00A;
   localparam logic [9:0]  WORD_ID     = 10'h00B;
-  localparam logic [27:0] ID_BASE     = 28'h5453_433;
+  localparam logic [27:0] ID_BASE     = 28'h5453_434;
   localparam logic [2:0]  STATUS_WAIT = 3'd4;
 
   // Metal revision in the low bits of ID

@@ -156,27 +156,18 @@ module tsc_rx_node_update (
     residual2_q <= $signed({1'b0, magnitude2_q}) - $signed({1'b0, baseline2});
   end
 
-  // Hold both variances when every frequency that is not disturbed sees a touch
-  // A frequency is disturbed when its variance is at least 1,024 (8 counts rms) and about four times the other's or
-  // more, compared on the upper bits alone. Its residual then says nothing about a touch, and the other frequency decides.
+  // Find the frequencies whose residual sees a touch
   logic signed [17:0] threshold_wide;
   logic signed [17:0] residual1_margin;
   logic signed [17:0] residual2_margin;
-  logic               disturbed1;
-  logic               disturbed2;
-  logic               hold_q;
+  logic               dip1;
+  logic               dip2;
 
   assign threshold_wide   = $signed({2'b00, step_threshold});
   assign residual1_margin = 18'(residual1_q) + threshold_wide;
   assign residual2_margin = 18'(residual2_q) + threshold_wide;
-  assign disturbed1       = {2'b00, variance1[15:10]} > variance2[15:8];
-  assign disturbed2       = {2'b00, variance2[15:10]} > variance1[15:8];
-
-  always_ff @(posedge clock) begin
-    if (at_square1) begin
-      hold_q <= ((residual1_margin <= 18'sd0) || disturbed1) && ((residual2_margin <= 18'sd0) || disturbed2);
-    end
-  end
+  assign dip1             = residual1_margin <= 18'sd0;
+  assign dip2             = residual2_margin <= 18'sd0;
 
   // Load the multiplier operands
   logic               operand_clock;
@@ -387,11 +378,38 @@ module tsc_rx_node_update (
   end
 
   always_ff @(posedge variance1_clock) begin
-    variance1_q <= hold_q ? variance1 : average_result;
+    variance1_q <= average_result;
   end
 
   always_ff @(posedge variance2_clock) begin
-    variance2_q <= hold_q ? variance2 : average_result;
+    variance2_q <= average_result;
+  end
+
+  // Hold the variance of each frequency that sees a touch, where the other frequency sees it too or is disturbed
+  // A frequency that sees no touch always takes its update, and it is disturbed when its updated variance is at least
+  // 1,024 (8 counts rms) and about four times the other's held variance or more, compared on the upper bits alone.
+  // Its residual then says nothing about a touch, and the other frequency decides.
+  logic        disturbed1;
+  logic        disturbed2;
+  logic        hold1;
+  logic        hold2;
+  logic        hold1_q;
+  logic        hold2_q;
+  logic [15:0] variance1_next;
+  logic [15:0] variance2_next;
+
+  assign disturbed1     = {2'b00, variance1_q[15:10]} > variance2[15:8];
+  assign disturbed2     = {2'b00, variance2_q[15:10]} > variance1[15:8];
+  assign hold1          = dip1 && (dip2 || disturbed2);
+  assign hold2          = dip2 && (dip1 || disturbed1);
+  assign variance1_next = hold1 ? variance1 : variance1_q;
+  assign variance2_next = hold2 ? variance2 : variance2_q;
+
+  always_ff @(posedge clock) begin
+    if (at_divide) begin
+      hold1_q <= hold1;
+      hold2_q <= hold2;
+    end
   end
 
   // Divide for the weight, one quotient bit a cycle
@@ -414,8 +432,8 @@ module tsc_rx_node_update (
 
   always_ff @(posedge divider_clock) begin
     if (at_divide) begin
-      divisor_q   <= {1'b0, variance1_q} + {1'b0, variance2_q};
-      remainder_q <= {2'b00, variance2_q};
+      divisor_q   <= {1'b0, variance1_next} + {1'b0, variance2_next};
+      remainder_q <= {2'b00, variance2_next};
       quotient_q  <= 9'd0;
     end else begin
       remainder_q <= {quotient_bit ? remainder_less : remainder_q[16:0], 1'b0};
@@ -511,8 +529,8 @@ module tsc_rx_node_update (
     end else begin
       baseline1_new = touch ? baseline1 : baseline1_q;
       baseline2_new = touch ? baseline2 : baseline2_q;
-      variance1_new = variance1_q;
-      variance2_new = variance2_q;
+      variance1_new = hold1_q ? variance1 : variance1_q;
+      variance2_new = hold2_q ? variance2 : variance2_q;
     end
   end
 

@@ -8,7 +8,7 @@ module tsc_xsim_tb;
   localparam real APB_PERIOD_NS = 20.0;
   localparam int RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 600;
-  localparam logic [31:0] ID_VALUE = 32'h5453_4330;
+  localparam logic [31:0] ID_VALUE = 32'h5453_4340;
 
   logic        clk_core = 1'b0;
   logic        pclk = 1'b0;
