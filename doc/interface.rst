@@ -117,8 +117,10 @@ address    name    fields                                                       
 =========  ======  ======================================================================  =======  ===========
 
 ``STATUS.busy`` is 1 from a write of ``CTRL`` until its transfer is complete, and while one is pending. A transfer is complete
-when a status snapshot confirms it, at most 22 ``pclk`` cycles after the edge at which the write takes effect where no reset of
-``clk_core`` intervenes. ``running`` is set when ``clk_core`` takes a word with run and cleared when the last window of the
+when a status snapshot confirms it, at most 22 ``pclk`` cycles after the transfer starts, where no reset of ``clk_core``
+intervenes. A transfer starts at the edge at which its write takes effect, or for a pending transfer at the edge after the one at
+which the transfer before it completes. A write of ``CTRL`` made while a transfer is in flight is therefore complete at most 44
+``pclk`` cycles after it takes effect. ``running`` is set when ``clk_core`` takes a word with run and cleared when the last window of the
 scan's last frame ends. ``init_done``, ``overrun`` and ``irq`` are sticky and cleared by writing 1. ``irq`` is set when a frame is
 complete in its bank, ``init_done`` when every node of an initialisation frame has been written, and ``overrun`` when a frame is
 dropped. ``FRAMES``, ``TOUCH`` and the running bit come from the last status snapshot and show a change in ``clk_core`` at most 15
