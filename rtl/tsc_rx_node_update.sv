@@ -33,8 +33,11 @@ module tsc_rx_node_update (
   localparam logic [4:0] PHASE_RESIDUAL   = 5'd3;
   localparam logic [4:0] PHASE_SQUARE1    = 5'd4;
   localparam logic [4:0] PHASE_SQUARE2    = 5'd5;
+  localparam logic [4:0] PHASE_THRESHOLD  = 5'd6;
   localparam logic [4:0] PHASE_VARIANCE1  = 5'd7;
   localparam logic [4:0] PHASE_VARIANCE2  = 5'd8;
+  localparam logic [4:0] PHASE_LIMIT      = 5'd9;
+  localparam logic [4:0] PHASE_JUDGE      = 5'd10;
   localparam logic [4:0] PHASE_DIVIDE     = 5'd11;
   localparam logic [4:0] PHASE_DIVIDE_END = 5'd20;
   localparam logic [4:0] PHASE_WEIGHT     = 5'd21;
@@ -83,8 +86,11 @@ module tsc_rx_node_update (
   logic at_residual;
   logic at_square1;
   logic at_square2;
+  logic at_threshold;
   logic at_variance1;
   logic at_variance2;
+  logic at_limit;
+  logic at_judge;
   logic at_divide;
   logic in_divide;
   logic at_weight;
@@ -98,8 +104,11 @@ module tsc_rx_node_update (
   assign at_residual  = busy_q && (phase_q == PHASE_RESIDUAL);
   assign at_square1   = busy_q && (phase_q == PHASE_SQUARE1);
   assign at_square2   = busy_q && (phase_q == PHASE_SQUARE2);
+  assign at_threshold = busy_q && (phase_q == PHASE_THRESHOLD);
   assign at_variance1 = busy_q && (phase_q == PHASE_VARIANCE1);
   assign at_variance2 = busy_q && (phase_q == PHASE_VARIANCE2);
+  assign at_limit     = busy_q && (phase_q == PHASE_LIMIT);
+  assign at_judge     = busy_q && (phase_q == PHASE_JUDGE);
   assign at_divide    = busy_q && (phase_q == PHASE_DIVIDE);
   assign in_divide    = busy_q && (phase_q >= PHASE_DIVIDE) && (phase_q <= PHASE_DIVIDE_END);
   assign at_weight    = busy_q && (phase_q == PHASE_WEIGHT);
@@ -180,7 +189,7 @@ module tsc_rx_node_update (
   logic [7:0]         weight_q;
   logic [8:0]         weight_complement;
 
-  assign operand_load      = at_square1 || at_square2 || at_weight || at_fuse1;
+  assign operand_load      = at_square1 || at_square2 || at_threshold || at_weight || at_fuse1;
   assign weight_complement = 9'd256 - {1'b0, weight_q};
 
   always_comb begin
@@ -189,6 +198,9 @@ module tsc_rx_node_update (
     if (at_square1) begin
       operand_a = residual1_q;
       operand_b = residual1_q;
+    end else if (at_threshold) begin
+      operand_a = $signed({1'b0, step_threshold});
+      operand_b = $signed({1'b0, step_threshold});
     end else if (at_weight) begin
       operand_a = residual1_q;
       operand_b = $signed({9'd0, weight});
@@ -385,32 +397,59 @@ module tsc_rx_node_update (
     variance2_q <= average_result;
   end
 
-  // Hold the variance of each frequency that sees a touch, where the other frequency sees it too or is disturbed
-  // A frequency that sees no touch always takes its update, and it is disturbed when its updated variance is at least
-  // 1,024 (8 counts rms) and about four times the other's held variance or more, compared on the upper bits alone.
-  // Its residual then says nothing about a touch, and the other frequency decides.
-  logic        disturbed1;
-  logic        disturbed2;
-  logic        hold1;
-  logic        hold2;
-  logic        hold1_q;
-  logic        hold2_q;
+  // Keep both squares, clamped to 17 bits, and (thr / 2)^2 scaled by 64, clamped to 23 bits
+  logic [16:0] square1_q;
+  logic [16:0] square2_q;
+  logic [22:0] limit_q;
+  logic [16:0] square_clamped;
+
+  assign square_clamped = (square > 28'h1ffff) ? 17'h1ffff : square[16:0];
+
+  always_ff @(posedge clock) begin
+    if (at_variance1) begin
+      square1_q <= square_clamped;
+    end
+    if (at_variance2) begin
+      square2_q <= square_clamped;
+    end
+    if (at_limit) begin
+      limit_q <= (product_q[31:22] != 10'd0) ? 23'h40_0000 : {1'b0, product_q[21:0]};
+    end
+  end
+
+  // Judge each frequency disturbed from its updated variance
+  // A variance of 1,024 or more and about four times the other's is disturbed while it rises on this frame's square or
+  // stays at (thr / 2)^2 or more. Below that a decaying variance is a steady offset left in a frozen baseline, not noise.
+  logic disturbed1;
+  logic disturbed2;
+  logic disturbed1_q;
+  logic noisy1;
+  logic noisy2;
+  logic hold1;
+  logic hold2;
   logic [15:0] variance1_next;
   logic [15:0] variance2_next;
 
-  assign disturbed1     = {2'b00, variance1_q[15:10]} > variance2[15:8];
-  assign disturbed2     = {2'b00, variance2_q[15:10]} > variance1[15:8];
-  assign hold1          = dip1 && (dip2 || disturbed2);
-  assign hold2          = dip2 && (dip1 || disturbed1);
-  assign variance1_next = hold1 ? variance1 : variance1_q;
-  assign variance2_next = hold2 ? variance2 : variance2_q;
+  assign disturbed1 = ({2'b00, variance1_q[15:10]} > variance2[15:8])
+                      && ((square1_q > {1'b0, variance1_q}) || ({1'b0, variance1_q, 6'd0} >= limit_q));
+  assign disturbed2 = ({2'b00, variance2_q[15:10]} > variance1[15:8])
+                      && ((square2_q > {1'b0, variance2_q}) || ({1'b0, variance2_q, 6'd0} >= limit_q));
 
   always_ff @(posedge clock) begin
-    if (at_divide) begin
-      hold1_q <= hold1;
-      hold2_q <= hold2;
+    if (at_judge) begin
+      disturbed1_q <= disturbed1;
     end
   end
+
+  // Find the frequencies that were disturbed before this frame, above the 1,024 that a lone dip can reach
+  assign noisy1 = (variance1 > 16'd1024) && ({2'b00, variance1[15:10]} > variance2[15:8]);
+  assign noisy2 = (variance2 > 16'd1024) && ({2'b00, variance2[15:10]} > variance1[15:8]);
+
+  // Hold a dip's variance in the weight where the other frequency dips too or is disturbed
+  assign hold1          = dip1 && (dip2 || disturbed2);
+  assign hold2          = dip2 && (dip1 || disturbed1_q);
+  assign variance1_next = hold1 ? variance1 : variance1_q;
+  assign variance2_next = hold2 ? variance2 : variance2_q;
 
   // Divide for the weight, one quotient bit a cycle
   logic        divider_clock;
@@ -527,10 +566,20 @@ module tsc_rx_node_update (
       variance1_new = step_var_start;
       variance2_new = step_var_start;
     end else begin
-      baseline1_new = touch ? baseline1 : baseline1_q;
-      baseline2_new = touch ? baseline2 : baseline2_q;
-      variance1_new = hold1_q ? variance1 : variance1_q;
-      variance2_new = hold2_q ? variance2 : variance2_q;
+      baseline1_new = (touch || (dip1 && !noisy1)) ? baseline1 : baseline1_q;
+      baseline2_new = (touch || (dip2 && !noisy2)) ? baseline2 : baseline2_q;
+      variance1_new = variance1_q;
+      variance2_new = variance2_q;
+      if (hold1 || (dip1 && !noisy1 && (variance1 >= 16'd1024))) begin
+        variance1_new = variance1;
+      end else if (dip1 && !noisy1 && (variance1_q > 16'd1024)) begin
+        variance1_new = 16'd1024;
+      end
+      if (hold2 || (dip2 && !noisy2 && (variance2 >= 16'd1024))) begin
+        variance2_new = variance2;
+      end else if (dip2 && !noisy2 && (variance2_q > 16'd1024)) begin
+        variance2_new = 16'd1024;
+      end
     end
   end
 
