@@ -131,30 +131,46 @@ def node_update(m1, m2, base1, var1, base2, var2, config):
     dip1 = r1 <= -threshold
     dip2 = r2 <= -threshold
 
-    # A frequency that sees no touch always takes its update
+    # Update both variances
+    squares = [(r1 * r1) >> 4, (r2 * r2) >> 4]
     updated = []
-    for residual, variance in ((r1, var1), (r2, var2)):
-        square = (residual * residual) >> 4
+    for square, variance in zip(squares, (var1, var2)):
         step = (square - variance + half(config.var_shift)) >> config.var_shift
         updated.append(clamp16(variance + step))
     u1, u2 = updated
 
-    # A frequency that sees a touch holds its variance where the other sees it too or is disturbed
-    disturbed1 = u1 >> 10 > var2 >> 8
-    disturbed2 = u2 >> 10 > var1 >> 8
+    # A variance that decays below (thr / 2)^2 no longer counts as disturbed
+    def disturbed(update, square, other):
+        return update >> 10 > other >> 8 and (square > update or 64 * update >= threshold * threshold)
+
+    disturbed1 = disturbed(u1, squares[0], var2)
+    disturbed2 = disturbed(u2, squares[1], var1)
+
+    # A dip counts as a touch in the weight where the other frequency dips too or is disturbed
     hold1 = dip1 and (dip2 or disturbed2)
     hold2 = dip2 and (dip1 or disturbed1)
-    v1 = var1 if hold1 else u1
-    v2 = var2 if hold2 else u2
-
-    w = weight(v1, v2)
+    w = weight(var1 if hold1 else u1, var2 if hold2 else u2)
     fused = (w * r1 + (256 - w) * r2 + 128) >> 8
     delta = saturate(fused, 16)
     touch = int(delta <= -threshold)
 
+    # A dip that is not held enters neither the variance nor the baseline unless its frequency was disturbed already,
+    # and raises a variance below 1,024 to that level at most
+    noisy1 = var1 > 1024 and var1 >> 10 > var2 >> 8
+    noisy2 = var2 > 1024 and var2 >> 10 > var1 >> 8
+
+    def stored(hold, dip, noisy, variance, update):
+        if hold:
+            return variance
+        if dip and not noisy:
+            return variance if variance >= 1024 else min(update, 1024)
+        return update
+
+    v1 = stored(hold1, dip1, noisy1, var1, u1)
+    v2 = stored(hold2, dip2, noisy2, var2, u2)
     bases = []
-    for residual, base in ((r1, base1), (r2, base2)):
-        if touch:
+    for residual, base, kept in ((r1, base1, dip1 and not noisy1), (r2, base2, dip2 and not noisy2)):
+        if touch or kept:
             bases.append(base)
         else:
             bases.append(clamp16(base + ((residual + half(config.base_shift)) >> config.base_shift)))
@@ -318,13 +334,28 @@ def self_test():
                                                                 result.touch, result.base1, result.base2),
                           (100, 300, 192, -800, 1, 16000, 16000)))
 
-    # Check one frequency above -thr: it takes its update, and the other holds only once that one is disturbed
+    # Check one frequency above -thr: a lone dip enters the weight alone, and counts where the other frequency is disturbed
     result = node_update(15200, 16000, 16000, 100, 16000, 300, config)
-    results.append(_check("a lone dip is not held", (result.var1, result.var2),
-                          (100 + ((40000 - 100 + 8) >> 4), 300 + ((0 - 300 + 8) >> 4))))
+    results.append(_check("a lone dip enters the weight, and the variance up to 1,024", (result.var1, result.var2, result.weight, result.touch,
+                                                                  result.base1),
+                          (1024, 300 + ((0 - 300 + 8) >> 4), weight(100 + ((40000 - 100 + 8) >> 4), 281), 0, 16000)))
     result = node_update(15200, 15201, 16000, 100, 16000, 300, config)
-    results.append(_check("a dip is held where the other frequency turns disturbed", (result.var1, result.var2),
-                          (100, 300 + ((39900 - 300 + 8) >> 4))))
+    results.append(_check("a dip counts where the other frequency turns disturbed", (result.var1, result.var2,
+                                                                                     result.weight),
+                          (100, 2775, weight(100, 2775))))
+    result = node_update(16379, 15100, 16000, 9000, 16000, 10, config)
+    results.append(_check("a variance that decays below (thr / 2)^2 is not disturbed", (result.var1, result.var2,
+                                                                                        result.touch),
+                          (8999, 1024, 0)))
+    result = node_update(16379, 15100, 16000, 12000, 16000, 10, config)
+    results.append(_check("a variance at (thr / 2)^2 or more is disturbed", (result.var1, result.var2, result.touch),
+                          (12000 + ((8978 - 12000 + 8) >> 4), 10, 1)))
+    result = node_update(16379, 15100, 16000, 1000, 16000, 10, config.with_fields(var_shift=1))
+    results.append(_check("a rising variance is disturbed", (result.var1, result.touch), (1000 + ((8978 - 1000 + 1) >> 1), 1)))
+    result = node_update(15000, 16000, 16000, 4000, 16000, 10, config)
+    results.append(_check("a dip of a disturbed frequency enters its variance and baseline",
+                          (result.var1, result.base1, result.touch),
+                          (4000 + ((62500 - 4000 + 8) >> 4), 16000 + ((-1000 + 8) >> 4), 0)))
 
     # Check variance rounding half up
     quiet = config.with_fields(threshold=0xFFFF)
