@@ -154,12 +154,14 @@ def node_update(m1, m2, base1, var1, base2, var2, config):
     delta = saturate(fused, 16)
     touch = int(delta <= -threshold)
 
-    # A dip that is not held enters neither the variance nor the baseline unless its frequency was disturbed already,
-    # and raises a variance below 1,024 to that level at most
+    # A frequency that was disturbed already takes its update in every frame. Otherwise a held dip keeps the variance,
+    # and a dip that is not held moves neither the baseline nor the variance beyond 1,024.
     noisy1 = var1 > 1024 and var1 >> 10 > var2 >> 8
     noisy2 = var2 > 1024 and var2 >> 10 > var1 >> 8
 
     def stored(hold, dip, noisy, variance, update):
+        if noisy:
+            return update
         if hold:
             return variance
         if dip and not noisy:
@@ -352,6 +354,10 @@ def self_test():
                           (12000 + ((8978 - 12000 + 8) >> 4), 10, 1)))
     result = node_update(16379, 15100, 16000, 1000, 16000, 10, config.with_fields(var_shift=1))
     results.append(_check("a rising variance is disturbed", (result.var1, result.touch), (1000 + ((8978 - 1000 + 1) >> 1), 1)))
+    result = node_update(15000, 15000, 16000, 4000, 16000, 10, config)
+    results.append(_check("a frequency disturbed already takes its update in a held dip", (result.var1, result.var2,
+                                                                                           result.touch),
+                          (4000 + ((62500 - 4000 + 8) >> 4), 10, 1)))
     result = node_update(15000, 16000, 16000, 4000, 16000, 10, config)
     results.append(_check("a dip of a disturbed frequency enters its variance and baseline",
                           (result.var1, result.base1, result.touch),

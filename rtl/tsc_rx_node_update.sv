@@ -570,14 +570,14 @@ module tsc_rx_node_update (
       baseline2_new = (touch || (dip2 && !noisy2)) ? baseline2 : baseline2_q;
       variance1_new = variance1_q;
       variance2_new = variance2_q;
-      if (hold1 || (dip1 && !noisy1 && (variance1 >= 16'd1024))) begin
+      if (!noisy1 && (hold1 || (dip1 && (variance1 >= 16'd1024)))) begin
         variance1_new = variance1;
-      end else if (dip1 && !noisy1 && (variance1_q > 16'd1024)) begin
+      end else if (!noisy1 && dip1 && (variance1_q > 16'd1024)) begin
         variance1_new = 16'd1024;
       end
-      if (hold2 || (dip2 && !noisy2 && (variance2 >= 16'd1024))) begin
+      if (!noisy2 && (hold2 || (dip2 && (variance2 >= 16'd1024)))) begin
         variance2_new = variance2;
-      end else if (dip2 && !noisy2 && (variance2_q > 16'd1024)) begin
+      end else if (!noisy2 && dip2 && (variance2_q > 16'd1024)) begin
         variance2_new = 16'd1024;
       end
     end
