@@ -67,58 +67,21 @@ abstract as 1.1) was reviewed against the requirements and release 1.1's flow an
 ====  ==========================================================  ========  ================================================  ==============================================
 case  failing case                                                severity  fix                                               covered by
 ====  ==========================================================  ========  ================================================  ==============================================
-P1    spares at 1% to 2% of the partition's 21,081 cells take     high      the partition's spares are sized from the area    the utilization check on the 2.0 partition
-      4,000 to 9,000 um2 and push it past the 53% +- 1% band                left after area is recovered off the critical     (``make check-channels``), spares counted
-                                                                            paths; spares stay in the count
-P2    spare flops placed after global placement stop scan         high      one name pattern marks spares, and stitching,     the stitch stage and the chain check with
-      stitching and fail the chain check                                    the chain check, the scan shift, flat timing      spares present; the spare check fails on a
-                                                                            and the four-state check skip it and say so       spare stitched into a chain (``make
-                                                                                                                              test-spares``)
-P3    stages that remove fill before routing again take the       medium    decap is ``FIRM`` and stays through the repairs,  the decap count check on each level's final
-      decap with it, so a level ships without its decap                     and a stage that clears it places it again        database (``make check-decap``)
-                                                                            before its own detailed routing
-P4    the abstract is compared with ``doc/pins.rst``, which the   medium    the abstract is compared with a committed         ``make check-abstract`` and sign-off's
-      2.0 build writes again                                                reference from release 1.1's views                ``rebuilt``; seen to fail once on a moved pin
-                                                                                                                              (``make test-abstract``)
-P5    one partition output load for setup and hold, and 10 fF     medium    ``set_load -max`` from the heaviest instance      flat timing fails when an instance's routed
-      where the top gives ``res_valid`` about 0.2 pF                        with a margin, ``-min`` from the lightest, taken  pin load lies outside the range
-                                                                            from release 1.1's routed top
-====  ==========================================================  ========  ================================================  ==============================================
-
-On release 2.0's top (run ``final6``) the check found one such pin: the routed top loaded ``u_rx0/scan_out[1]`` with 0.389 pF
-against the partition's ``-max`` of 0.3565 pF for its scan outputs, and flat timing failed on it. A stage after the top's
-second routing now buffers every partition output over 95% of its ``-max`` load halfway along its net, routes only the
-changed nets and measures again (``flow/eco_loads.tcl``); it left the pin at 0.1175 pF, inside the range (run record Release
-2.0).
-
-Review of the release 3.0 hold rule
------------------------------------
-
-The node update's new variance hold (specification, section Node update) was reviewed after run ``final7`` had laid it out,
-by concrete cases on the reference model and through the generator's AFE and integration path. The three cases that the rule
-was made for pass: a noisy touch that both frequencies see, a finger on a node whose one frequency already carries conducted
-noise, and an untouched node from a quiet start with noise at one frequency alone. The review found these faults, which
-release 3.0 carries. The cases come from 1,000 to 2,000 random trials each, with tones of 220 and 210 counts, kv = 2, kb = 4
-and a threshold of 50 counts unless stated.
-
-====  ==========================================================  ========  ================================================  ==============================================
-case  failing case                                                severity  fix                                               covered by
-====  ==========================================================  ========  ================================================  ==============================================
-H1    noise leaves f1 and f2 then dips alone: V1 still counts     high      none in release 3.0; the test must also ask that  none yet
-      as disturbed for about 4 x 2^kv frames, so the hold                   the disturbed frequency's own residual is large
-      freezes both variances and a dip of 60 counts at f2 is                in this frame, and needs a new layout
-      flagged as a touch (false touches in 341 of 1,000 trials
-      with a gap of 10 frames, none under the old rule); while
+H1    noise leaves f1 and f2 then dips alone: V1 still counts     high      release 4.0: a frequency is judged from its       ``node_limits`` (dip at f2 after noise at f1);
+      as disturbed for about 4 x 2^kv frames, so the hold                   update, and a decaying variance below             model trials (specification, section Node
+      freezes both variances and a dip of 60 counts at f2 is                (thr / 2)^2 no longer counts, so the dip is       update)
+      flagged as a touch (false touches in 341 of 1,000 trials              released within a few frames; a lone dip moves
+      with a gap of 10 frames, none under the old rule); while              neither baseline
       f2 stays low the frozen V1 keeps it so
-H2    noise starts at f1 after the finger: both variances were    high      none; the old rule loses the touch in the same    none yet
-      held at their quiet values, so d1 is 0, V2 takes the                  frames
-      finger's square, the touch is lost in about a third of
-      the frames, and a false touch can follow the lift (369
+H2    noise starts at f1 after the finger: both variances were    high      release 4.0: the update counts in the frame in    ``node_limits`` (noise under a finger); model
+      held at their quiet values, so d1 is 0, V2 takes the                  which the noise first lifts f1, and a frame in    trials
+      finger's square, the touch is lost in about a third of                which the noise cancels the finger leaves V2 and
+      the frames, and a false touch can follow the lift (369                both baselines as they were
       of 2,000 trials)
 H3    kv = 0, or ``VSTART`` of 16,384 or more: with no            medium    none; software should keep ``VSTART`` under       none yet
-      averaging one quiet sample clears d1 before the finger,               16,384
-      and a large start variance keeps every frequency from
-      counting as disturbed until it decays
+      averaging one quiet sample clears d1 before the finger,               16,384, and with kv = 0 a frequency counts as
+      and a large start variance keeps every frequency from                 disturbed only in frames with a residual of
+      counting as disturbed until it decays                                 ``thr / 2`` or more (the specification says so)
 H4    the table's "about four times" is 4 to 8 times where V1     low       the specification states the range                the specification's node-update table
       lies between 1,024 and 2,047, since the test compares
       upper bits

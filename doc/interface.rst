@@ -4,12 +4,16 @@ Brill-TSC interface
 This is what you see of Brill-TSC at its ports and registers. The function behind it, with the formats of every arithmetic step,
 is in the specification. All times are cycles of the port's clock, at the block's pins.
 
-This description is of release 3.0. Release 2.0 differs in the low byte of ``ID`` and in two faults: a ``CTRL`` write on the bus
-while ``presetn`` is asserted reloads the configuration holding register, so ``clk_core`` can take a word that no write
-completed, and the node update holds the variances only when both frequencies see a touch, so a touched node with conducted
-noise at one frequency loses its touch. Releases 1.0 and 1.1 have the same faults, and 1.1 differs from 2.0 only in the low byte
-of ``ID``. Release 1.0 also has no ``ovr_irq_en`` in ``CTRL`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and
-``CTRL.irq_en`` alone).
+This description is of release 4.0. Release 3.0 differs in the low byte of ``ID`` and in the node update's variance hold: a
+touched node loses its touch when conducted noise at one frequency starts while the finger is down, and after such noise
+ends a lone dip at the other frequency is flagged as a touch for as long as it lasts. Release 2.0 differs further in two
+faults: a ``CTRL`` write on the bus while ``presetn`` is asserted reloads the configuration holding register, so
+``clk_core`` can take a word that no write completed, and the node update holds the variances only when both frequencies see
+a touch, so a touched node with conducted noise at one frequency loses its touch whichever came first. Releases 1.0 and 1.1
+have the same faults as 2.0, and 1.1 differs from 2.0 only in the low byte of ``ID``. Release 1.0 also has no ``ovr_irq_en``
+in ``CTRL`` (bit 9 reads 0, so ``irq_frame`` is ``STATUS.irq`` and ``CTRL.irq_en`` alone). In release 4.0 a node whose one
+frequency carries conducted noise relies on the other, whether the noise came before the finger or after it, within the
+limits that the specification gives (section Node update).
 
 Ports of tsc_top
 ----------------
@@ -113,7 +117,7 @@ address    name    fields                                                       
 0x020      STATUS  0 ``busy``, 1 ``running``, 2 ``init_done``, 3 ``overrun``, 4 ``irq``    r, w1c   0
 0x024      FRAMES  15:0 delivered frames, 31:16 dropped frames                             r        0
 0x028      TOUCH   11:0 touched nodes in the last delivered frame                          r        0
-0x02C      ID      31:8 0x54_5343, 7:4 base revision, 3:0 metal revision                   r        0x5453_4330
+0x02C      ID      31:8 0x54_5343, 7:4 base revision, 3:0 metal revision                   r        0x5453_4340
 =========  ======  ======================================================================  =======  ===========
 
 ``STATUS.busy`` is 1 from a write of ``CTRL`` until its transfer is complete, and while one is pending. A transfer is complete
@@ -126,8 +130,8 @@ complete in its bank, ``init_done`` when every node of an initialisation frame h
 dropped. ``FRAMES``, ``TOUCH`` and the running bit come from the last status snapshot and show a change in ``clk_core`` at most 15
 ``pclk`` cycles after it, or after a reset of ``clk_core`` ends. The counters wrap.
 
-``ID`` identifies the block and its revision. Release 3.0 reads 0x5453_4330, base revision 3 and metal revision 0. Releases
-1.0, 1.1 and 2.0 read 0x01, 0x02 and 0x20 in the low byte. The base revision changes with a new set of base masks. Each bit of the metal
+``ID`` identifies the block and its revision. Release 4.0 reads 0x5453_4340, base revision 4 and metal revision 0. Releases
+1.0, 1.1, 2.0 and 3.0 read 0x01, 0x02, 0x20 and 0x30 in the low byte. The base revision changes with a new set of base masks. Each bit of the metal
 revision is driven by a tie cell of its own, with a tie cell of the other value placed beside it, so that a change made in the
 metal layers alone also sets a bit of the metal revision by moving one net.
 

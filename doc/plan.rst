@@ -139,40 +139,65 @@ the baseline B (bits 31:16) and the variance V (bits 15:0), both unsigned in 12.
 takes the nodes of a step in channel order 0 to 15, reads both words of a node at once, and writes both back. With ``thr`` the touch
 threshold (unsigned 12.4), ``kv`` and ``kb`` the variance and baseline shifts (0 to 15) and ``h(k) = 2^(k - 1)`` for k >= 1, h(0) = 0:
 
-============  =================================================================================  ==================================================
-step          value                                                                              width and rounding
-============  =================================================================================  ==================================================
-residual      ``rf = Mf - Bf``                                                                   17-bit signed, 12.4
-square        ``qf = (rf x rf) >> 4``                                                            29-bit unsigned, 12.4 in counts squared, floor
-disturbed     ``d1 = floor(V1 / 1024) > floor(V2 / 256)``, ``d2`` likewise                       V1 at least 1,024 and 4 to 8 times V2 or more
-hold          ``hold = ((r1 <= -thr) or d1) and ((r2 <= -thr) or d2)``                           every frequency that is not disturbed sees a touch
-variance      ``Vf' = Vf`` if hold, else ``clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``            round half up, clamped to 0 to 65535
-weight        ``w = 128`` if ``V1' + V2' = 0``, else ``min(255, floor(256 V2' / (V1' + V2')))``  17-bit sum, 8-bit weight
-fused         ``F = (w r1 + (256 - w) r2 + 128) >>> 8``                                          round half up
-delta         ``delta = sat16(F)``                                                               16-bit signed, 12.4
-touch         ``touch = (delta <= -thr)``                                                        a touch lowers the magnitude
-baseline      ``Bf' = Bf`` if touch, else ``clamp16(Bf + ((rf + h(kb)) >>> kb))``                round half up
-============  =================================================================================  ==================================================
+============  ====================================================================================  ==================================================
+step          value                                                                                 width and rounding
+============  ====================================================================================  ==================================================
+residual      ``rf = Mf - Bf``                                                                      17-bit signed, 12.4
+square        ``qf = (rf x rf) >> 4``                                                               29-bit unsigned, 12.4 in counts squared, floor
+update        ``Uf = clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``                                     round half up, clamped to 0 to 65535
+dip           ``df = (rf <= -thr)``                                                                 the residual of frequency f alone sees a touch
+disturbed     ``s1 = floor(U1 / 1024) > floor(V2 / 256)`` and (``q1 > U1`` or ``64 U1 >= thr^2``),  U1 at least 1,024 and 4 to 8 times V2 or more,
+              ``s2`` likewise                                                                       rising or at least (thr / 2)^2
+hold          ``h1 = d1 and (d2 or s2)``, ``h2`` likewise                                           a dip that counts as a touch
+weight        ``w = 128`` if ``W1 + W2 = 0``, else ``min(255, floor(256 W2 / (W1 + W2)))``, with    17-bit sum, 8-bit weight
+              ``Wf = Vf`` if ``hf``, else ``Uf``
+fused         ``F = (w r1 + (256 - w) r2 + 128) >>> 8``                                             round half up
+delta         ``delta = sat16(F)``                                                                  16-bit signed, 12.4
+touch         ``touch = (delta <= -thr)``                                                           a touch lowers the magnitude
+noisy         ``n1 = V1 > 1024`` and ``floor(V1 / 1024) > floor(V2 / 256)``, ``n2`` likewise        disturbed before this frame
+variance      ``Vf' = Uf`` if ``nf``; else ``Vf`` if ``hf``; else, if ``df``, ``Vf`` where          a lone dip raises a variance to 1,024 at most
+              ``Vf >= 1024`` and ``min(Uf, 1024)`` below; else ``Uf``
+baseline      ``Bf' = Bf`` if touch or (``df`` and not ``nf``), else                                round half up
+              ``clamp16(Bf + ((rf + h(kb)) >>> kb))``
+============  ====================================================================================  ==================================================
 
-The weight of f1 is ``v2 / (v1 + v2)``, its inverse-variance weight. A touch changes both magnitudes by far more than the noise, and
-its squared residual would drive both variances to their ceiling and the weight to 128 for as long as the finger stays. The hold
-keeps both variances, and so the weight, at their values from before the touch. Noise at one frequency alone still updates its
-variance.
+The weight of f1 is ``v2 / (v1 + v2)``, its inverse-variance weight. A touch changes both magnitudes by far more than the
+noise, and its squared residual would drive both variances to their ceiling and the weight to 128 for as long as the finger
+stays. A dip that both frequencies see is therefore held: the weight uses both variances from before the touch, and neither
+variance takes the touch's square unless its frequency was disturbed already (then its variance, and so its weight, only
+moves further from the touch).
 
-Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays. Once the noise has
-raised the frequency's variance to at least 1,024 (8 counts rms) and to four times the other's or more (up to eight times near
-1,024, since the comparison takes the upper bits of each variance alone, so that it costs little logic), the frequency is
-disturbed, and the hold needs only the other frequency to see the touch. The touch is then flagged from the clean frequency in
-every frame, and neither baseline learns the finger. Below that level the ratio of two small variances tells nothing about the
-noise, so a node whose one frequency dips alone from a quiet start, as at the onset of noise there, is not held: the dip enters
-that frequency's variance, the weight leans away from it in the same frame, and no touch is flagged.
+Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays, or dip it where no
+finger is. Each frequency is therefore judged from its update in the same frame: it is disturbed once ``Uf`` is at least
+1,024 (8 counts rms) and four times the other's variance or more (up to eight times near 1,024, since the comparison takes
+the upper bits of each variance alone), while ``Uf`` rises on this frame's square or stays at ``(thr / 2)^2`` or more. A dip
+at the other frequency then counts as a touch on its own, and the weight leans to it. A finger on a node whose one frequency
+carries conducted noise is so flagged from the clean frequency, whether the noise came before the finger or after it, and
+neither baseline learns the finger.
 
-The rule has these limits. A frequency stays disturbed until its variance has decayed, about 4 x 2^kv frames after the noise
-there ends, and a dip at the other frequency alone within that time is held and flagged as a touch, with both variances frozen
-for as long as the dip lasts. Noise that starts while a finger is already down is not recognised, since both variances were held
-at their quiet values: the finger's squared residual enters the clean frequency's variance, and the touch can be lost as under a
-hold that needs both frequencies. ``VSTART`` must stay below 16,384, or no frequency counts as disturbed until the start
-variance has decayed.
+A dip at one frequency alone that does not count as a touch enters the weight with its update, so the weight leans away
+from it in the same frame and no touch is flagged, as at the onset of noise there. Unless its frequency was disturbed
+before the frame, such a dip moves neither baseline and raises its variance to 1,024 at most. A frame in which noise at one
+frequency happens to cancel a finger there before that frequency counts as disturbed therefore loses that frame's flag but
+leaves the clean frequency's variance and baseline as they were, and the node is flagged again once the noise shows. A
+steady dip at one frequency alone, such as an interferer against the drive, is never flagged and never taken into its
+baseline while it lasts.
+
+A variance left high by noise that has ended decays, and below ``(thr / 2)^2`` it no longer counts as disturbed unless it
+rises again. A lone dip at the other frequency is therefore released within a few frames, also where the noise has left a
+steady offset in its frequency's baseline, which a flagged node cannot learn.
+
+The rule has these limits, which the reference model's trials below show beside release 3.0's rule. A finger that noise
+at the other frequency cancels in a frame before that frequency counts as disturbed is not flagged in that frame (2.2% of the frames of a finger under noise that starts after it and reaches half the
+tone, none once the noise is on before the finger). A lone dip within about 2^kv frames of the end of noise at the other
+frequency is flagged until that variance falls below ``(thr / 2)^2`` (3 frames at the median and 8 at the 99th percentile
+with kv = 2); where the noise has left the other frequency's baseline a steady offset of more than ``thr / 2``, its variance
+stays above ``(thr / 2)^2`` and the dip is flagged while both last, as a finger with a steady interferer at that frequency
+would be, since the two look alike in every frame (1 of 1,000 trials). ``VSTART`` must stay below 16,384, or no frequency
+counts as disturbed until the start variance has decayed. With kv = 0 the update is the last square, so a frequency counts
+as disturbed only in frames whose residual is at least ``thr / 2``.
+
+.. include:: ../runs/hold_trials.rst
 
 In an initialisation frame every node is written with ``Bf' = Mf`` and ``Vf' = VSTART``, its delta is 0 and its touch flag 0.
 A frame initialises the baselines when it is the first frame after the run bit is set, when N, FREQ1, FREQ2, A1 or A2 differs from
