@@ -191,7 +191,9 @@ The rule has these limits, which the reference model's trials below show beside 
 at the other frequency cancels in a frame before that frequency counts as disturbed is not flagged in that frame (2.2% of the frames of a finger under noise that starts after it and reaches half the
 tone, none once the noise is on before the finger). A lone dip within about 2^kv frames of the end of noise at the other
 frequency is flagged until that variance falls below ``(thr / 2)^2`` (3 frames at the median and 8 at the 99th percentile
-with kv = 2); where the noise has left the other frequency's baseline a steady offset of more than ``thr / 2``, its variance
+with kv = 2). The flag holds the baseline that the noise left behind, so the variance decays towards the square of that
+offset, and the closer the offset lies to ``thr / 2`` the longer this takes (11 frames for an offset of 24 counts with a
+threshold of 50 in the testbench's ``node_limits`` run); where the noise has left the other frequency's baseline a steady offset of more than ``thr / 2``, its variance
 stays above ``(thr / 2)^2`` and the dip is flagged while both last, as a finger with a steady interferer at that frequency
 would be, since the two look alike in every frame (1 of 1,000 trials). ``VSTART`` must stay below 16,384, or no frequency
 counts as disturbed until the start variance has decayed. With kv = 0 the update is the last square, so a frequency counts

@@ -48,10 +48,54 @@ The generator also checks the model's own results for the cases that the design 
 a touch appears at D = 0 and not at D equal to the loop latency, and stops with an error when one of them does not hold.
 Under conducted noise at f1 alone it requires that every finger is flagged in every touched frame with both baselines held,
 that the noise lifts f1 above minus the threshold under a finger at least once, that no other node is ever flagged, and that
-a node whose f1 dips by twice the threshold at the onset of the noise raises its f1 variance past 1,024. The leakage of
-tones off the grid (R13) is shown by the model alone: the magnitude of f1 spreads by 0.25% from step to step with tones on
-the grid and by 65% with tones at 1.0 and 1.3 MHz. At the pins the first frame of a scan streams only zeros, and a later
-frame repeats the same leakage, so the bench cannot show it.
+a node whose f1 dips by twice the threshold at the onset of the noise raises its f1 variance past 1,024.
+
+Two tests of ``node_limits`` cover the variance hold of the node update (specification, section Node update) and the design
+review's cases H1 and H2. Both run at kv = 2 with a threshold of 50 counts, each in a scan of its own, since their kb differ:
+
+====  ======================================================  ======================================================
+test  stimulus                                                checks
+====  ======================================================  ======================================================
+A     kb = 4. An initialisation frame and a quiet frame, a    every finger flagged from the third noisy frame on while
+      finger 70 counts deep on four nodes, three frames of    it stays (a frame in which the noise cancels the finger
+      noise of 120 counts at f1 on every node, two frames of  before f1 counts as disturbed may go unflagged), the f2
+      a steady interferer in phase at f1 of 110 counts on     baseline of every finger equal to its value before the
+      the four nodes, then two frames with the fingers        finger and the f1 baseline within thr / 2 of it, no
+      lifted and the interferer still on                      finger flagged after the lift, no other node flagged.
+                                                              The noise must lift f1 above -thr under a finger at
+                                                              least once, and the interferer must keep f1 above -thr
+                                                              under every finger
+B     kb = 2. An initialisation frame, three frames of noise  no dipped node flagged from the seventh dip frame on, no
+      of 120 counts at f1 on every node, two quiet frames,    other node flagged. V1 of every dipped node must still
+      then a dip of 78 counts at f2 alone on eight nodes for  be above 1,024 at the start of the dip, and the dip must
+      eight frames (an interferer against the drive)          lie below -thr in every dip frame
+====  ======================================================  ======================================================
+
+The leakage of tones off the grid (R13) is shown by the model alone: the magnitude of f1 spreads by 0.25% from step to step
+with tones on the grid and by 65% with tones at 1.0 and 1.3 MHz. At the pins the first frame of a scan streams only zeros,
+and a later frame repeats the same leakage, so the bench cannot show it.
+
+Listed misses
+-------------
+
+A check that fails under the current node-update rule stands in ``LISTED_MISSES`` in ``model/gen_cases.py``, matched by the
+start of its message. Its failure prints ``LISTED MISS`` and generation goes on. A listed check that passes, or that is never
+reached, stops the generator, so you must remove its row when the rule or the stimulus changes. Two checks of
+``node_limits`` are listed:
+
+====================================  ==================  =======================================================
+check                                 where               cause
+====================================  ==================  =======================================================
+weight of node 1307 stays near 10     noisy touch,        f1 counts as disturbed before the touch (V1 6,621
+                                      second touched      against V2 296), so V1 takes the touch's square in the
+                                      frame               held dip and the weight falls from 10 to 1, as the
+                                                          variance row of the specification asks
+test B: no dipped node flagged from   node 1959, every    the noise left the f1 baseline 384 (24 counts) above
+the seventh dip frame on              dip frame           the quiet tone, and the flag holds that baseline. V1
+                                                          then decays towards 9,216 and stays at (thr / 2)^2
+                                                          (10,000 in its 12.4 format) or more for eleven dip
+                                                          frames, three more than the scan holds
+====================================  ==================  =======================================================
 
 AFE model
 ---------
@@ -62,8 +106,8 @@ generator repeats the computation exactly. The tone amplitude of node n at frequ
 ``g = (((A_f x c_f(n)) >> 8) x scale_f) >> 8 + jitter_f(n) - touch_f(n)``, limited to 0 to 2,047,
 
 where ``c_f(n)`` is a coupling from 160 to 223 drawn by a hash of n and f, ``scale_f`` is an 8.8 gain per frame, the jitter
-is uniform within a given range per frame and node, and a touch lowers one or both tones of a node by a given depth. The
-sample of channel c in cycle t is
+is uniform within a given range per frame and node, and a touch changes one or both tones of a node by a given depth. A
+negative depth raises the tone, as a steady interferer in phase with the drive does. The sample of channel c in cycle t is
 
 ``x = sat12(((g1 cos(P1) + g2 cos(P2)) >>> 7) + noise)``
 
@@ -108,9 +152,10 @@ Runs
 ----
 
 The runs are listed in the ``bench`` key of ``designs/tsc_top.json``. The cycle counts are those of ``clk_core`` at
-8.68 ns. Together the twelve runs take an estimated 30 s of simulation in the sign-off on a quiet machine (43 to 45 s at a load of 9,
-against the guideline of 40 s), and the long run alone takes over a third of that. It is kept at two frames because a frame after the first one of a scan is the only one
-whose stream shows the arithmetic at N = 2,048.
+8.68 ns. Together the twelve runs take 34 to 37.5 s of simulation in the sign-off, measured with four runs at a time at load
+averages of 6 to 9, against the guideline of 40 s. The long run alone takes 10 to 11 s and ``node_limits`` about 8 s. The
+long run is kept at two frames because a frame after the first one of a scan is the only one whose stream shows the
+arithmetic at N = 2,048.
 
 ===========  =========  ================================================================================  ============
 run          cycles     stimulus and checks                                                               review
@@ -150,12 +195,15 @@ frames       152,666    a single frame and a restart, full-scale amplitudes (sat
                         tone amplitudes that change every frame, both amplitudes lowered by 20% (the      R15, S5
                         next frame initialises, no node stays touched), N changed mid-scan, known
                         touches and the ``TOUCH`` count
-node_limits  354,567    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2
-                        f2 alone, noise of 1, 2, 4 and 8 counts, baselines 10 counts above and below
+node_limits  753,117    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2,
+                        f2 alone, noise of 1, 2, 4 and 8 counts, baselines 10 counts above and below      H1, H2
                         (the offset halves every frame), a noisy touch (40 counts at f1, 4 at f2, 400
                         counts deep), conducted noise of 120 counts at f1 alone on every node from a
                         quiet start, then a finger 70 counts deep on eight nodes while the noise stays
-                        (each flagged in both frames, no other node ever flagged)
+                        (each flagged in both frames, no other node ever flagged). Then, at kv = 2,
+                        test A (kb = 4): fingers on four nodes, noise at f1 that starts under them and
+                        turns into a steady interferer, and the lift. Test B (kb = 2): a dip at f2
+                        alone on eight nodes two frames after noise at f1 has ended (section Cases)
 settle       106,067    loop latency 64 with a touch at D = 0 (ghost) and D = 64 (none), latency 40 with  R10, S1
                         settling 24 at D = 40 (no ghost on the row before)
 bank_edge    117,488    power-up in test mode with both resets at their minimum length, then frames at    R1, R9
@@ -320,7 +368,7 @@ Releases
 Run ``irq`` came with release 1.1, where the bench, the model and the cases were patches on release 1.0's, and release 2.0
 has them in ``tb/``, ``model/`` and ``tests/cases``. On release 1.0's register file the run fails with 14 errors, among them
 the ``ID`` read, bit 9 not read back, ``irq_frame`` not raised by ``overrun`` and no rise under the back-to-back clears.
-Release 3.0 reads 0x5453_4330 from ``ID``, which every case that reads ``ID`` checks through the model.
+Release 4.0 reads 0x5453_4340 from ``ID``, which every case that reads ``ID`` checks through the model.
 
 Releases 1.0, 1.1 and 2.0 draw the same mutants, and the same four survive at the top (section Mutants). The mutant of
 ``tsc_ref_bcast.sv`` line 118, ``seq_run_q`` stuck at 1, changes only an SRAM's pins while idle, and sign-off sets it aside

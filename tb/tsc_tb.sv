@@ -370,7 +370,7 @@ module tsc_tb;
       logic [31:0] touch;
       touch = table_mem[entry * 16 + 8 + t];
       for (int f = 0; f < 2; f++)
-        if (touch[11 + f]) depth[f][touch[10:0]] += int'(touch[31:16]);
+        if (touch[11 + f]) depth[f][touch[10:0]] += int'($signed(touch[31:16]));
     end
     for (int f = 0; f < 2; f++) begin
       int amp;
