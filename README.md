@@ -8,6 +8,11 @@ APB registers, and contains four placed copies of the receive partition `tsc_rx`
 
 ![tsc_top, release 3.0, with its spare groups in red](runs/tsc_top_spares.png)
 
+**Release 4.0 is in progress:** HEAD carries its RTL, a new variance hold in the node update that mends the design review's
+cases H1 and H2 (specification, section Node update), with its tests and documents, and `ID` reads 0x5453_4340 (base
+revision 4). Its layout (run `final8`) has not been signed off yet, so the figures below are release 3.0's, and release 3.0
+is rebuilt from a checkout of commit 62eb231.
+
 **Release 3.0, signed off,** is run `final7`, `make -j2 signoff NUM_CORES=8` from an empty build folder at commit 9bd8953;
 later commits change records and documents only. It mends two faults of release 2.0 in the RTL and lays both levels out again
 from synthesis with 2.0's outline, pins, pin order, spares and decap, so that the SoC can take it in place of 2.0 or 1.1
@@ -30,8 +35,8 @@ at both levels. **Release 1.1, signed off,** is commit 59e0497 (run `rel11`), th
 change on release 1.0's routed top. **Release 1.0, signed off,** is commit 54023fd (run `final4`). Releases 1.0 to 2.0 carry
 both faults that 3.0 mends (interface description, first section).
 
-To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 3.0 is HEAD: run `make
-signoff`, then `make views`. Release 2.0 is rebuilt the same way from a checkout of commit 4f1b1e6, and releases 1.0 and 1.1
+To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 3.0 is commit 62eb231: run
+`make signoff`, then `make views`. Release 2.0 is rebuilt the same way from a checkout of commit 4f1b1e6, and releases 1.0 and 1.1
 from a checkout of commit ee36fac by the commands of its README: `make signoff` and `make views` for 1.0, then `make
 eco-signoff` and `signoff run signoff/tsc_top_1_1.toml --release` for 1.1.
 
@@ -84,7 +89,8 @@ that buffers an output that the routed top loads over its range; the abstract an
 1.1's; a STIL scan description in the views; layer density and the kit's extra DRC rules outside sign-off; the third review.
 
 Open:
-- the variance hold's faults H1 to H3 of the design review, which need a new layout.
+- release 4.0's layout and sign-off (run `final8`).
+- the variance hold's case H3 of the design review (`VSTART` under 16,384, kv = 0), a limit that the specification states.
 - nothing in `signoff/pending`; no locked limit was found to misstate the requirements.
 
 Known weaknesses:
