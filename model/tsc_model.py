@@ -140,11 +140,11 @@ def node_update(m1, m2, base1, var1, base2, var2, config):
     u1, u2 = updated
 
     # A variance that decays below (thr / 2)^2 no longer counts as disturbed
-    def disturbed(update, square, other):
-        return update >> 10 > other >> 8 and (square > update or 64 * update >= threshold * threshold)
+    def disturbed(update, variance, other):
+        return update >> 10 > other >> 8 and (update > variance or 64 * update >= threshold * threshold)
 
-    disturbed1 = disturbed(u1, squares[0], var2)
-    disturbed2 = disturbed(u2, squares[1], var1)
+    disturbed1 = disturbed(u1, var1, var2)
+    disturbed2 = disturbed(u2, var2, var1)
 
     # A dip counts as a touch in the weight where the other frequency dips too or is disturbed
     hold1 = dip1 and (dip2 or disturbed2)

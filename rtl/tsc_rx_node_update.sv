@@ -36,7 +36,6 @@ module tsc_rx_node_update (
   localparam logic [4:0] PHASE_THRESHOLD  = 5'd6;
   localparam logic [4:0] PHASE_VARIANCE1  = 5'd7;
   localparam logic [4:0] PHASE_VARIANCE2  = 5'd8;
-  localparam logic [4:0] PHASE_LIMIT      = 5'd9;
   localparam logic [4:0] PHASE_JUDGE      = 5'd10;
   localparam logic [4:0] PHASE_DIVIDE     = 5'd11;
   localparam logic [4:0] PHASE_DIVIDE_END = 5'd20;
@@ -89,7 +88,6 @@ module tsc_rx_node_update (
   logic at_threshold;
   logic at_variance1;
   logic at_variance2;
-  logic at_limit;
   logic at_judge;
   logic at_divide;
   logic in_divide;
@@ -107,7 +105,6 @@ module tsc_rx_node_update (
   assign at_threshold = busy_q && (phase_q == PHASE_THRESHOLD);
   assign at_variance1 = busy_q && (phase_q == PHASE_VARIANCE1);
   assign at_variance2 = busy_q && (phase_q == PHASE_VARIANCE2);
-  assign at_limit     = busy_q && (phase_q == PHASE_LIMIT);
   assign at_judge     = busy_q && (phase_q == PHASE_JUDGE);
   assign at_divide    = busy_q && (phase_q == PHASE_DIVIDE);
   assign in_divide    = busy_q && (phase_q >= PHASE_DIVIDE) && (phase_q <= PHASE_DIVIDE_END);
@@ -397,43 +394,26 @@ module tsc_rx_node_update (
     variance2_q <= average_result;
   end
 
-  // Keep both squares, clamped to 17 bits, and (thr / 2)^2 scaled by 64, clamped to 23 bits
-  logic [16:0] square1_q;
-  logic [16:0] square2_q;
-  logic [22:0] limit_q;
-  logic [16:0] square_clamped;
-
-  assign square_clamped = (square > 28'h1ffff) ? 17'h1ffff : square[16:0];
-
-  always_ff @(posedge clock) begin
-    if (at_variance1) begin
-      square1_q <= square_clamped;
-    end
-    if (at_variance2) begin
-      square2_q <= square_clamped;
-    end
-    if (at_limit) begin
-      limit_q <= (product_q[31:22] != 10'd0) ? 23'h40_0000 : {1'b0, product_q[21:0]};
-    end
-  end
-
   // Judge each frequency disturbed from its updated variance
-  // A variance of 1,024 or more and about four times the other's is disturbed while it rises on this frame's square or
-  // stays at (thr / 2)^2 or more. Below that a decaying variance is a steady offset left in a frozen baseline, not noise.
-  logic disturbed1;
-  logic disturbed2;
-  logic disturbed1_q;
-  logic noisy1;
-  logic noisy2;
-  logic hold1;
-  logic hold2;
+  // A variance of 1,024 or more and about four times the other's is disturbed while it rises or stays at (thr / 2)^2 or
+  // more. Below that a decaying variance is a steady offset left in a frozen baseline, not noise. The multiplier holds
+  // thr^2 from phase 9 until the weight is loaded.
+  logic        disturbed1;
+  logic        disturbed2;
+  logic        disturbed1_q;
+  logic        noisy1;
+  logic        noisy2;
+  logic        hold1;
+  logic        hold2;
+  logic        hold1_q;
+  logic        hold2_q;
   logic [15:0] variance1_next;
   logic [15:0] variance2_next;
 
   assign disturbed1 = ({2'b00, variance1_q[15:10]} > variance2[15:8])
-                      && ((square1_q > {1'b0, variance1_q}) || ({1'b0, variance1_q, 6'd0} >= limit_q));
+                      && ((variance1_q > variance1) || ({10'd0, variance1_q, 6'd0} >= product_q));
   assign disturbed2 = ({2'b00, variance2_q[15:10]} > variance1[15:8])
-                      && ((square2_q > {1'b0, variance2_q}) || ({1'b0, variance2_q, 6'd0} >= limit_q));
+                      && ((variance2_q > variance2) || ({10'd0, variance2_q, 6'd0} >= product_q));
 
   always_ff @(posedge clock) begin
     if (at_judge) begin
@@ -450,6 +430,13 @@ module tsc_rx_node_update (
   assign hold2          = dip2 && (dip1 || disturbed1_q);
   assign variance1_next = hold1 ? variance1 : variance1_q;
   assign variance2_next = hold2 ? variance2 : variance2_q;
+
+  always_ff @(posedge clock) begin
+    if (at_divide) begin
+      hold1_q <= hold1;
+      hold2_q <= hold2;
+    end
+  end
 
   // Divide for the weight, one quotient bit a cycle
   logic        divider_clock;
@@ -570,12 +557,12 @@ module tsc_rx_node_update (
       baseline2_new = (touch || (dip2 && !noisy2)) ? baseline2 : baseline2_q;
       variance1_new = variance1_q;
       variance2_new = variance2_q;
-      if (!noisy1 && (hold1 || (dip1 && (variance1 >= 16'd1024)))) begin
+      if (!noisy1 && (hold1_q || (dip1 && (variance1 >= 16'd1024)))) begin
         variance1_new = variance1;
       end else if (!noisy1 && dip1 && (variance1_q > 16'd1024)) begin
         variance1_new = 16'd1024;
       end
-      if (!noisy2 && (hold2 || (dip2 && (variance2 >= 16'd1024)))) begin
+      if (!noisy2 && (hold2_q || (dip2 && (variance2 >= 16'd1024)))) begin
         variance2_new = variance2;
       end else if (!noisy2 && dip2 && (variance2_q > 16'd1024)) begin
         variance2_new = 16'd1024;
