@@ -146,7 +146,7 @@ residual      ``rf = Mf - Bf``                                                  
 square        ``qf = (rf x rf) >> 4``                                                               29-bit unsigned, 12.4 in counts squared, floor
 update        ``Uf = clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``                                     round half up, clamped to 0 to 65535
 dip           ``df = (rf <= -thr)``                                                                 the residual of frequency f alone sees a touch
-disturbed     ``s1 = floor(U1 / 1024) > floor(V2 / 256)`` and (``q1 > U1`` or ``64 U1 >= thr^2``),  U1 at least 1,024 and 4 to 8 times V2 or more,
+disturbed     ``s1 = floor(U1 / 1024) > floor(V2 / 256)`` and (``U1 > V1`` or ``64 U1 >= thr^2``),  U1 at least 1,024 and 4 to 8 times V2 or more,
               ``s2`` likewise                                                                       rising or at least (thr / 2)^2
 hold          ``h1 = d1 and (d2 or s2)``, ``h2`` likewise                                           a dip that counts as a touch
 weight        ``w = 128`` if ``W1 + W2 = 0``, else ``min(255, floor(256 W2 / (W1 + W2)))``, with    17-bit sum, 8-bit weight
@@ -170,7 +170,7 @@ moves further from the touch).
 Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays, or dip it where no
 finger is. Each frequency is therefore judged from its update in the same frame: it is disturbed once ``Uf`` is at least
 1,024 (8 counts rms) and four times the other's variance or more (up to eight times near 1,024, since the comparison takes
-the upper bits of each variance alone), while ``Uf`` rises on this frame's square or stays at ``(thr / 2)^2`` or more. A dip
+the upper bits of each variance alone), while ``Uf`` rises above ``Vf`` or stays at ``(thr / 2)^2`` or more. A dip
 at the other frequency then counts as a touch on its own, and the weight leans to it. A finger on a node whose one frequency
 carries conducted noise is so flagged from the clean frequency, whether the noise came before the finger or after it, and
 neither baseline learns the finger.
