@@ -139,9 +139,9 @@ def node_update(m1, m2, base1, var1, base2, var2, config):
         updated.append(clamp16(variance + step))
     u1, u2 = updated
 
-    # A variance that decays below (thr / 2)^2 no longer counts as disturbed
+    # A variance that decays below (thr / 2)^2, compared on the upper bits, no longer counts as disturbed
     def disturbed(update, variance, other):
-        return update >> 10 > other >> 8 and (update > variance or 64 * update >= threshold * threshold)
+        return update >> 10 > other >> 8 and (update > variance or update >> 10 >= (threshold * threshold) >> 16)
 
     disturbed1 = disturbed(u1, var1, var2)
     disturbed2 = disturbed(u2, var2, var1)

@@ -36,7 +36,6 @@ module tsc_rx_node_update (
   localparam logic [4:0] PHASE_THRESHOLD  = 5'd6;
   localparam logic [4:0] PHASE_VARIANCE1  = 5'd7;
   localparam logic [4:0] PHASE_VARIANCE2  = 5'd8;
-  localparam logic [4:0] PHASE_JUDGE      = 5'd10;
   localparam logic [4:0] PHASE_DIVIDE     = 5'd11;
   localparam logic [4:0] PHASE_DIVIDE_END = 5'd20;
   localparam logic [4:0] PHASE_WEIGHT     = 5'd21;
@@ -88,7 +87,6 @@ module tsc_rx_node_update (
   logic at_threshold;
   logic at_variance1;
   logic at_variance2;
-  logic at_judge;
   logic at_divide;
   logic in_divide;
   logic at_weight;
@@ -105,7 +103,6 @@ module tsc_rx_node_update (
   assign at_threshold = busy_q && (phase_q == PHASE_THRESHOLD);
   assign at_variance1 = busy_q && (phase_q == PHASE_VARIANCE1);
   assign at_variance2 = busy_q && (phase_q == PHASE_VARIANCE2);
-  assign at_judge     = busy_q && (phase_q == PHASE_JUDGE);
   assign at_divide    = busy_q && (phase_q == PHASE_DIVIDE);
   assign in_divide    = busy_q && (phase_q >= PHASE_DIVIDE) && (phase_q <= PHASE_DIVIDE_END);
   assign at_weight    = busy_q && (phase_q == PHASE_WEIGHT);
@@ -114,12 +111,11 @@ module tsc_rx_node_update (
   assign at_delta     = busy_q && (phase_q == PHASE_DELTA);
   assign at_write     = busy_q && (phase_q == PHASE_WRITE);
 
-  // Capture both node words straight from the SRAMs, and the two magnitudes
+  // Capture both node words straight from the SRAMs
+  // The magnitudes are read from the step's buffer, which holds them until every node of the step is written.
   logic        capture_clock;
   logic [31:0] node_word1_q;
   logic [31:0] node_word2_q;
-  logic [15:0] magnitude1_q;
-  logic [15:0] magnitude2_q;
 
   tsc_clock_gate capture_gate (
     .clock       (clock),
@@ -131,8 +127,6 @@ module tsc_rx_node_update (
   always_ff @(posedge capture_clock) begin
     node_word1_q <= sram_read_data1;
     node_word2_q <= sram_read_data2;
-    magnitude1_q <= magnitude1;
-    magnitude2_q <= magnitude2;
   end
 
   logic [15:0] baseline1;
@@ -158,8 +152,8 @@ module tsc_rx_node_update (
   );
 
   always_ff @(posedge residual_clock) begin
-    residual1_q <= $signed({1'b0, magnitude1_q}) - $signed({1'b0, baseline1});
-    residual2_q <= $signed({1'b0, magnitude2_q}) - $signed({1'b0, baseline2});
+    residual1_q <= $signed({1'b0, magnitude1}) - $signed({1'b0, baseline1});
+    residual2_q <= $signed({1'b0, magnitude2}) - $signed({1'b0, baseline2});
   end
 
   // Find the frequencies whose residual sees a touch
@@ -394,13 +388,27 @@ module tsc_rx_node_update (
     variance2_q <= average_result;
   end
 
+  // Note whether each variance rose, from the sign of its step
+  logic rising1_q;
+  logic rising2_q;
+
+  always_ff @(posedge clock) begin
+    if (average_done_q && (average_done_kind_q == AVERAGE_VARIANCE1)) begin
+      rising1_q <= (average_step_q > 30'sd0) && (average_addend_q != 16'hffff);
+    end
+    if (average_done_q && (average_done_kind_q == AVERAGE_VARIANCE2)) begin
+      rising2_q <= (average_step_q > 30'sd0) && (average_addend_q != 16'hffff);
+    end
+  end
+
   // Judge each frequency disturbed from its updated variance
   // A variance of 1,024 or more and about four times the other's is disturbed while it rises or stays at (thr / 2)^2 or
-  // more. Below that a decaying variance is a steady offset left in a frozen baseline, not noise. The multiplier holds
-  // thr^2 from phase 9 until the weight is loaded.
+  // more, both compared on the upper bits. Below that a decaying variance is a steady offset left in a frozen baseline,
+  // not noise. The multiplier holds thr^2 from phase 9 until the weight is loaded.
   logic        disturbed1;
   logic        disturbed2;
-  logic        disturbed1_q;
+  logic        large1;
+  logic        large2;
   logic        noisy1;
   logic        noisy2;
   logic        hold1;
@@ -410,16 +418,10 @@ module tsc_rx_node_update (
   logic [15:0] variance1_next;
   logic [15:0] variance2_next;
 
-  assign disturbed1 = ({2'b00, variance1_q[15:10]} > variance2[15:8])
-                      && ((variance1_q > variance1) || ({10'd0, variance1_q, 6'd0} >= product_q));
-  assign disturbed2 = ({2'b00, variance2_q[15:10]} > variance1[15:8])
-                      && ((variance2_q > variance2) || ({10'd0, variance2_q, 6'd0} >= product_q));
-
-  always_ff @(posedge clock) begin
-    if (at_judge) begin
-      disturbed1_q <= disturbed1;
-    end
-  end
+  assign large1     = (product_q[31:22] == 10'd0) && (variance1_q[15:10] >= product_q[21:16]);
+  assign large2     = (product_q[31:22] == 10'd0) && (variance2_q[15:10] >= product_q[21:16]);
+  assign disturbed1 = ({2'b00, variance1_q[15:10]} > variance2[15:8]) && (rising1_q || large1);
+  assign disturbed2 = ({2'b00, variance2_q[15:10]} > variance1[15:8]) && (rising2_q || large2);
 
   // Find the frequencies that were disturbed before this frame, above the 1,024 that a lone dip can reach
   assign noisy1 = (variance1 > 16'd1024) && ({2'b00, variance1[15:10]} > variance2[15:8]);
@@ -427,7 +429,7 @@ module tsc_rx_node_update (
 
   // Hold a dip's variance in the weight where the other frequency dips too or is disturbed
   assign hold1          = dip1 && (dip2 || disturbed2);
-  assign hold2          = dip2 && (dip1 || disturbed1_q);
+  assign hold2          = dip2 && (dip1 || disturbed1);
   assign variance1_next = hold1 ? variance1 : variance1_q;
   assign variance2_next = hold2 ? variance2 : variance2_q;
 
@@ -548,8 +550,8 @@ module tsc_rx_node_update (
 
   always_comb begin
     if (step_init) begin
-      baseline1_new = magnitude1_q;
-      baseline2_new = magnitude2_q;
+      baseline1_new = magnitude1;
+      baseline2_new = magnitude2;
       variance1_new = step_var_start;
       variance2_new = step_var_start;
     end else begin
