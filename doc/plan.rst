@@ -146,8 +146,8 @@ residual      ``rf = Mf - Bf``                                                  
 square        ``qf = (rf x rf) >> 4``                                                               29-bit unsigned, 12.4 in counts squared, floor
 update        ``Uf = clamp16(Vf + ((qf - Vf + h(kv)) >>> kv))``                                     round half up, clamped to 0 to 65535
 dip           ``df = (rf <= -thr)``                                                                 the residual of frequency f alone sees a touch
-disturbed     ``s1 = floor(U1 / 1024) > floor(V2 / 256)`` and (``U1 > V1`` or ``64 U1 >= thr^2``),  U1 at least 1,024 and 4 to 8 times V2 or more,
-              ``s2`` likewise                                                                       rising or at least (thr / 2)^2
+disturbed     ``s1 = floor(U1 / 1024) > floor(V2 / 256)`` and (``U1 > V1`` or                       U1 at least 1,024 and 4 to 8 times V2 or more,
+              ``floor(U1 / 1024) >= floor(thr^2 / 65536)``), ``s2`` likewise                        rising or at least about (thr / 2)^2
 hold          ``h1 = d1 and (d2 or s2)``, ``h2`` likewise                                           a dip that counts as a touch
 weight        ``w = 128`` if ``W1 + W2 = 0``, else ``min(255, floor(256 W2 / (W1 + W2)))``, with    17-bit sum, 8-bit weight
               ``Wf = Vf`` if ``hf``, else ``Uf``
@@ -170,7 +170,8 @@ moves further from the touch).
 Conducted noise at one frequency can lift that frequency's residual above ``-thr`` while a finger stays, or dip it where no
 finger is. Each frequency is therefore judged from its update in the same frame: it is disturbed once ``Uf`` is at least
 1,024 (8 counts rms) and four times the other's variance or more (up to eight times near 1,024, since the comparison takes
-the upper bits of each variance alone), while ``Uf`` rises above ``Vf`` or stays at ``(thr / 2)^2`` or more. A dip
+the upper bits of each variance alone), while ``Uf`` rises above ``Vf`` or stays at about ``(thr / 2)^2`` or more (on
+the upper bits too, ``floor(Uf / 1024) >= floor(thr^2 / 65536)``, which is 9,216 for a threshold of 50 counts). A dip
 at the other frequency then counts as a touch on its own, and the weight leans to it. A finger on a node whose one frequency
 carries conducted noise is so flagged from the clean frequency, whether the noise came before the finger or after it, and
 neither baseline learns the finger.
@@ -190,12 +191,12 @@ steady offset in its frequency's baseline, which a flagged node cannot learn.
 The rule has these limits, which the reference model's trials below show beside release 3.0's rule. A finger that noise
 at the other frequency cancels in a frame before that frequency counts as disturbed is not flagged in that frame (2.2% of the frames of a finger under noise that starts after it and reaches half the
 tone, none once the noise is on before the finger). A lone dip within about 2^kv frames of the end of noise at the other
-frequency is flagged until that variance falls below ``(thr / 2)^2`` (3 frames at the median and 8 at the 99th percentile
-with kv = 2). The flag holds the baseline that the noise left behind, so the variance decays towards the square of that
-offset, and the closer the offset lies to ``thr / 2`` the longer this takes (11 frames for an offset of 24 counts with a
-threshold of 50 in the testbench's ``node_limits`` run); where the noise has left the other frequency's baseline a steady offset of more than ``thr / 2``, its variance
-stays above ``(thr / 2)^2`` and the dip is flagged while both last, as a finger with a steady interferer at that frequency
-would be, since the two look alike in every frame (1 of 1,000 trials). ``VSTART`` must stay below 16,384, or no frequency
+frequency is flagged until that variance falls below that level (3 frames at the median and 9 at the 99th percentile with
+kv = 2). The flag holds the baseline that the noise left behind, so the variance decays towards the square of that offset,
+and the closer the offset lies to ``thr / 2`` the longer this takes. Where the noise has left the other frequency's baseline
+a steady offset whose square reaches the level (24 counts or more for a threshold of 50 counts), its variance stays there
+and the dip is flagged while both last, as a finger with a steady interferer at that frequency would be, since the two look
+alike in every frame (1 of 1,000 trials below, and one node of the testbench's ``node_limits`` run). ``VSTART`` must stay below 16,384, or no frequency
 counts as disturbed until the start variance has decayed. With kv = 0 the update is the last square, so a frequency counts
 as disturbed only in frames whose residual is at least ``thr / 2``.
 

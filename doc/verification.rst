@@ -92,9 +92,11 @@ weight of node 1307 stays near 10     noisy touch,        f1 counts as disturbed
                                                           variance row of the specification asks
 test B: no dipped node flagged from   node 1959, every    the noise left the f1 baseline 384 (24 counts) above
 the seventh dip frame on              dip frame           the quiet tone, and the flag holds that baseline. V1
-                                                          then decays towards 9,216 and stays at (thr / 2)^2
-                                                          (10,000 in its 12.4 format) or more for eleven dip
-                                                          frames, three more than the scan holds
+                                                          then settles at the square of that offset, 9,216,
+                                                          which is the (thr / 2)^2 level as compared on the
+                                                          upper bits, so f1 keeps counting as disturbed while
+                                                          the dip lasts (specification, section Node update,
+                                                          the limits)
 ====================================  ==================  =======================================================
 
 AFE model
