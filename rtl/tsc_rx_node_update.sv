@@ -156,7 +156,7 @@ module tsc_rx_node_update (
     residual2_q <= $signed({1'b0, magnitude2}) - $signed({1'b0, baseline2});
   end
 
-  // Find the frequencies whose residual sees a touch
+  // Find the frequencies whose residual sees a touch, registered to keep the compare off the divider's load
   logic signed [17:0] threshold_wide;
   logic signed [17:0] residual1_margin;
   logic signed [17:0] residual2_margin;
@@ -166,8 +166,13 @@ module tsc_rx_node_update (
   assign threshold_wide   = $signed({2'b00, step_threshold});
   assign residual1_margin = 18'(residual1_q) + threshold_wide;
   assign residual2_margin = 18'(residual2_q) + threshold_wide;
-  assign dip1             = residual1_margin <= 18'sd0;
-  assign dip2             = residual2_margin <= 18'sd0;
+
+  always_ff @(posedge clock) begin
+    if (at_square1) begin
+      dip1 <= residual1_margin <= 18'sd0;
+      dip2 <= residual2_margin <= 18'sd0;
+    end
+  end
 
   // Load the multiplier operands
   logic               operand_clock;
