@@ -50,8 +50,9 @@ Under conducted noise at f1 alone it requires that every finger is flagged in ev
 that the noise lifts f1 above minus the threshold under a finger at least once, that no other node is ever flagged, and that
 a node whose f1 dips by twice the threshold at the onset of the noise raises its f1 variance past 1,024.
 
-Two tests of ``node_limits`` cover the variance hold of the node update (specification, section Node update) and the design
-review's cases H1 and H2. Both run at kv = 2 with a threshold of 50 counts, each in a scan of its own, since their kb differ:
+Three tests of ``node_limits`` cover the variance hold of the node update (specification, section Node update) and the
+design review's cases H1 and H2. Each runs in a scan of its own with a threshold of 50 counts. Tests A and B run at kv = 2.
+Test C runs at kv = 0, so the variance is the last square, and at kb = 15, so the baselines stay put under small residuals:
 
 ====  ======================================================  ======================================================
 test  stimulus                                                checks
@@ -69,7 +70,16 @@ B     kb = 2. An initialisation frame, three frames of noise  no dipped node fla
       of 120 counts at f1 on every node, two quiet frames,    other node flagged. V1 of every dipped node must still
       then a dip of 78 counts at f2 alone on eight nodes for  be above 1,024 at the start of the dip, and the dip must
       eight frames (an interferer against the drive)          lie below -thr in every dip frame
+C     kb = 15, no noise or jitter. An initialisation          no dipped node flagged, no other node flagged. In both
+      frame, a frame with a steady interferer of 20 counts    dip frames the interfered variance must equal its
+      in phase at one frequency (f1 on two nodes, f2 on two   square (a step of 0, so it does not rise), lie between
+      others), then two frames that add a dip of 80 counts    1,024 and 9,216 and exceed four times the other
+      at the other frequency on the same nodes                variance on the upper bits, and every dip must lie
+                                                              below -thr
 ====  ======================================================  ======================================================
+
+The nodes of test C are chosen so that the interfered magnitude does not move when the other tone dips. The 8-bit sine
+table leaks a few LSB from one tone into the other, and at about four nodes in five the step would not be exactly 0.
 
 The leakage of tones off the grid (R13) is shown by the model alone: the magnitude of f1 spreads by 0.25% from step to step
 with tones on the grid and by 65% with tones at 1.0 and 1.3 MHz. At the pins the first frame of a scan streams only zeros,
@@ -154,8 +164,8 @@ Runs
 ----
 
 The runs are listed in the ``bench`` key of ``designs/tsc_top.json``. The cycle counts are those of ``clk_core`` at
-8.68 ns. Together the twelve runs take 34 to 37.5 s of simulation in the sign-off, measured with four runs at a time at load
-averages of 6 to 9, against the guideline of 40 s. The long run alone takes 10 to 11 s and ``node_limits`` about 8 s. The
+8.68 ns. Together the twelve runs take 34 to 40.5 s of simulation in the sign-off, measured with four runs at a time at load
+averages of 6 to 9, against the guideline of 40 s. The long run alone takes 10 to 11 s and ``node_limits`` 9 to 11 s. The
 long run is kept at two frames because a frame after the first one of a scan is the only one whose stream shows the
 arithmetic at N = 2,048.
 
@@ -197,7 +207,7 @@ frames       152,666    a single frame and a restart, full-scale amplitudes (sat
                         tone amplitudes that change every frame, both amplitudes lowered by 20% (the      R15, S5
                         next frame initialises, no node stays touched), N changed mid-scan, known
                         touches and the ``TOUCH`` count
-node_limits  753,117    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2,
+node_limits  821,322    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF), noise on    R4, R12, S2,
                         f2 alone, noise of 1, 2, 4 and 8 counts, baselines 10 counts above and below      H1, H2
                         (the offset halves every frame), a noisy touch (40 counts at f1, 4 at f2, 400
                         counts deep), conducted noise of 120 counts at f1 alone on every node from a
@@ -205,7 +215,9 @@ node_limits  753,117    variance pairs (0, 0), (0, 1), (1, 0), (0, 0xFFFF), (0xF
                         (each flagged in both frames, no other node ever flagged). Then, at kv = 2,
                         test A (kb = 4): fingers on four nodes, noise at f1 that starts under them and
                         turns into a steady interferer, and the lift. Test B (kb = 2): a dip at f2
-                        alone on eight nodes two frames after noise at f1 has ended (section Cases)
+                        alone on eight nodes two frames after noise at f1 has ended. Test C (kv = 0,
+                        kb = 15): a lone dip at one frequency beside a steady interferer at the other,
+                        whose variance neither rises nor reaches (thr / 2)^2 (section Cases)
 settle       106,067    loop latency 64 with a touch at D = 0 (ghost) and D = 64 (none), latency 40 with  R10, S1
                         settling 24 at D = 40 (no ghost on the row before)
 bank_edge    117,488    power-up in test mode with both resets at their minimum length, then frames at    R1, R9
@@ -312,7 +324,7 @@ mutant                                      why no stimulus at the pins shows it
 bridge also set at a fresh start            It only opens the clock gate of the broadcast registers early, which then load idle
                                             references. A partition starts a window only on ``seq_step``, which comes with the
                                             window itself, so the first window sees the same words.
-``tsc_rx_node_update.sv`` line 97,          The capture registers load in every phase of a node instead of one. The node SRAMs'
+``tsc_rx_node_update.sv`` line 99,          The capture registers load in every phase of a node instead of one. The node SRAMs'
 ``at_capture`` stuck at 1                   outputs hold their words from the read to the write of the node, and the magnitude
                                             buffer does not change while the node update runs, so the registers reload the same
                                             values until their last use.

@@ -932,6 +932,51 @@ def case_node_limits():
     others[dips] = False
     require(not flagged[:, others].any(), f"test B: no other node flagged: {flagged[:, others].sum(axis=1).tolist()}")
     case.check_counters()
+
+    # Test C: a steady interferer at one frequency, then a lone dip at the other
+    case.mark(7)
+    unfiltered = BASE.with_fields(var_shift=0, base_shift=15)
+    threshold = unfiltered.threshold
+    level = ((threshold * threshold) >> 16) << 10
+
+    # Use nodes whose interfered magnitude stays exact when the other tone dips. The 8-bit table leaks a few LSB between
+    # the tones, so at about four nodes in five the step would not be 0.
+    interfered = {node(0, 11, 4): 0, node(1, 13, 6): 1, node(2, 11, 9): 1, node(3, 10, 9): 0}
+    nodes = list(interfered)
+    dipped = range(2, 4)
+    frames = [(unfiltered, Afe(seed=810), False)]
+    for index in range(1, 4):
+        touches = [(n, -INTERFERER_C, 1 << f) for n, f in interfered.items()]
+        if index in dipped:
+            touches += [(n, DIP_C, 1 << (1 - f)) for n, f in interfered.items()]
+        frames.append((unfiltered, Afe(seed=810 + index, touches=touches), False))
+    case.scan(frames, label="test C, dip beside a steady interferer")
+    scan = case.summary[-len(frames):]
+    flagged = np.array([s["deltas"] for s in scan]) <= -threshold
+    seen = {n: "".join("x" if flagged[k, n] else "." for k in range(len(scan))) for n in nodes}
+    print(f"  test C flags by frame: {seen}")
+
+    # Check the interfered variance in every dip frame
+    for k in dipped:
+        before = scan[k - 1]
+        for n, f in interfered.items():
+            residual = int(scan[k]["mags"][f][n]) - int(before["base"][f][n])
+            square = (residual * residual) >> 4
+            variance = int(before["var"][f][n])
+            other = int(before["var"][1 - f][n])
+            require(square == variance and variance >> 10 > other >> 8 and variance < level,
+                    f"test C: node {n} V{f + 1} {variance} steady in dip frame {k - 1} (square {square}), "
+                    f"against V{2 - f} {other} and the level {level}")
+
+    # Check the dips and the flags
+    depth = np.array([[int(scan[k]["mags"][1 - f][n]) - int(scan[k - 1]["base"][1 - f][n])
+                       for n, f in interfered.items()] for k in dipped])
+    require(int(depth.max()) <= -threshold, f"test C: every dip lies below -thr, residuals up to {int(depth.max())}")
+    require(not flagged[np.ix_(dipped, nodes)].any(), f"test C: no dipped node flagged in a dip frame: {seen}")
+    others = np.ones(tm.NODES, dtype=bool)
+    others[nodes] = False
+    require(not flagged[:, others].any(), f"test C: no other node flagged: {flagged[:, others].sum(axis=1).tolist()}")
+    case.check_counters()
     return case
 
 
@@ -942,6 +987,10 @@ FINGER = 70
 # A steady interferer in phase with the drive at half the f1 tone, and one against the drive at f2 of 78 counts (35%)
 INTERFERER_F1 = 110
 DIP_F2 = 78
+
+# An interferer of 20 counts squares to about 6,200, between 1,024 and the (thr / 2)^2 level, and a dip of 80 counts
+INTERFERER_C = 20
+DIP_C = 80
 
 
 def case_settle():
