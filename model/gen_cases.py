@@ -751,6 +751,12 @@ def case_frames():
     return case
 
 
+def require_others_quiet(label, flagged, nodes):
+    others = np.ones(tm.NODES, dtype=bool)
+    others[nodes] = False
+    require(not flagged[:, others].any(), f"{label}: no other node flagged: {flagged[:, others].sum(axis=1).tolist()}")
+
+
 def case_node_limits():
     case = Case("node_limits", 17)
     case.afe(16, 0)
@@ -893,9 +899,7 @@ def case_node_limits():
 
     # Check the frames after the lift and every other node
     require(not flagged[touched[-1] + 1:, held].any(), f"test A: no finger flagged after the lift: {seen}")
-    others = np.ones(tm.NODES, dtype=bool)
-    others[held] = False
-    require(not flagged[:, others].any(), f"test A: no other node flagged: {flagged[:, others].sum(axis=1).tolist()}")
+    require_others_quiet("test A", flagged, held)
     case.check_counters()
 
     # Test B: a lone dip at f2 after conducted noise at f1 has ended
@@ -928,9 +932,7 @@ def case_node_limits():
     # Check the flags from the seventh dip frame on and every other node
     late = [n for n in dips if flagged[dipped[6]:, n].any()]
     require(not late, f"test B: no dipped node flagged from the seventh dip frame on, flagged {late}: {seen}")
-    others = np.ones(tm.NODES, dtype=bool)
-    others[dips] = False
-    require(not flagged[:, others].any(), f"test B: no other node flagged: {flagged[:, others].sum(axis=1).tolist()}")
+    require_others_quiet("test B", flagged, dips)
     case.check_counters()
 
     # Test C: a steady interferer at one frequency, then a lone dip at the other
@@ -973,9 +975,7 @@ def case_node_limits():
                        for n, f in interfered.items()] for k in dipped])
     require(int(depth.max()) <= -threshold, f"test C: every dip lies below -thr, residuals up to {int(depth.max())}")
     require(not flagged[np.ix_(dipped, nodes)].any(), f"test C: no dipped node flagged in a dip frame: {seen}")
-    others = np.ones(tm.NODES, dtype=bool)
-    others[nodes] = False
-    require(not flagged[:, others].any(), f"test C: no other node flagged: {flagged[:, others].sum(axis=1).tolist()}")
+    require_others_quiet("test C", flagged, nodes)
     case.check_counters()
     return case
 
