@@ -324,10 +324,9 @@ mutant                                      why no stimulus at the pins shows it
 bridge also set at a fresh start            It only opens the clock gate of the broadcast registers early, which then load idle
                                             references. A partition starts a window only on ``seq_step``, which comes with the
                                             window itself, so the first window sees the same words.
-``tsc_rx_node_update.sv`` line 99,          The capture registers load in every phase of a node instead of one. The node SRAMs'
-``at_capture`` stuck at 1                   outputs hold their words from the read to the write of the node, and the magnitude
-                                            buffer does not change while the node update runs, so the registers reload the same
-                                            values until their last use.
+``tsc_rx_node_update.sv`` line 99,          The node-word registers load in every phase of a node instead of one. The node
+``at_capture`` stuck at 1                   SRAMs' outputs hold their words from the read to the write of the node, so the
+                                            registers reload the same values until their last use.
 ``tsc_frame_asm.sv`` line 124, the result   The drawn mutant leaves the queue of partition 0 unreset. No result is pushed during
 queue count not reset                       reset, and a queue pops on every edge while it holds an entry, with at most three. A
                                             reset lasts at least four edges in test mode and six in functional mode (four at the
@@ -341,20 +340,15 @@ the frame SRAMs enabled for reads           takes that SRAM's data only in the c
 ==========================================  ===================================================================================
 
 The partition's own sign-off (``signoff/tsc_rx.toml``) draws its mutants from the partition's RTL alone and passes its bars
-with 26 of 30 and 16 of 20 caught. Its eight survivors are the same on release 2.0's RTL and on 3.0's. They have no better
-test yet and are listed here as a weakness; only the first two have been worked through:
+with 29 of 30 and 16 of 20 caught on release 4.0's RTL. Its five survivors were all among release 3.0's eight; the draw
+follows the RTL, so the other three were not drawn again. They have no better test yet and are listed here as a weakness;
+only the node update's have been worked through:
 
 =================================================  ============================================================================
 mutant                                             note
 =================================================  ============================================================================
-``tsc_rx_node_update.sv``, ``residual2_margin``    changes the hold only where r2 + thr is exactly 512, one value in 2^17
-bit 9 stuck at 0
 ``tsc_rx_node_update.sv``, ``at_square1`` stuck    the average unit then loads in every phase, the extra loads take baseline 2's
 at 1 in ``average_load`` (two mutants)             operands, and the last result before the node's write-back is the same
-``tsc_rx_node_update.sv``, ``variance2_q`` bit 11  not worked through
-stuck at 0 in the write-back
-``tsc_rx_magnitude.sv``, bit 15 of one buffered    not worked through
-magnitude inverted
 ``tsc_rx_magnitude.sv``, ``order_valid_q`` stuck   not worked through
 at 1 in one buffer's clock enable
 ``tsc_clock_gate.sv``, an integrator bank's gated  not worked through

@@ -2,19 +2,19 @@ name,figure,value
 tsc_rx,bench_cycles,101062
 tsc_rx,bench_frame_cycles,16384
 tsc_rx,bench_step_samples,64
-tsc_rx,cell_area_um2,500620
+tsc_rx,cell_area_um2,498735
 tsc_rx,core_area_um2,1.22873e+06
 tsc_rx,die_area_um2,1.2569e+06
-tsc_rx,excepted_endpoints,1024
+tsc_rx,excepted_endpoints,1028
 tsc_rx,exceptions,8
-tsc_rx,hold_slack_ns,0.050775
+tsc_rx,hold_slack_ns,0.039116
 tsc_rx,max_delays_ns,8.68
 tsc_rx,period_ns,8.68
-tsc_rx,power_mw,17.9902
-tsc_rx,setup_slack_ns,0.811717
-tsc_rx,synth_cells,22548
-tsc_rx,timed_endpoints,26653
-tsc_rx,wire_length_um,1.32615e+06
+tsc_rx,power_mw,18.3596
+tsc_rx,setup_slack_ns,0.624011
+tsc_rx,synth_cells,22789
+tsc_rx,timed_endpoints,26493
+tsc_rx,wire_length_um,1.33942e+06
 tsc_top,bench_cycles,101062
 tsc_top,bench_frame_cycles,16384
 tsc_top,bench_step_samples,64
