@@ -42,8 +42,8 @@ The flow synthesizes each level with its units kept as modules, so the cells of 
 exactly to the level's count. ``make count-units`` repeats that synthesis with the flow's settings and library in a folder of its
 own, and ``flow/count_units.py`` prints the cells without buffers and ties, the flops and the area of each unit. Clock gates count
 with the unit that they serve. The requirements estimate 16,000 cells per partition and 11,000 for the top's own logic, and the
-first floorplan split the partition's into 3,200 flops and 12,800 other cells. On release 3.0's RTL
-(commit 9bd8953) the partition gives these figures, whose totals equal the flat counts of 21,149 and 16,729 cells:
+first floorplan split the partition's into 3,200 flops and 12,800 other cells. On release 4.0's RTL
+(commit 6f029a0) the partition gives these figures, whose totals equal the flat counts of 21,349 and 16,994 cells:
 
 ========================  =======  ===========  =======  =============  ==================
 unit                      flops    other cells  cells    area (mm2)     cells, LANES = 1
@@ -52,19 +52,19 @@ unit                      flops    other cells  cells    area (mm2)     cells, L
 ``tsc_rx_mixer``          160      3,385        3,545    0.0418         1,908
 ``tsc_rx_integrator``     2,616    4,299        6,915    0.1696         5,790
 ``tsc_rx_magnitude``      774      4,253        5,027    0.0757         3,351
-``tsc_rx_node_update``    616      4,891        5,507    0.0745         5,509
+``tsc_rx_node_update``    589      5,118        5,707    0.0751         5,774
 wrappers                  2        8            10       0.0002         10
-total                     4,289    16,860       21,149   0.3679         16,729
+total                     4,262    17,087       21,349   0.3685         16,994
 estimate                  3,200    12,800       16,000
 ========================  =======  ===========  =======  =============  ==================
 
-The wrappers are the reset synchronizer and the two SRAM wrappers. At ``LANES`` = 1 the partition has 12,869 cells other than
-flops, which matches the estimate's 12,800, so the estimate held the logic of one lane. The second lane adds 4,420 cells: 1,637 in
+The wrappers are the reset synchronizer and the two SRAM wrappers. At ``LANES`` = 1 the partition has 13,161 cells other than
+flops, near the estimate's 12,800, so the estimate held the logic of one lane. The second lane adds 4,355 cells: 1,637 in
 the mixer for four more 12 x 8 multipliers, 1,676 in the magnitude stage for two more scaling, ordering and estimate units at the
 sample rate, and 1,125 in the integrator for four more 32-bit adders and a wider read path. The node update and the input stage
-do not depend on ``LANES``.
+do not depend on ``LANES``, and their counts differ only by the synthesis's own variation (67 and 16 cells).
 
-The flops exceed the estimate by 1,089. The 2,048 accumulator bits and the 512-bit magnitude buffer are as planned, and the rest
+The flops exceed the estimate by 1,062. The 2,048 accumulator bits and the 512-bit magnitude buffer are as planned, and the rest
 are pipeline registers that the estimate did not count. The integrator reads each channel's sums one word ahead into a register
 of 256 bits, which keeps the eight-way read of the accumulator banks out of the adder's cycle, and hands them over through a
 register of 192 bits. The magnitude stage holds 128 and 124 bits between scaling, ordering and the estimate. The mixer registers
@@ -72,7 +72,7 @@ its 160 product bits, and the input stage registers every port. Flops are a fift
 cell averages 9.3 um2, so the extra cells weigh less than their number suggests. The outline above is derived from the real area
 and already holds them.
 
-The top's own logic has 8,886 cells, 19% below its estimate:
+The top's own logic has 8,869 cells, 19% below its estimate:
 
 ========================  =======  ===========  =======  =============
 unit                      flops    other cells  cells    area (mm2)
@@ -83,9 +83,9 @@ unit                      flops    other cells  cells    area (mm2)
 ``tsc_sequencer``         324      744          1,068    0.0223
 ``tsc_frame_asm``         524      861          1,385    0.0348
 ``tsc_dma``               465      892          1,357    0.0306
-``tsc_apb_regs``          578      577          1,155    0.0336
+``tsc_apb_regs``          578      560          1,138    0.0335
 wrappers                  4        16           20       0.0003
-total                     2,580    6,306        8,886    0.1838
+total                     2,580    6,289        8,869    0.1837
 estimate                                        11,000
 ========================  =======  ===========  =======  =============
 
