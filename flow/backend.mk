@@ -105,7 +105,7 @@ TOP_ECO_SKEW := ECO_SKEW=0.80 ECO_NOMINAL_SKEW=0.24
 TOP_ECO := $(TOP)/stamps/eco.$(call hash,$(TOP_ROUTE) $(RX_LATENCY) $(TOP_ECO_SKEW),flow/eco.tcl flow/eco_route.tcl flow/limits_check.tcl flow/spef_opens.py flow/route.tcl flow/decap.tcl flow/backend_reports.tcl flow/image.py)
 TOP_ECO_ENV = $(TOP_ENV) $(TOP_ECO_SKEW) RX_LATENCY=$(RX)/rx_latency.txt
 # Buffer partition outputs that the routed top loads over the partition's -max load, halfway along the net
-TOP_LOADS_ENV = $(TOP_ENV) LOADS_SDC=constraints/tsc_rx.loads.sdc LOADS_BLOCK=tsc_rx LOADS_SHARE=0.95 LOADS_ROUTE_ITERATIONS=12
+TOP_LOADS_ENV = $(TOP_ENV) LOADS_SDC=constraints/tsc_rx.loads.sdc LOADS_BLOCK=tsc_rx LOADS_SHARE=0.95 LOADS_MIN_SHARE=1.25 LOADS_ROUTE_ITERATIONS=12
 TOP_LOADS := $(TOP)/stamps/loads.$(call hash,$(TOP_ECO) $(TOP_LOADS_ENV),flow/eco_loads.tcl flow/loads_measure.tcl flow/setup.tcl flow/decap.tcl constraints/tsc_rx.loads.sdc)
 TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_LOADS) $(RX_GDS),flow/gds.py)
 TOP_VIEWS := $(TOP)/stamps/views.$(call hash,$(TOP_GDS),flow/views.tcl)

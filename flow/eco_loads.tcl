@@ -4,7 +4,8 @@
 # fails when an instance's routed pin load lies outside that range. This stage measures every partition output on the
 # extracted routes of the routed top (flow/loads_measure.tcl, a session of its own) and, for each pin over LOADS_SHARE of
 # its -max load, puts a buffer halfway along the net, so that the partition drives about half the wire, with a diode
-# beside the buffer's input, which the partition drives as it does every gate outside it. Only the changed nets are
+# beside the buffer's input, which the partition drives as it does every gate outside it. For each pin under
+# LOADS_MIN_SHARE of its -min load it puts diodes beside the pin until the load reaches that share. Only the changed nets are
 # routed: every other net's wires are held and put back where the router wrote the same shapes, as in release 1.1's
 # change on the routed top (run record Release 1.1). The stage ends by measuring again, and fails on a pin over its
 # -max load. Reads RESULTS/eco/6_final.odb and writes RESULTS/6_final.odb and .def.
@@ -13,19 +14,23 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/decap.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 
-proc measure {db tag share} {
+# Measure every partition output, and return the pins over share of their -max load and under min_share of their -min
+proc measure {db tag share min_share} {
   global flow_dir
-  exec env LOADS_DB=$db LOADS_SHARE=$share openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    [file join $flow_dir loads_measure.tcl] > $::env(RESULTS)/loads_$tag.log 2>@1
+  exec env LOADS_DB=$db LOADS_SHARE=$share LOADS_MIN_SHARE=$min_share openroad -no_init -no_splash -exit \
+    -threads $::env(NUM_CORES) [file join $flow_dir loads_measure.tcl] > $::env(RESULTS)/loads_$tag.log 2>@1
   puts [exec grep {^LOADS} $::env(RESULTS)/loads_$tag.log]
   file copy -force $::env(RESULTS)/loads.txt $::env(RESULTS)/loads_$tag.txt
-  set stream [open $::env(RESULTS)/loads_over.txt]
-  set lines [lsearch -all -inline -not -exact [split [string trim [read $stream]] \n] ""]
-  close $stream
-  return $lines
+  set result {}
+  foreach name {loads_over.txt loads_under.txt} {
+    set stream [open $::env(RESULTS)/$name]
+    lappend result [lsearch -all -inline -not -exact [split [string trim [read $stream]] \n] ""]
+    close $stream
+  }
+  return $result
 }
 
-set over [measure $::env(RESULTS)/eco/6_final.odb before $::env(LOADS_SHARE)]
+lassign [measure $::env(RESULTS)/eco/6_final.odb before $::env(LOADS_SHARE) $::env(LOADS_MIN_SHARE)] over under
 read_db $::env(RESULTS)/eco/6_final.odb
 set ::clock_tree_built 1
 read_constraints
@@ -33,8 +38,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-if {[llength $over] == 0} {
-  puts "LOADS no partition output over $::env(LOADS_SHARE) of its -max load: the level is unchanged"
+if {[llength $over] == 0 && [llength $under] == 0} {
+  puts "LOADS no partition output over $::env(LOADS_SHARE) of its -max load or under $::env(LOADS_MIN_SHARE) of its -min: the level is unchanged"
   write_db $::env(RESULTS)/6_final.odb
   write_def $::env(RESULTS)/6_final.def
   exit
@@ -105,6 +110,39 @@ foreach line $over {
   puts [format "LOADS %s: %.4f pF over %.4f pF, load_buffer_%d at (%.1f, %.1f) um, %.0f um from the pin" $pin_name \
     $load $limit $index [expr {1.0 * $x / $dbu}] [expr {1.0 * $y / $dbu}] [expr {0.5 * $distance / $dbu}]]
   incr index
+}
+
+# Load each pin under its -min with diodes beside the partition pin, up to LOADS_MIN_SHARE of the -min load. A diode adds
+# input capacitance and no driver, so the function and the net's timing arcs stay as they were
+set diode_port [lindex [get_lib_pins -of_objects [lindex [get_lib_cells sg13g2_antennanp] 0]] 0]
+set diode_load [expr {1e12 * [$diode_port capacitance [sta::cmd_scene] max]}]
+set loaded 0
+foreach line $under {
+  lassign $line pin_name net_name load limit
+
+  # Find the net from the partition pin, since a net name with brackets loses its escapes in the list
+  set separator [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+  if {$inst eq "NULL"} { error "instance of $pin_name not found" }
+  set driver [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+  if {$driver eq "NULL" || [$driver getNet] eq "NULL"} { error "pin $pin_name has no net" }
+  set net [$driver getNet]
+  set net_name [$net getName]
+  lassign [$driver getAvgXY] found x y
+  set count [expr {int(ceil(($::env(LOADS_MIN_SHARE) * $limit - $load) / $diode_load))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set diode [odb::dbInst_create $block $diode_master load_diode_min_${loaded}_$k]
+    [$diode findITerm A] connect $net
+    set x [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$diode_master getHeight], $y))}]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend added $diode
+  }
+  lappend touched $net_name
+  puts [format "LOADS %s: %.4f pF under %.4f pF, %d diodes of %.5f pF beside the pin" $pin_name $load \
+    [expr {$::env(LOADS_MIN_SHARE) * $limit}] $count $diode_load]
+  incr loaded
 }
 
 # Legalise the new cells alone, in the sites of the plain fill
@@ -228,11 +266,12 @@ write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
 if {$markers > 0 || $antennas > 0} { error "the routing of the load buffers left $markers markers and $antennas antenna nets" }
 
-# Measure again: no partition output may stay over its -max load
-set left [measure $::env(RESULTS)/6_final.odb after 1.0]
+# Measure again: no partition output may stay over its -max load or under LOADS_MIN_SHARE of its -min
+lassign [measure $::env(RESULTS)/6_final.odb after 1.0 $::env(LOADS_MIN_SHARE)] left light
 if {[llength $left] > 0} { error "partition outputs over their -max load after the buffers: $left" }
+if {[llength $light] > 0} { error "partition outputs under $::env(LOADS_MIN_SHARE) of their -min load after the diodes: $light" }
 foreach line [split [exec cat $::env(RESULTS)/loads_after.txt] \n] {
-  foreach pin_line $over {
+  foreach pin_line [concat $over $under] {
     if {[lindex $line 0] eq [lindex $pin_line 0]} { puts "LOADS after: $line" }
   }
 }

@@ -2,9 +2,11 @@
 #
 # Run as a session of its own, since extraction drops the router's patch wires from the database that it reads. For each
 # output pin of a partition instance: the top's wire capacitance on the extracted routes, scaled by 1.12 as sign-off does
-# at the slow corner, plus the input pins that the net reaches outside the partition, against the -max load of the pin's
-# group in the partition's constraints. Writes every pin to RESULTS/loads.txt and the pins over LOADS_SHARE of their -max
-# load to RESULTS/loads_over.txt (pin, net, load and limit in pF). Stops on an output pin in no group.
+# at the slow corner, plus the input pins that the net reaches outside the partition, against the -max and -min loads of
+# the pin's group in the partition's constraints. Writes every pin to RESULTS/loads.txt, the pins over LOADS_SHARE of
+# their -max load to RESULTS/loads_over.txt, and the pins under LOADS_MIN_SHARE of their -min load to
+# RESULTS/loads_under.txt (pin, net, load and limit in pF). The -min side is judged on the same slow-corner load, since
+# the fast corner's extraction reads about 15% less. Stops on an output pin in no group.
 
 source [file dirname [info script]]/setup.tcl
 read_db $::env(LOADS_DB)
@@ -17,21 +19,23 @@ adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS)/loads.spef
 read_spef -corner slow $::env(RESULTS)/loads.spef
 
-# The -max loads of the partition's constraints: value and port patterns
+# The -max and -min loads of the partition's constraints: value and port patterns
 set stream [open $::env(LOADS_SDC)]
 set limits {}
+set minimums {}
 foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*set_load\s+-max\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> value patterns]} {
-    lappend limits [list $value $patterns]
+  if {[regexp {^\s*set_load\s+-(max|min)\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> side value patterns]} {
+    if {$side eq "max"} { lappend limits [list $value $patterns] } else { lappend minimums [list $value $patterns] }
   }
 }
 close $stream
 if {[llength $limits] == 0} { error "no set_load -max in $::env(LOADS_SDC)" }
+if {[llength $minimums] == 0} { error "no set_load -min in $::env(LOADS_SDC)" }
 
-proc limit_of {port} {
-  global limits
+proc limit_of {port {entries limits}} {
+  upvar #0 $entries table
   set found ""
-  foreach entry $limits {
+  foreach entry $table {
     lassign $entry value patterns
     foreach pattern $patterns {
       if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} { set found $value }
@@ -43,10 +47,13 @@ proc limit_of {port} {
 set scene [sta::cmd_scene]
 set block [ord::get_db_block]
 set share $::env(LOADS_SHARE)
+set min_share $::env(LOADS_MIN_SHARE)
 set all [open $::env(RESULTS)/loads.txt w]
 set over [open $::env(RESULTS)/loads_over.txt w]
+set under [open $::env(RESULTS)/loads_under.txt w]
 set count 0
 set flagged 0
+set light 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(LOADS_BLOCK)} { continue }
   foreach iterm [$inst getITerms] {
@@ -54,6 +61,8 @@ foreach inst [$block getInsts] {
     set port [[$iterm getMTerm] getName]
     set limit [limit_of $port]
     if {$limit eq ""} { error "[$inst getName]/$port has no -max load in $::env(LOADS_SDC)" }
+    set minimum [limit_of $port minimums]
+    if {$minimum eq ""} { error "[$inst getName]/$port has no -min load in $::env(LOADS_SDC)" }
     set net [$iterm getNet]
     set sta_net [get_nets -quiet [$net getName]]
     if {$sta_net eq ""} { error "net [$net getName] of [$inst getName]/$port not found in timing" }
@@ -74,9 +83,16 @@ foreach inst [$block getInsts] {
       puts "LOADS over $share of -max: $line"
       incr flagged
     }
+    if {$load < $min_share * $minimum} {
+      puts $under [format "%s/%s %s %.4f %.4f" [$inst getName] $port [$net getName] $load $minimum]
+      puts "LOADS under $min_share of -min: $line"
+      incr light
+    }
   }
 }
 close $all
 close $over
+close $under
 if {$count == 0} { error "no output pin of a $::env(LOADS_BLOCK) instance found" }
-puts "LOADS $count partition output pins measured, $flagged over $share of their -max load"
+puts "LOADS $count partition output pins measured, $flagged over $share of their -max load, $light under $min_share of\
+  their -min load"
