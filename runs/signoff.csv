@@ -18,20 +18,20 @@ tsc_rx,wire_length_um,1.33942e+06
 tsc_top,bench_cycles,101062
 tsc_top,bench_frame_cycles,16384
 tsc_top,bench_step_samples,64
-tsc_top,cell_area_um2,285719
+tsc_top,cell_area_um2,284043
 tsc_top,core_area_um2,7.32392e+06
 tsc_top,die_area_um2,7.40419e+06
-tsc_top,excepted_endpoints,8084
+tsc_top,excepted_endpoints,8080
 tsc_top,exceptions,12
 tsc_top,frame_cycles_per_step_sample,256
-tsc_top,hold_slack_ns,0.030397
+tsc_top,hold_slack_ns,0.015922
 tsc_top,max_delays_ns,8.68
 tsc_top,period_ns,8.68
-tsc_top,power_mw,85.1297
-tsc_top,setup_slack_ns,0.206717
-tsc_top,synth_cells,9687
-tsc_top,timed_endpoints,22667
-tsc_top,wire_length_um,1.17841e+06
+tsc_top,power_mw,86.1173
+tsc_top,setup_slack_ns,0.778168
+tsc_top,synth_cells,9673
+tsc_top,timed_endpoints,22665
+tsc_top,wire_length_um,1.17428e+06
 tsc_top_1_1,bench_cycles,101062
 tsc_top_1_1,bench_frame_cycles,16384
 tsc_top_1_1,bench_step_samples,64
