@@ -73,6 +73,19 @@ final7  9bd8953   tsc_top   sign-off, FAIL         +0.207      0        +0.030  
 final7  9bd8953   tsc_top   sign-off, PASS         +0.207      0        +0.030      0         0       76.90%, recorded
 final7  9bd8953   both      flat timing, PASS      +0.207      0        +0.030      n/a       n/a     skew 0.617 ns, 0.306 nominal
 final7  9bd8953   tsc_top   release, PASS          +0.207      0        +0.030      0         0       76.90%
+f8a     976a7d7   tsc_rx    clock tree, stopped    n/a         n/a      n/a         n/a       n/a     rule reworked on model trials
+f8b     79f1e8b   tsc_rx    synthesis, stopped     n/a         n/a      n/a         n/a       n/a     rule reworked on model trials
+f8c     f53bd27   tsc_rx    global route, stopped  n/a         n/a      n/a         0         n/a     54.15%, over the band
+f8d     820fcec   tsc_rx    global route, stopped  n/a         n/a      n/a         0         n/a     53.97%, 0.39 over 3.0
+f8e     2fdf1d0   tsc_rx    global route, stopped  -0.046      -0.05    +0.078      0         n/a     53.77%, dip on the divider
+final8  6f029a0   tsc_rx    global route           +0.021      0        +0.080      0         n/a     53.46%
+final8  6f029a0   tsc_rx    sign-off, PASS         +0.624      0        +0.039      0         0       53.57%, recorded
+final8  6f029a0   tsc_rx    release, PASS          +0.624      0        +0.039      0         0       53.57%
+final8  6f029a0   tsc_top   sign-off, PASS         +0.778      0        +0.016      0         0       before the loads' diodes
+final8  6f029a0   both      flat timing, FAIL      +0.640      0        +0.016      n/a       n/a     u_rx2/res_valid 0.0254 pF
+final8  a5404e2   tsc_top   sign-off, PASS         +0.778      0        +0.016      0         0       76.88%, recorded
+final8  a5404e2   both      flat timing, PASS      +0.640      0        +0.016      n/a       n/a     skew 0.648 ns, 0.340 nominal
+final8  a5404e2   tsc_top   release, PASS          +0.778      0        +0.016      0         0       76.88%
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -138,3 +151,12 @@ run after it. ``make signoff``'s own top run compared the new layout with releas
 ``record`` alone; a second top run with ``--record`` then passed every check and wrote 3.0's figures, and the release runs of both levels
 passed after ``make views``. Release 3.0 is this run
 (record Release 3.0).
+
+Run ``final8`` is ``make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from an empty build folder for release 4.0, at
+commit 6f029a0, after five starts that were stopped at the stage that decided the next commit (rows ``f8a`` to
+``f8e``). The partition's sign-off ran beside the top's routing (``make signoff-rx NUM_CORES=6
+SIGNOFF_FLAGS=--record``) and its release run after it. The first ``make signoff`` failed flat timing on one partition
+output under its minimum load; commit a5404e2 taught the loads stage to load such an output with diodes, and a second
+``make signoff`` ran the top's loads stage, GDS, views and sign-off again and passed every check. The top's release run
+followed ``make views``. Release 4.0 is this run (record Release 4.0).
+

@@ -6,117 +6,126 @@ with inverse-variance weights into one frame of 2,048 deltas every 32 TX steps, 
 `tsc_top` holds the drive synthesizer, the oscillators, the sequencer, frame assembly with four frame SRAMs, the DMA stream and the
 APB registers, and contains four placed copies of the receive partition `tsc_rx`, each with two node SRAMs.
 
-![tsc_top, release 3.0, with its spare groups in red](runs/tsc_top_spares.png)
+![tsc_top, release 4.0, with its spare groups in red](runs/tsc_top_spares.png)
 
-**Release 4.0 is in progress:** HEAD carries its RTL, a new variance hold in the node update that mends the design review's
-cases H1 and H2 (specification, section Node update), with its tests and documents, and `ID` reads 0x5453_4340 (base
-revision 4). Its layout (run `final8`) has not been signed off yet, so the figures below are release 3.0's, and release 3.0
-is rebuilt from a checkout of commit 62eb231.
+**Release 4.0, signed off,** is run `final8`, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from an empty build folder
+at commit 6f029a0, with the top's loads stage, GDS, views and sign-off run again by the same command at commit a5404e2,
+which taught that stage to load a partition output under its minimum; the other commits after 6f029a0 change tests,
+records and documents only. It mends the node update's variance hold of
+release 3.0 (design review, cases H1 and H2) and lays both levels out again from synthesis with 3.0's outline, pins, pin
+order, spares and decap, so that the SoC can take it in place of 3.0, 2.0 or 1.1 without a change to its floorplan:
 
-**Release 3.0, signed off,** is run `final7`, `make -j2 signoff NUM_CORES=8` from an empty build folder at commit 9bd8953;
-later commits change records and documents only. It mends two faults of release 2.0 in the RTL and lays both levels out again
-from synthesis with 2.0's outline, pins, pin order, spares and decap, so that the SoC can take it in place of 2.0 or 1.1
-without a change to its floorplan:
+- each frequency is judged disturbed from its updated variance in the same frame, so noise that starts while a finger is
+  down no longer loses the touch, and the clean frequency's variance and baseline no longer learn the finger;
+- a dip at one frequency that does not count as a touch enters the weight alone, and unless its frequency was disturbed
+  already it moves neither baseline and raises its variance to 1,024 at most;
+- a decaying variance below about (thr / 2)^2 no longer counts as disturbed, so a lone dip at the other frequency after the
+  noise has ended is released within a few frames (specification, section Node update, with its limits and the model's
+  trials beside release 3.0's rule).
 
-- a `CTRL` write held on the bus through `presetn` no longer reloads the configuration holding register, which could hand
-  `clk_core` a word that no write had completed (the register file's decode now includes the synchronized reset);
-- a touched node whose one frequency carries conducted noise keeps its touch: the node update holds both variances when every
-  frequency that is not disturbed sees a touch, where a frequency is disturbed once its variance is at least 1,024 and about
-  four times the other's (specification, section Node update).
-
-`ID` reads 0x5453_4330 (base revision 3). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded; `signoff run
---release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's; `signoff run --release` 33
-passed), flat timing meets every target, and every project check of `make signoff` passed. The run record Release 3.0 gives its
-figures beside 2.0's. No change of this release was made as an engineering change on a routed database, so it leaves no patch or
+`ID` reads 0x5453_4340 (base revision 4). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded;
+`signoff run --release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's; `signoff run
+--release` 33 passed), flat timing meets every target, and every project check of
+`make signoff` passed. The run record Release 4.0 gives its figures beside 3.0's and the five stopped starts that shaped
+the RTL. The only change on a routed database is the loads stage's, a stage of the flow, so the release leaves no patch or
 ECO script behind.
 
-**Release 2.0, signed off,** is run `final6` (commit 31f638d, records at 4f1b1e6): SIGNOFF PASS and `signoff run --release`
-at both levels. **Release 1.1, signed off,** is commit 59e0497 (run `rel11`), the overrun interrupt made as an engineering
-change on release 1.0's routed top. **Release 1.0, signed off,** is commit 54023fd (run `final4`). Releases 1.0 to 2.0 carry
-both faults that 3.0 mends (interface description, first section).
+**Release 3.0, signed off,** is run `final7` (commit 9bd8953, records at 62eb231): SIGNOFF PASS and `signoff run --release`
+at both levels. **Release 2.0, signed off,** is run `final6` (commit 31f638d, records at 4f1b1e6). **Release 1.1, signed
+off,** is commit 59e0497 (run `rel11`), the overrun interrupt made as an engineering change on release 1.0's routed top.
+**Release 1.0, signed off,** is commit 54023fd (run `final4`). Releases 1.0 to 3.0 carry the faults that the interface
+description's first section lists.
 
-To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 3.0 is commit 62eb231: run
-`make signoff`, then `make views`. Release 2.0 is rebuilt the same way from a checkout of commit 4f1b1e6, and releases 1.0 and 1.1
-from a checkout of commit ee36fac by the commands of its README: `make signoff` and `make views` for 1.0, then `make
-eco-signoff` and `signoff run signoff/tsc_top_1_1.toml --release` for 1.1.
+To rebuild a release from a clean checkout, make `build/` a link to an empty folder first. Release 4.0 is HEAD: run `make
+signoff`, then `make views`. Releases 3.0 and 2.0 are rebuilt the same way from checkouts of commits 62eb231 and 4f1b1e6,
+and releases 1.0 and 1.1 from a checkout of commit ee36fac by the commands of its README: `make signoff` and `make views` for
+1.0, then `make eco-signoff` and `signoff run signoff/tsc_top_1_1.toml --release` for 1.1.
 
 ## Targets and results
 
-Release 3.0 from run `final7`, release 2.0 from run `final6`.
+Release 4.0 from run `final8`, release 3.0 from run `final7`.
 
-| target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | release 3.0 (`final7`) | release 2.0 (`final6`) | source |
+| target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | release 4.0 (`final8`) | release 3.0 (`final7`) | source |
 |---|---|---|---|---|
-| `clk_core` 115.2 MHz, setup and hold, partition | slack >= 0 | +0.812 ns, +0.051 ns | +0.822 ns, +0.073 ns | `signoff` tsc_rx |
-| `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.207 ns, +0.030 ns | +0.488 ns, +0.047 ns | `signoff` tsc_top |
-| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.207 ns, +0.030 ns | +0.488 ns, +0.047 ns | flat timing |
-| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.429 ns (latest, with OCV) | 3.444 ns | flat timing |
-| skew over both levels, with OCV / nominal | 0.8 ns / 0.35 ns | 0.617 ns / 0.306 ns | 0.567 ns / 0.251 ns | flat timing |
-| partition utilization, spares counted | 53% +- 1% | 53.72%, of which spares 0.11 points | 53.97% | `make check-channels` |
-| top utilization, spares counted | | 76.90%, of which spares 0.03 points | 77.09% | sign-off's cell area |
-| static IR drop per rail, partition + top | 3% over both levels | VDD 0.061% + 0.105% = 0.166%, VSS 0.059% + 0.100% = 0.159% | VDD 0.055% + 0.087%, VSS 0.048% + 0.087% | `signoff`, `make ir-sum` |
-| spare cells | | partition 6 groups (102 cells, 1,317 um2); top 10 groups (170 cells, 2,195 um2) | the same | `make check-spares` |
-| decap at typ | | partition 1.08 nF (32,799 cells) each, top 0.84 nF (24,194 cells), 5.2 nF in all | the same at 32,889 and 24,122 cells | the flow's decap step, `make check-decap` |
-| partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage buffered `u_rx0/scan_out[0]` (0.397 to 0.144 pF) | every output inside its range | flat timing |
-| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (2,514 s); top: the same rule alone, 3,072 markers (6,144 flat), none from the extra deck (6,383 s) | the same rule alone on both levels | `make extra-drc` |
+| `clk_core` 115.2 MHz, setup and hold, partition | slack >= 0 | +0.624 ns, +0.039 ns | +0.812 ns, +0.051 ns | `signoff` tsc_rx |
+| `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.778 ns, +0.016 ns | +0.207 ns, +0.030 ns | `signoff` tsc_top |
+| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.640 ns, +0.016 ns | +0.207 ns, +0.030 ns | flat timing |
+| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.406 ns (latest, with OCV) | 3.429 ns | flat timing |
+| skew over both levels, with OCV / nominal | 0.8 ns / 0.35 ns | 0.648 ns / 0.340 ns | 0.617 ns / 0.306 ns | flat timing |
+| partition utilization, spares counted | 53% +- 1% | 53.57% | 53.72% | `make check-channels` |
+| top utilization, spares counted | | 76.88% | 76.90% | sign-off's cell area |
+| static IR drop per rail, partition + top | 3% over both levels | VDD 0.080% + 0.098% = 0.178%, VSS 0.082% + 0.092% = 0.174% | VDD 0.166%, VSS 0.159% | `signoff`, `make ir-sum` |
+| spare cells | | partition 6 groups (102 cells), top 10 groups (170 cells) | the same | `make check-spares` |
+| decap at typ | | partition 1.08 nF (32,837 cells) each, top 0.84 nF (24,368 cells), 5.2 nF in all | the same at 32,799 and 24,194 cells | the flow's decap step, `make check-decap` |
+| partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage put three diodes on `u_rx2/res_valid` (0.0254 to 0.0312 pF at fast, minimum 0.0259) | every output inside its range after a buffer on `u_rx0/scan_out[0]` | flat timing |
+| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (1,576 s); top: not finished when these figures were written | the same rule alone on both levels | `make extra-drc` |
 | throughput, frame cycles per step sample | 256 | 256 (16,384 cycles at N = 64) | 256 | bench `workload` |
-| cells per partition (estimate 16,000) | | 21,149 at `LANES` = 2, 16,729 at 1, split by unit in the floorplan document | 21,081 and 16,711 | `make count`, `make count-units` |
+| cells per partition (estimate 16,000) | | 21,349 at `LANES` = 2, 16,994 at 1, split by unit in the floorplan document | 21,149 and 16,729 | `make count`, `make count-units` |
 | SRAMs | 12 | 12 (2 per partition, 4 frame) | 12 | |
 | DRC, LVS, antennas | no marker | clean at both levels, with decap (the top with the kit's main rules) | clean | `signoff` |
-| power at 115.2 MHz, workload at typ | | partition 17.99 mW, top 85.13 mW with its partitions | partition 18.15 mW, top 87.86 mW | `signoff` |
+| power at 115.2 MHz, workload at typ | | partition 18.36 mW, top 86.12 mW with its partitions | partition 17.99 mW, top 85.13 mW | `signoff` |
 
 ## State
 
-RTL freeze is commit 7debaf8; release 3.0's two mends are commit 68b4c2e, its `ID` commit 9bd8953, and their tests commit
-a8b5d54. Coverage at the top is 98.9% of lines and 98.2% of branches, and the mutant bars pass at both levels (top 26 of 30
-and 20 of 20 in control logic, partition 26 of 30 and 16 of 20), with the same survivors as on release 2.0's RTL. The twelve
-bench runs took 43 s to 53 s together in this session's sign-off runs, at loads of 9 to 14, over sign-off's guideline of
-40 s, and sign-off noted it.
+RTL freeze is commit 7debaf8; release 4.0's RTL is commit 6f029a0 (the rule from 79f1e8b, shaped by the starts that the
+run record lists), its tests commits aaa2994 and ad59d9d. Coverage at the top is 98.9% of lines and 98.2% of branches, and the mutant bars pass at both
+levels (top 26 of 30 and 20 of 20 in control logic, partition 29 of 30 and 16 of 20). The twelve bench runs took 34 s to
+41 s together in this session's runs, at loads of 6 to 14, around sign-off's guideline of 40 s, which sign-off noted when
+it was passed.
 
-Closed in release 3.0:
-- the `presetn` decode: a test in the bench's `resets` run holds a `CTRL` write through `presetn` from the edge at which a
-  pending transfer starts, over 200 points of clock phase and reset offset, and failed at 7 of them before the mend;
-- the variance hold: a test in the `node_limits` run puts conducted noise on f1 alone and then a finger on eight nodes, and
-  the generator requires each finger flagged in every touched frame and no other node ever flagged; before the mend 13 words
-  of the stream failed;
-- nine gaps in the specification and the interface description: the threshold's sign, the channel-pair counter after a core
-  reset, bounds on a transfer (22 `pclk` cycles) and on the status lag (15), the stream's first word (6 cycles after the
-  frame is complete in its bank), a stop and restart within one frame, `TOUCH` after a core reset, an access during
-  `presetn`, `tx_en` before a delayed frame start, and when `STATUS.running` falls.
+Closed in release 4.0:
+- the variance hold's cases H1 and H2 of the design review, covered by three tests in the bench's `node_limits` run: A,
+  noise at f1 that starts under four fingers and turns into a steady interferer (every finger flagged from the third noisy
+  frame, the f2 baselines held exactly, none after the lift); B, a dip at f2 alone two frames after noise at f1 (none
+  flagged from the seventh dip frame, one node listed below); C, a lone dip beside a steady variance whose step is 0. Each
+  fails under release 3.0's model and RTL, and A and B also under the first form of the new rule. The model's trials
+  (`model/hold_trials.py`) give, against release 3.0's rule, 2.2% instead of 69% of a finger's frames unflagged when noise
+  of up to half the tone starts under it, no touch lost in the steady frames (3.0: every trial), and a lone dip 10 frames
+  after noise never flagged (3.0: 994 of 1,000 trials);
+- the interface description's transfer figure: 22 `pclk` cycles from the start of a transfer, which for a pending one is
+  the edge after the one before it completes, so a `CTRL` write made while a transfer is in flight is complete within 44.
 
-Closed in release 2.0 (run record Release 2.0): release 1.1's change in the RTL; spare groups at both levels; decap before
-detailed routing; antennas repaired with diodes alone; the partition's output loads from release 1.1's routed top and a stage
-that buffers an output that the routed top loads over its range; the abstract and the Liberty clock insertion compared with
-1.1's; a STIL scan description in the views; layer density and the kit's extra DRC rules outside sign-off; the third review.
+Closed in release 3.0: the `presetn` decode and the first form of the variance hold, each with a test, and nine gaps in
+the specification and the interface description (run record Release 3.0). Closed in release 2.0 (run record Release 2.0):
+release 1.1's change in the RTL; spare groups at both levels; decap before detailed routing; antennas repaired with diodes
+alone; the partition's output loads and the loads stage; the abstract and the Liberty clock insertion compared with 1.1's;
+a STIL scan description in the views; layer density and the kit's extra DRC rules outside sign-off; the third review.
 
 Open:
-- release 4.0's layout and sign-off (run `final8`).
-- the variance hold's case H3 of the design review (`VSTART` under 16,384, kv = 0), a limit that the specification states.
+- the variance hold's case H3 of the design review (`VSTART` under 16,384; kv = 0 judges each frame alone), limits that the
+  specification states;
+- two listed misses of the generator's checks (verification guide, section Listed misses): the noisy touch's weight of node
+  1307 falls from 10 to 1, as the new rule asks, and test B's node 1959 stays flagged, since the noise left its f1
+  baseline an offset whose square is exactly the (thr / 2)^2 level;
 - nothing in `signoff/pending`; no locked limit was found to misstate the requirements.
 
 Known weaknesses:
-- The partition's utilization moves by tenths of a point from run to run with the repairs (53.78% in `final5`, 53.97% in
-  `final6`, 53.72% in `final7`), and the band ends at 54%.
-- A review of the new hold rule on the model, after run `final7` had laid it out, found faults that release 3.0 carries
-  (design review, cases H1 to H4). After noise leaves one frequency, a lone dip at the other within about 4 x 2^kv frames is
-  held and flagged as a touch, where the old rule flagged none (341 of 1,000 trials with a gap of 10 frames), and the frozen
-  variances keep it so while the dip lasts. Noise that starts after a finger is down still loses the touch in about a third
-  of the frames, as under the old rule, and can add a false touch at the lift. `VSTART` must stay under 16,384. The mend
-  that the review points to, a disturbed test that also asks for a large residual at the disturbed frequency in the same
-  frame, needs a new layout.
+- The variance hold has limits that single frames cannot avoid (specification, section Node update): a frame in which noise
+  at one frequency cancels a finger there, before that frequency counts as disturbed, is not flagged (2.2% of a finger's
+  frames in the trials when the noise starts under it); a lone dip shortly after noise at the other frequency is flagged
+  for a few frames (9 at the 99th percentile with kv = 2), and for as long as it lasts where the noise has left that
+  frequency's baseline an offset whose square reaches the (thr / 2)^2 level, which looks in every frame like a finger with
+  a steady interferer (1 of 1,000 trials). During a touch, a frequency that counted as disturbed before it takes the
+  touch's square, so its weight falls further (the listed miss of node 1307).
+- Top hold at the fast corner is +0.016 ns at sign-off and in flat timing, the smallest margin of the layout, and the
+  nominal skew of `clk_core` 0.340 ns against the plan's 0.35 ns.
+- The partition's utilization moves by tenths of a point from run to run with the repairs (53.97% in `final6`, 53.72% in
+  `final7`, 53.57% in `final8`), and the band ends at 54%; release 4.0's RTL reached it only after three starts that read
+  the layout at global routing (run record Release 4.0).
+- The loads stage judges an output's minimum load on the slow-corner load with a share of 1.25, since it measures at that
+  corner; flat timing judges it at the fast corner.
 - The top's spares stand around the register file, the sequencer, frame assembly, the DMA stream and the drive synthesizer;
   port buffers and the broadcast copies by the partitions lie up to 2.9 mm and 1.0 mm from a spare.
-- The top's Activ density is 34.90% (`make density` on `final7`), just under the kit's 35% over the die, and the metals are
+- The top's Activ density is 34.88% (`make density` on `final8`), just under the kit's 35% over the die, and the metals are
   under their minima at both levels; the SoC's fill must cover them (integration notes, section Layer density and the kit's
   extra rules).
-- One worker of the router spends half an hour in each limits round of the top's second routing (30.8 minutes in
-  `final7`'s first round), on the decap cells' pin shapes.
-- The incremental global route of the second routing's limits rounds writes its congestion report under a garbled file name
-  in the working folder (an OpenROAD fault with `-congestion_report_file` there); the files are removed and the report is not
-  kept.
+- OpenROAD writes files under garbled names (`\005`, `*_p_odb__dbInst`) into the working folder during the top's second
+  routing and loads stage; they are removed and nothing reads them.
 - `flow/eco_loads.tcl` repeats the supply join and marker count of `flow/eco_route.tcl`, and its measurement session the
-  extraction setup of `flow/limits_check.tcl`; release 3.0 held its change to its two mends, so they are not merged.
-- The bench's runs sum over sign-off's guideline of 40 s whenever the machine is loaded.
-- Four mutants of the top and eight of the partition survive (verification document, section Mutants).
+  extraction setup of `flow/limits_check.tcl`; release 4.0 held its changes to its mend and the loads stage's minimum side,
+  so they are not merged.
+- The bench's runs sum to about sign-off's guideline of 40 s when the machine is loaded (41 s in one partition run).
+- Four mutants of the top and five of the partition survive (verification document, section Mutants).
 - Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis, power and IR drop from the typical corner
   and activity without cell delays, clock-pin slew judged at the typical corner only) are listed in the integration notes,
   section Estimates and known weaknesses.
@@ -140,9 +149,10 @@ Known weaknesses:
 | `make count`, `make count-units` | trial synthesis at `LANES` = 1 and 2, and the cells of each unit |
 | `python3 model/gen_cases.py` | the bench's cases from the reference model |
 
-`build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final7` took
-3 h 42 min for `make -j2 signoff NUM_CORES=8`, of which the top's second routing took 1 h 44 min (its stages' times are in the
-run record Release 3.0, with the partition's sign-off run beside the top's routing by `make signoff-rx`).
+`build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final8` took
+1 h 57 min for `make -j2 signoff NUM_CORES=8`, and 33 minutes for its second pass after the loads stage's change; the top's
+second routing took 33 minutes of the first (its stages' times are in the run record Release 4.0, with the partition's sign-off run beside the
+top's routing by `make signoff-rx`).
 
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenSTA (`sta`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
