@@ -81,7 +81,8 @@ H2    noise starts at f1 after the finger: both variances were    high      rele
 H3    kv = 0, or ``VSTART`` of 16,384 or more: with no            medium    none; software should keep ``VSTART`` under       none yet
       averaging one quiet sample clears d1 before the finger,               16,384, and with kv = 0 a frequency counts as
       and a large start variance keeps every frequency from                 disturbed only in frames with a residual of
-      counting as disturbed until it decays                                 ``thr / 2`` or more (the specification says so)
+      counting as disturbed until it decays                                 ``thr / 2`` or more or a rising square (the
+                                                                            specification says so)
 H4    the table's "about four times" is 4 to 8 times where V1     low       the specification states the range                the specification's node-update table
       lies between 1,024 and 2,047, since the test compares
       upper bits

@@ -181,24 +181,25 @@ from it in the same frame and no touch is flagged, as at the onset of noise ther
 before the frame, such a dip moves neither baseline and raises its variance to 1,024 at most. A frame in which noise at one
 frequency happens to cancel a finger there before that frequency counts as disturbed therefore loses that frame's flag but
 leaves the clean frequency's variance and baseline as they were, and the node is flagged again once the noise shows. A
-steady dip at one frequency alone, such as an interferer against the drive, is never flagged and never taken into its
-baseline while it lasts.
+steady dip at one frequency alone, such as an interferer against the drive, is not flagged unless the other frequency is
+disturbed, and is never taken into its baseline while it lasts.
 
 A variance left high by noise that has ended decays, and below ``(thr / 2)^2`` it no longer counts as disturbed unless it
 rises again. A lone dip at the other frequency is therefore released within a few frames, also where the noise has left a
 steady offset in its frequency's baseline, which a flagged node cannot learn.
 
-The rule has these limits, which the reference model's trials below show beside release 3.0's rule. A finger that noise
-at the other frequency cancels in a frame before that frequency counts as disturbed is not flagged in that frame (2.2% of the frames of a finger under noise that starts after it and reaches half the
-tone, none once the noise is on before the finger). A lone dip within about 2^kv frames of the end of noise at the other
-frequency is flagged until that variance falls below that level (3 frames at the median and 9 at the 99th percentile with
-kv = 2). The flag holds the baseline that the noise left behind, so the variance decays towards the square of that offset,
-and the closer the offset lies to ``thr / 2`` the longer this takes. Where the noise has left the other frequency's baseline
-a steady offset whose square reaches the level (24 counts or more for a threshold of 50 counts), its variance stays there
-and the dip is flagged while both last, as a finger with a steady interferer at that frequency would be, since the two look
-alike in every frame (1 of 1,000 trials below, and one node of the testbench's ``node_limits`` run). ``VSTART`` must stay below 16,384, or no frequency
-counts as disturbed until the start variance has decayed. With kv = 0 the update is the last square, so a frequency counts
-as disturbed only in frames whose residual is at least ``thr / 2``.
+The rule has these limits, which the reference model's trials below show beside release 3.0's rule. A finger that noise at
+the other frequency cancels in a frame before that frequency counts as disturbed is not flagged in that frame (2.2% of the
+frames of a finger under noise that starts after it and reaches half the tone, none once the noise is on before the finger).
+A lone dip within about 2^kv frames of the end of noise at the other frequency is flagged until that variance falls below
+that level (3 frames at the median and 9 at the 99th percentile with kv = 2). The flag holds the baseline that the noise
+left behind, so the variance decays towards the square of that offset, and the closer the offset lies to ``thr / 2`` the
+longer this takes. Where the noise has left the other frequency's baseline a steady offset whose square reaches the level
+(24 counts or more for a threshold of 50 counts), its variance stays there and the dip is flagged while both last, as a
+finger with a steady interferer at that frequency would be, since the two look alike in every frame (1 of 1,000 trials
+below, and one node of the testbench's ``node_limits`` run). ``VSTART`` must stay below 16,384, or no frequency counts as
+disturbed until the start variance has decayed. With kv = 0 the update is the last square, so a frequency counts as
+disturbed only in frames whose square exceeds the frame's before or whose residual is about ``thr / 2`` or more.
 
 .. include:: ../runs/hold_trials.rst
 
