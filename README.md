@@ -148,6 +148,7 @@ Known weaknesses:
 | `make liberty-vs-flat` | the top's slow Liberty view against flat timing at one ADC input and one DMA output |
 | `make count`, `make count-units` | trial synthesis at `LANES` = 1 and 2, and the cells of each unit |
 | `python3 model/gen_cases.py` | the bench's cases from the reference model |
+| `python3 model/hold_trials.py` | the model's trials of the variance hold beside release 3.0's rule, written to `runs/hold_trials.rst` |
 
 `build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final8` took
 1 h 57 min for `make -j2 signoff NUM_CORES=8`, and 33 minutes for its second pass after the loads stage's change; the top's
