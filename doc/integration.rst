@@ -535,9 +535,9 @@ Activ fill must cover it, as it must the metals at both levels.
 ``make extra-drc`` runs the kit's DRC with its extra rules on one level's GDS (``run_drc.py``, deep mode, four processes), and
 ``make density`` the measurement above. On release 4.0's partition the extra rules took 1,576 s with two processes. The
 extra deck gave no marker, and the main rules gave only the 1,024 ``metal1_pin_Offgrid`` markers on the SRAMs' own pin shapes,
-the same as on releases 1.x, 2.0 and 3.0. On release 3.0's top with its partitions they took 6,383 s, and again the extra deck gave
+the same as on releases 1.x, 2.0 and 3.0. On release 4.0's top with its partitions they took 3,914 s, and again the extra deck gave
 no marker and the main rules only ``metal1_pin_Offgrid``: 3,072 markers, 1,024 in the partition's cell and 2,048 on the four
-frame SRAMs, 6,144 counted flat, as on release 2.0.
+frame SRAMs, 6,144 counted flat, as on releases 2.0 and 3.0.
 
 Estimates and known weaknesses
 ------------------------------
@@ -555,7 +555,7 @@ These figures rest on a simplified model and are estimates:
 Known misses and weaknesses:
 
 - The top's sign-off runs the kit's main DRC rules only, as sign-off does above 10,000 cells. The kit's DRC with its extra rules
-  ran outside sign-off on release 1.0's top GDS and on the levels of releases 2.0 and 3.0 (section Layer density and the
+  ran outside sign-off on release 1.0's top GDS and on the levels of releases 2.0, 3.0 and 4.0 (section Layer density and the
   kit's extra rules). Both flag only the kit's own SRAM pin shapes, which lie 1 nm off the 5 nm grid (``metal1_pin_Offgrid``), while
   sign-off's own DRC reports none. The layout holds no metal fill, so the SoC's fill and density checks must cover the macro.
 - No scan patterns have been generated yet. The chains were checked by a shift simulation through every chain on run

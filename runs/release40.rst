@@ -183,7 +183,9 @@ Layer density and the kit's extra DRC rules, outside sign-off: the partition rea
 die (38.01% and 25.24% in 3.0), the top with its partitions Activ 34.88% (34.90%), just under the kit's 35%, and the metals
 of both levels lie under their minima as before. The kit's DRC with its extra rules (``make extra-drc``, two processes) took
 1,576 s on the partition and gave only the 1,024 ``metal1_pin_Offgrid`` markers on the SRAMs' own pin shapes, as in every
-earlier release. The extra rules on the top with its partitions had not ended when this record was written.
+earlier release. On the top with its partitions the run took 3,914 s
+(6,383 s on release 3.0's) and again gave only ``metal1_pin_Offgrid``: 3,072 markers, 1,024 in the partition's cell and
+2,048 on the four frame SRAMs, 6,144 counted flat; the extra deck gave none.
 
 Tests of the rule
 -----------------

@@ -58,7 +58,7 @@ Release 4.0 from run `final8`, release 3.0 from run `final7`.
 | spare cells | | partition 6 groups (102 cells), top 10 groups (170 cells) | the same | `make check-spares` |
 | decap at typ | | partition 1.08 nF (32,837 cells) each, top 0.84 nF (24,368 cells), 5.2 nF in all | the same at 32,799 and 24,194 cells | the flow's decap step, `make check-decap` |
 | partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage put three diodes on `u_rx2/res_valid` (0.0254 to 0.0312 pF at fast, minimum 0.0259) | every output inside its range after a buffer on `u_rx0/scan_out[0]` | flat timing |
-| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (1,576 s); top: not finished when these figures were written | the same rule alone on both levels | `make extra-drc` |
+| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (1,576 s); top with its partitions: the same rule alone, 3,072 markers (6,144 flat), none from the extra deck (3,914 s) | the same rule alone on both levels | `make extra-drc` |
 | throughput, frame cycles per step sample | 256 | 256 (16,384 cycles at N = 64) | 256 | bench `workload` |
 | cells per partition (estimate 16,000) | | 21,349 at `LANES` = 2, 16,994 at 1, split by unit in the floorplan document | 21,149 and 16,729 | `make count`, `make count-units` |
 | SRAMs | 12 | 12 (2 per partition, 4 frame) | 12 | |
