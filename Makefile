@@ -257,7 +257,7 @@ views: gds-rx gds-top views-top
 # still runs such a line
 SIGNOFF_CHECKS := check-xsim check-scan flat-timing test-flat-budget ir-sum check-tm2 test-tm2 check-channels \
   check-abstract test-abstract check-spares test-spares check-decap test-decap \
-  test-flat-loads
+  test-flat-loads antenna-rx antenna-top
 SIGNOFF_FAILED := $(BUILD)/signoff.failed
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -252,6 +252,23 @@ nets of the top one of those boxes took 22 to 29 minutes in release 1.x's routin
 trial run ``ant1``, ``decap2``'s top routed with diodes alone on 4 threads, the round after detailed routing took 4.6
 minutes (8 diodes on 5 nets), and the second round found none.
 
+``check_antennas`` reads an SRAM through its LEF and a partition through its abstract, which carries no antenna areas, and it
+passes a net whose driver's diffusion only a higher layer joins to the gate. Before global routing, the routing stage
+therefore puts diodes where those nets meet a hardened block, and the repairs above come on top of them:
+
+- beside each input pin of the level, for the gates behind it that the wires outside reach (at the partition, the top's
+  wires; at the top, the SoC's);
+- at the top, beside each gate that a partition's output drives;
+- beside each input pin of each SRAM, tie cells' nets included, since the SRAM's own wire to its gate takes up to 35% of the
+  ratio by its LEF (``ANTENNAMAXAREACAR`` up to 70 against 200), and a tie cell drives up to eight SRAM pins, some over
+  500 um away.
+
+``make antenna-gds`` measures the ratios on a level's GDS, with the metal and gates inside the SRAMs and the partitions, by a
+stricter form of the kit's KLayout antenna deck that it writes at run time from the kit's own: a diode or a driver's
+diffusion protects a gate on a layer only where the metal up to that layer joins them, where the kit's deck lets any diode on
+the net protect every layer. It fails on any marker. Its figures are in the integration notes, section Antenna ratios on the
+GDS.
+
 Functional changes on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

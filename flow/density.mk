@@ -1,4 +1,4 @@
-# Layer density and the kit's extra DRC rules
+# Layer density, the kit's extra DRC rules and antenna ratios on the GDS
 
 BUILD ?= build
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -56,3 +56,30 @@ extra-drc:
 # Summary of a run that has already finished
 extra-drc-summary:
 	$(EXTRA_DRC_SUMMARY)
+
+# Antenna ratios of a level's GDS with the metal and gates inside its SRAMs and partitions, by a stricter form of the
+# kit's antenna deck, written into the output folder at run time (scripts/antenna_gds.py). Fails on any marker.
+# antenna-rx and antenna-top run once for each content of the level's GDS stage; antenna-gds on any GDS
+ANTENNA_THREADS ?= 4
+ANTENNA_RX := $(BUILD)/antenna/stamps/tsc_rx.$(call hash,$(RX_GDS),scripts/antenna_gds.py)
+ANTENNA_TOP := $(BUILD)/antenna/stamps/tsc_top.$(call hash,$(TOP_GDS),scripts/antenna_gds.py)
+ANTENNA_LEVEL ?= tsc_rx
+ANTENNA_GDS ?= $(BUILD)/$(ANTENNA_LEVEL)/6_final.gds
+ANTENNA_OUT ?= $(BUILD)/antenna/$(ANTENNA_LEVEL)
+
+.PHONY: antenna-rx antenna-top antenna-gds
+antenna-rx: $(ANTENNA_RX)
+antenna-top: $(ANTENNA_TOP)
+
+$(ANTENNA_RX): | $(RX_GDS)
+	mkdir -p $(dir $@)
+	python3 scripts/antenna_gds.py --gds $(RX)/6_final.gds --top tsc_rx --out $(BUILD)/antenna/tsc_rx --threads $(ANTENNA_THREADS)
+	$(stamp)
+
+$(ANTENNA_TOP): | $(TOP_GDS)
+	mkdir -p $(dir $@)
+	python3 scripts/antenna_gds.py --gds $(TOP)/6_final.gds --top tsc_top --out $(BUILD)/antenna/tsc_top --threads $(ANTENNA_THREADS)
+	$(stamp)
+
+antenna-gds:
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top $(ANTENNA_LEVEL) --out $(ANTENNA_OUT) --threads $(ANTENNA_THREADS)

@@ -24,18 +24,18 @@ proc add_diode {net x y name} {
   $inst setPlacementStatus PLACED
 }
 
-# Protect the nets that cross a partition's edge, since its abstract carries no antenna
-# areas. The partition puts a diode beside each input pin, and the top one beside each
-# gate that a partition drives
+# Protect the nets that cross a hardened block's edge, since an abstract carries no antenna
+# areas. Each level puts a diode beside each of its own input pins, for the gates that the
+# SoC's wires reach (the partition's for the top's), and the top one beside each gate that
+# a partition drives
 set diodes 0
-if {$::env(DESIGN) eq "tsc_rx"} {
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
-    set box [$bterm getBBox]
-    add_diode [$bterm getNet] [$box xMin] [$box yMin] "edge_diode_$diodes"
-    incr diodes
-  }
-} else {
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} { continue }
+  set box [$bterm getBBox]
+  add_diode [$bterm getNet] [$box xMin] [$box yMin] "edge_diode_$diodes"
+  incr diodes
+}
+if {$::env(DESIGN) eq "tsc_top"} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tsc_rx"} { continue }
     foreach iterm [$inst getITerms] {
@@ -50,7 +50,24 @@ if {$::env(DESIGN) eq "tsc_rx"} {
     }
   }
 }
-puts "ANTENNA $diodes diodes at the partition edges"
+puts "ANTENNA $diodes diodes at the level's input pins and by the gates that partitions drive"
+
+# Protect each SRAM input with a diode beside its pin. The SRAM's own wire to the gate takes up to 35% of the ratio (70
+# by its LEF's ANTENNAMAXAREACAR), and a route that reaches its driver only on a higher layer leaves that wire and the
+# lower routes without the driver's diffusion, which check_antennas does not see. Tie cells drive up to eight SRAM pins
+# each, some of them over 500 um away, so their nets get diodes too
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "SRAM pin [$inst getName]/[[$iterm getMTerm] getName] has no shape" }
+    add_diode [$iterm getNet] $x $y "sram_diode_$sram_diodes"
+    incr sram_diodes
+  }
+}
+puts "ANTENNA $sram_diodes diodes at SRAM inputs"
 global_connect
 detailed_placement
 check_placement -verbose
