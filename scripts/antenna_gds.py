@@ -61,12 +61,12 @@ deck, count = re.subn(r"(?m)^( *)script_dir = .*$",
                       lambda match: f"{match.group(1)}script_dir = {arguments.deck_dir!r}", deck)
 if count != 1:
     fail(f"the kit's deck sets script_dir {count} times, not once")
-strict = os.path.join(arguments.out, "strict_antenna.drc")
+strict = os.path.abspath(os.path.join(arguments.out, "strict_antenna.drc"))
 with open(strict, "w") as file:
     file.write(deck)
 
-report = os.path.join(arguments.out, "antenna.lyrdb")
-log = os.path.join(arguments.out, "antenna.log")
+report = os.path.abspath(os.path.join(arguments.out, "antenna.lyrdb"))
+log = os.path.abspath(os.path.join(arguments.out, "antenna.log"))
 for path in (report, log):
     if os.path.exists(path):
         os.remove(path)
