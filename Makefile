@@ -267,12 +267,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RX_INPUTS := signoff/tsc_rx.toml signoff/tsc_rx.limits.toml designs/tsc_rx.json tests/faults/move_adc_pin.py \
   tests/faults/scan_break_chain.py scripts/check_floorplan.py scripts/scan_shift.sh \
   $(sort $(wildcard rtl/*.sv tb/*.sv tb/scan/* tests/cases/* constraints/tsc_rx.*.sdc))
-SIGNOFF_RX := $(BUILD)/signoff/stamps/tsc_rx.$(call hash,$(RX_GDS) $(RX_VIEWS),$(SIGNOFF_RX_INPUTS))
+SIGNOFF_RX := $(BUILD)/signoff/stamps/tsc_rx.$(call hash,$(RX_DIODES),$(SIGNOFF_RX_INPUTS))
 
 .PHONY: signoff-rx
 signoff-rx: $(SIGNOFF_RX)
 
-$(SIGNOFF_RX): | $(RX_GDS) $(RX_VIEWS)
+$(SIGNOFF_RX): | $(RX_DIODES)
 	@echo "== signoff run signoff/tsc_rx.toml"
 	signoff run signoff/tsc_rx.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 	mkdir -p $(dir $@)

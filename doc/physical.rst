@@ -269,6 +269,13 @@ diffusion protects a gate on a layer only where the metal up to that layer joins
 the net protect every layer. It fails on any marker. Its figures are in the integration notes, section Antenna ratios on the
 GDS.
 
+The partition's flow runs that check in a stage of its own after its views and clock latency (``flow/eco_diodes.tcl``): on
+the GDS of the second routing, it puts a diode on each signal input of each standard cell that holds a marked gate (the
+check names the gate, not the pin), routes those nets alone while every other net's wires are held, and writes the final
+database and GDS, which the top merges and sign-off reads. It stops on a net that reaches a port or a clock pin, since the
+views written before it would not see that diode. The top has no such stage: its check runs after its GDS, and a marker
+there fails ``make signoff``.
+
 Functional changes on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -37,17 +37,19 @@ RX_ECO := $(RX)/stamps/eco.$(call hash,$(RX_ROUTE) $(RX_ECO_SKEW),flow/eco.tcl f
 RX_GDS := $(RX)/stamps/gds.$(call hash,$(RX_ECO),flow/gds.py)
 RX_VIEWS := $(RX)/stamps/views.$(call hash,$(RX_GDS),flow/views.tcl)
 RX_LATENCY := $(RX)/stamps/latency.$(call hash,$(RX_ECO),flow/rx_latency.tcl)
+RX_DIODES := $(RX)/stamps/diodes.$(call hash,$(RX_VIEWS) $(RX_LATENCY),flow/eco_diodes.tcl flow/setup.tcl flow/decap.tcl scripts/antenna_gds.py flow/gds.py flow/image.py)
 
 # The partition keeps 0.20 ns of the nominal skew budget of 0.35 ns over both levels, and the top places its own
 # registers and the partitions' clock pins in the rest
 RX_ECO_ENV = $(RX_ENV) $(RX_ECO_SKEW)
 
-.PHONY: stitch-rx cts-rx route-rx eco-rx gds-rx views-rx
+.PHONY: stitch-rx cts-rx route-rx eco-rx gds-rx views-rx diodes-rx
+diodes-rx: $(RX_DIODES)
 stitch-rx: $(RX_STITCH)
 cts-rx: $(RX_CTS)
 route-rx: $(RX_ROUTE)
 eco-rx: $(RX_ECO)
-gds-rx: $(RX_GDS)
+gds-rx: $(RX_DIODES)
 views-rx: $(RX_VIEWS)
 
 $(RX_STITCH): | $(RX_DPL)
@@ -85,6 +87,26 @@ $(RX_VIEWS): | $(RX_GDS)
 	$(call write_views,tsc_rx,$(RX),$(RX_ENV))
 	$(stamp)
 
+# Diodes for the gates that the antenna check on the GDS marks, on the routed partition after its views and latency, which
+# the stage leaves valid: it changes no net that reaches a port or a clock pin (flow/eco_diodes.tcl). The check runs on the
+# GDS of the second routing, and the stage writes the final database and GDS
+define gds_rx
+python3 flow/gds.py --def $(1) --top tsc_rx --map $(GDS_MAP) --lef $(LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --out $(2)
+endef
+
+$(RX_DIODES): | $(RX_VIEWS) $(RX_LATENCY)
+	@echo "== diodes from the GDS antenna check of tsc_rx"
+	rm -rf $(RX)/diodes
+	mkdir -p $(RX)/diodes
+	$(call gds_rx,$(RX)/eco/6_final.def,$(RX)/diodes/eco.gds) > $(RX)/logs/5_7_diodes_gds.log 2>&1
+	python3 scripts/antenna_gds.py --gds $(RX)/diodes/eco.gds --top tsc_rx --out $(RX)/diodes --threads $(ANTENNA_THREADS) \
+	  --gates $(RX)/diodes/gates.txt --allow-markers 2>&1 | tee $(RX)/logs/5_7_diodes_check.log
+	$(call TIME,$(RX)/logs/5_7_diodes) env $(RX_ENV) DIODE_GATES=$(RX)/diodes/gates.txt $(OPENROAD) flow/eco_diodes.tcl 2>&1 \
+	  | tee $(RX)/logs/5_7_diodes.log
+	$(call gds_rx,$(RX)/6_final.def,$(RX)/6_final.gds) 2>&1 | tee -a $(RX)/logs/6_1_gds.log
+	python3 flow/image.py $(RX)/6_final.def $(BUILD)/tsc_rx_route.png $(LEFS) > $(RX)/logs/5_route_image.log 2>&1
+	$(stamp)
+
 # Clock latency inside the routed partition, for the top's clock balance
 $(RX_LATENCY): | $(RX_ECO)
 	@echo "== clock latency of tsc_rx"
@@ -107,7 +129,7 @@ TOP_ECO_ENV = $(TOP_ENV) $(TOP_ECO_SKEW) RX_LATENCY=$(RX)/rx_latency.txt
 # Buffer partition outputs that the routed top loads over the partition's -max load, halfway along the net
 TOP_LOADS_ENV = $(TOP_ENV) LOADS_SDC=constraints/tsc_rx.loads.sdc LOADS_BLOCK=tsc_rx LOADS_SHARE=0.95 LOADS_MIN_SHARE=1.25 LOADS_ROUTE_ITERATIONS=12
 TOP_LOADS := $(TOP)/stamps/loads.$(call hash,$(TOP_ECO) $(TOP_LOADS_ENV),flow/eco_loads.tcl flow/loads_measure.tcl flow/setup.tcl flow/decap.tcl constraints/tsc_rx.loads.sdc)
-TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_LOADS) $(RX_GDS),flow/gds.py)
+TOP_GDS := $(TOP)/stamps/gds.$(call hash,$(TOP_LOADS) $(RX_DIODES),flow/gds.py)
 TOP_VIEWS := $(TOP)/stamps/views.$(call hash,$(TOP_GDS),flow/views.tcl)
 TOP_VIEW_ENV = $(TOP_ENV) BLOCK_TYP_LIBS=$(RX)/tsc_rx_typ.lib
 
@@ -154,7 +176,7 @@ $(TOP_LOADS): | $(TOP_ECO)
 	  > $(TOP)/logs/5_route_image.log 2>&1
 	$(stamp)
 
-$(TOP_GDS): | $(TOP_LOADS) $(RX_GDS)
+$(TOP_GDS): | $(TOP_LOADS) $(RX_DIODES)
 	@echo "== GDS of tsc_top"
 	$(call TIME,$(TOP)/logs/6_1_gds) python3 flow/gds.py --def $(TOP)/6_final.def --top tsc_top --map $(GDS_MAP) \
 	  --lef $(LEFS) $(RX)/tsc_rx.lef --gds $(CELL_GDS) $(SRAM_GDS) $(RX)/6_final.gds --out $(TOP)/6_final.gds \

@@ -61,7 +61,7 @@ extra-drc-summary:
 # kit's antenna deck, written into the output folder at run time (scripts/antenna_gds.py). Fails on any marker.
 # antenna-rx and antenna-top run once for each content of the level's GDS stage; antenna-gds on any GDS
 ANTENNA_THREADS ?= 4
-ANTENNA_RX := $(BUILD)/antenna/stamps/tsc_rx.$(call hash,$(RX_GDS),scripts/antenna_gds.py)
+ANTENNA_RX := $(BUILD)/antenna/stamps/tsc_rx.$(call hash,$(RX_DIODES),scripts/antenna_gds.py)
 ANTENNA_TOP := $(BUILD)/antenna/stamps/tsc_top.$(call hash,$(TOP_GDS),scripts/antenna_gds.py)
 ANTENNA_LEVEL ?= tsc_rx
 ANTENNA_GDS ?= $(BUILD)/$(ANTENNA_LEVEL)/6_final.gds
@@ -71,7 +71,7 @@ ANTENNA_OUT ?= $(BUILD)/antenna/$(ANTENNA_LEVEL)
 antenna-rx: $(ANTENNA_RX)
 antenna-top: $(ANTENNA_TOP)
 
-$(ANTENNA_RX): | $(RX_GDS)
+$(ANTENNA_RX): | $(RX_DIODES)
 	mkdir -p $(dir $@)
 	python3 scripts/antenna_gds.py --gds $(RX)/6_final.gds --top tsc_rx --out $(BUILD)/antenna/tsc_rx --threads $(ANTENNA_THREADS)
 	$(stamp)
