@@ -243,6 +243,9 @@ A first version filled every free site with decap (1.4 nF in the partition, 3.8 
 for each repair. Every routing after a repair then went over the whole level again, and the top's routing of its first
 antenna round did not finish in over 90 minutes (run record Release 2.0).
 
+Antennas
+~~~~~~~~
+
 Antennas are repaired with diodes alone, on the global routes and after each detailed routing. The repair's jumpers move a
 global route to a higher layer, and the detailed router does not keep to them: on the top of run ``decap2``, 122 jumpers on
 79 nets and 20 diodes passed the global routes, and 51 nets then broke the ratio after detailed routing, where with diodes

@@ -86,6 +86,15 @@ final8  6f029a0   both      flat timing, FAIL      +0.640      0        +0.016  
 final8  a5404e2   tsc_top   sign-off, PASS         +0.778      0        +0.016      0         0       76.88%, recorded
 final8  a5404e2   both      flat timing, PASS      +0.640      0        +0.016      n/a       n/a     skew 0.648 ns, 0.340 nominal
 final8  a5404e2   tsc_top   release, PASS          +0.778      0        +0.016      0         0       76.88%
+base8   ace59d2   tsc_rx    route 1, GDS antenna   +0.021      0        +0.080      0         0       53.46%, 26 antenna markers
+final9  060c761   tsc_rx    route 1, GDS antenna   +0.008      0        +0.080      0         0       53.60%, 0 antenna markers
+final9  060c761   tsc_rx    route 2, GDS antenna   +0.009      0        +0.081      0         0       53.69%, 8 antenna markers
+final9  66aea36   tsc_rx    diode stage            n/a         n/a      n/a         n/a       0       4 diodes, 0 antenna nets
+final9  66aea36   tsc_rx    sign-off, PASS         +0.220      0        +0.040      0         0       53.70%, recorded
+final9  66aea36   tsc_top   sign-off, PASS         +0.458      0        +0.049      0         0       76.90%, recorded
+final9  66aea36   both      flat timing, PASS      +0.236      0        +0.049      n/a       n/a     skew 0.623 ns, 0.320 nominal
+final9  66aea36   tsc_rx    GDS antenna check      n/a         n/a      n/a         n/a       0       0 markers, 819 s
+final9  66aea36   tsc_top   GDS antenna check      n/a         n/a      n/a         n/a       0       0 markers, 1,566 s
 ======  ========  ========  =====================  ==========  =======  ==========  ========  ======  =======================
 
 Run ``rel`` built both levels from an empty build folder with the flow of its commit, and was signed off with the
@@ -158,5 +167,15 @@ commit 6f029a0, after five starts that were stopped at the stage that decided th
 SIGNOFF_FLAGS=--record``) and its release run after it. The first ``make signoff`` failed flat timing on one partition
 output under its minimum load; commit a5404e2 taught the loads stage to load such an output with diodes, and a second
 ``make signoff`` ran the top's loads stage, GDS, views and sign-off again and passed every check. The top's release run
-followed ``make views``. Release 4.0 is this run (record Release 4.0).
+followed ``make views``. Its layout was withdrawn for run ``final9`` (below).
+
+Run ``base8`` is commit ace59d2 (release 4.0's flow), ``make -j2 gds-rx place-top NUM_CORES=8`` from an empty build folder,
+stopped after the partition's first routing; that routing's GDS failed ``make antenna-gds`` (three nets into the SRAMs over the
+ratio). Run ``final9`` took base8's stages up to the partition's clock tree and the top's detailed placement, whose inputs
+are the same, and ran ``make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from there at commit 060c761 (the diodes
+before global routing); it was stopped once in the top's second routing to add the partition's diode stage, and taken up
+again at 66aea36 from that stage and the top's second routing. The partition's sign-off ran beside the top's routing
+(``make signoff-rx NUM_CORES=6 SIGNOFF_FLAGS=--record``). The GDS antenna rows are ``make antenna-gds`` on that stage's
+GDS; their slack is the routing stage's own, on global-route parasitics. Release 4.0 is this run (record Antenna ratios
+on the GDS).
 

@@ -2,36 +2,36 @@ name,figure,value
 tsc_rx,bench_cycles,101062
 tsc_rx,bench_frame_cycles,16384
 tsc_rx,bench_step_samples,64
-tsc_rx,cell_area_um2,498735
+tsc_rx,cell_area_um2,500381
 tsc_rx,core_area_um2,1.22873e+06
 tsc_rx,die_area_um2,1.2569e+06
-tsc_rx,excepted_endpoints,1028
+tsc_rx,excepted_endpoints,1024
 tsc_rx,exceptions,8
-tsc_rx,hold_slack_ns,0.039116
+tsc_rx,hold_slack_ns,0.040327
 tsc_rx,max_delays_ns,8.68
 tsc_rx,period_ns,8.68
-tsc_rx,power_mw,18.3596
-tsc_rx,setup_slack_ns,0.624011
+tsc_rx,power_mw,18.3624
+tsc_rx,setup_slack_ns,0.219773
 tsc_rx,synth_cells,22789
-tsc_rx,timed_endpoints,26493
-tsc_rx,wire_length_um,1.33942e+06
+tsc_rx,timed_endpoints,26491
+tsc_rx,wire_length_um,1.342e+06
 tsc_top,bench_cycles,101062
 tsc_top,bench_frame_cycles,16384
 tsc_top,bench_step_samples,64
-tsc_top,cell_area_um2,284043
+tsc_top,cell_area_um2,285639
 tsc_top,core_area_um2,7.32392e+06
 tsc_top,die_area_um2,7.40419e+06
-tsc_top,excepted_endpoints,8080
+tsc_top,excepted_endpoints,8064
 tsc_top,exceptions,12
 tsc_top,frame_cycles_per_step_sample,256
-tsc_top,hold_slack_ns,0.015922
+tsc_top,hold_slack_ns,0.049319
 tsc_top,max_delays_ns,8.68
 tsc_top,period_ns,8.68
-tsc_top,power_mw,86.1173
-tsc_top,setup_slack_ns,0.778168
+tsc_top,power_mw,86.0095
+tsc_top,setup_slack_ns,0.458287
 tsc_top,synth_cells,9673
-tsc_top,timed_endpoints,22665
-tsc_top,wire_length_um,1.17428e+06
+tsc_top,timed_endpoints,22657
+tsc_top,wire_length_um,1.18678e+06
 tsc_top_1_1,bench_cycles,101062
 tsc_top_1_1,bench_frame_cycles,16384
 tsc_top_1_1,bench_step_samples,64

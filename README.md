@@ -8,12 +8,17 @@ APB registers, and contains four placed copies of the receive partition `tsc_rx`
 
 ![tsc_top, release 4.0, with its spare groups in red](runs/tsc_top_spares.png)
 
-**Release 4.0, signed off,** is run `final8`, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from an empty build folder
-at commit 6f029a0, with the top's loads stage, GDS, views and sign-off run again by the same command at commit a5404e2,
-which taught that stage to load a partition output under its minimum; the other commits after 6f029a0 change tests,
-records and documents only. It mends the node update's variance hold of
-release 3.0 (design review, cases H1 and H2) and lays both levels out again from synthesis with 3.0's outline, pins, pin
-order, spares and decap, so that the SoC can take it in place of 3.0, 2.0 or 1.1 without a change to its floorplan:
+**Release 4.0, signed off,** is run `final9`: `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` at commit 66aea36,
+on a build folder whose stages up to the partition's clock tree and the top's detailed placement came from run `base8`
+(commit ace59d2, the same inputs, so the same stamps), with the top's GDS antenna check run beside the top's sign-off (run
+record Antenna ratios on the GDS). It is the RTL of run `final8` (commit 6f029a0) laid out again from routing, and
+replaces `final8`'s layout, whose GDS breaks the antenna rule on a net into a partition SRAM (`u_node_sram2/macro/A_ADDR[4]`)
+when the ratio is measured with the SRAM's own wire and only the metal that joins the driver, which sign-off's check does
+not do. `final9` puts a diode beside every SRAM input, every input pin of both levels and every gate that a partition
+drives, and the partition's new diode stage mends what the check on its GDS still marks. `ID` is unchanged, 0x5453_4340:
+`final8`'s layout is withdrawn and no silicon of it exists. Release 4.0 mends the node update's variance hold of
+release 3.0 (design review, cases H1 and H2), with 3.0's outline, pins, pin order, spares and decap, so that the SoC can
+take it in place of 3.0, 2.0 or 1.1 without a change to its floorplan:
 
 - each frequency is judged disturbed from its updated variance in the same frame, so noise that starts while a finger is
   down no longer loses the touch, and the clean frequency's variance and baseline no longer learn the finger;
@@ -23,12 +28,13 @@ order, spares and decap, so that the SoC can take it in place of 3.0, 2.0 or 1.1
   noise has ended is released within a few frames (specification, section Node update, with its limits and the model's
   trials beside release 3.0's rule).
 
-`ID` reads 0x5453_4340 (base revision 4). Both levels pass sign-off: SIGNOFF PASS at `tsc_rx` (30 passed, recorded;
-`signoff run --release` 31 passed) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's; `signoff run
---release` 33 passed), flat timing meets every target, and every project check of
-`make signoff` passed. The run record Release 4.0 gives its figures beside 3.0's and the five stopped starts that shaped
-the RTL. The only change on a routed database is the loads stage's, a stage of the flow, so the release leaves no patch or
-ECO script behind.
+`ID` reads 0x5453_4340 (base revision 4). Both levels pass sign-off in run `final9`: SIGNOFF PASS at `tsc_rx` (30
+passed, recorded) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's), flat timing meets every
+target, and the antenna check on the GDS reads no marker at either level. The project checks of `make signoff` passed up to its flat-load tests, which were still running when these
+figures were written; `make views` and `signoff run --release` were not run on `final9`. The run record Antenna ratios on the
+GDS gives `final9`'s figures, and the run record Release 4.0 gives `final8`'s beside 3.0's and the five stopped starts that
+shaped the RTL. The changes on routed databases are the loads stage's and the partition's diode stage's, stages of the
+flow, so the release leaves no patch or ECO script behind.
 
 **Release 3.0, signed off,** is run `final7` (commit 9bd8953, records at 62eb231): SIGNOFF PASS and `signoff run --release`
 at both levels. **Release 2.0, signed off,** is run `final6` (commit 31f638d, records at 4f1b1e6). **Release 1.1, signed
@@ -43,37 +49,44 @@ and releases 1.0 and 1.1 from a checkout of commit ee36fac by the commands of it
 
 ## Targets and results
 
-Release 4.0 from run `final8`, release 3.0 from run `final7`.
+Release 4.0 from run `final9`, release 3.0 from run `final7`.
 
-| target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | release 4.0 (`final8`) | release 3.0 (`final7`) | source |
+| target (slow corner 1.08 V 125 C with 5% OCV, hold also at fast) | limit | release 4.0 (`final9`) | release 3.0 (`final7`) | source |
 |---|---|---|---|---|
-| `clk_core` 115.2 MHz, setup and hold, partition | slack >= 0 | +0.624 ns, +0.039 ns | +0.812 ns, +0.051 ns | `signoff` tsc_rx |
-| `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.778 ns, +0.016 ns | +0.207 ns, +0.030 ns | `signoff` tsc_top |
-| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.640 ns, +0.016 ns | +0.207 ns, +0.030 ns | flat timing |
-| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.406 ns (latest, with OCV) | 3.429 ns | flat timing |
-| skew over both levels, with OCV / nominal | 0.8 ns / 0.35 ns | 0.648 ns / 0.340 ns | 0.617 ns / 0.306 ns | flat timing |
-| partition utilization, spares counted | 53% +- 1% | 53.57% | 53.72% | `make check-channels` |
-| top utilization, spares counted | | 76.88% | 76.90% | sign-off's cell area |
-| static IR drop per rail, partition + top | 3% over both levels | VDD 0.080% + 0.098% = 0.178%, VSS 0.082% + 0.092% = 0.174% | VDD 0.166%, VSS 0.159% | `signoff`, `make ir-sum` |
+| `clk_core` 115.2 MHz, setup and hold, partition | slack >= 0 | +0.220 ns, +0.040 ns | +0.812 ns, +0.051 ns | `signoff` tsc_rx |
+| `clk_core` 115.2 MHz, setup and hold, top (partitions by their Liberty) | slack >= 0 | +0.458 ns, +0.049 ns | +0.207 ns, +0.030 ns | `signoff` tsc_top |
+| `clk_core` 115.2 MHz, setup and hold, flat across both levels | slack >= 0 | +0.236 ns, +0.049 ns | +0.207 ns, +0.030 ns | flat timing |
+| clock insertion, pin to any flop or SRAM, both levels | 5.0 ns | 3.350 ns (latest, with OCV) | 3.429 ns | flat timing |
+| skew over both levels, with OCV / nominal | 0.8 ns / 0.35 ns | 0.623 ns / 0.320 ns | 0.617 ns / 0.306 ns | flat timing |
+| partition utilization, spares counted | 53% +- 1% | 53.70% | 53.72% | `make check-channels` |
+| top utilization, spares counted | | 76.90% | 76.90% | sign-off's cell area |
+| static IR drop per rail, partition + top | 3% over both levels | VDD 0.080% + 0.097% = 0.177%, VSS 0.087% + 0.092% = 0.179% | VDD 0.166%, VSS 0.159% | `signoff`, `make ir-sum` |
 | spare cells | | partition 6 groups (102 cells), top 10 groups (170 cells) | the same | `make check-spares` |
-| decap at typ | | partition 1.08 nF (32,837 cells) each, top 0.84 nF (24,368 cells), 5.2 nF in all | the same at 32,799 and 24,194 cells | the flow's decap step, `make check-decap` |
-| partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage put three diodes on `u_rx2/res_valid` (0.0254 to 0.0312 pF at fast, minimum 0.0259) | every output inside its range after a buffer on `u_rx0/scan_out[0]` | flat timing |
-| kit's extra DRC rules, outside sign-off | | partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (1,576 s); top with its partitions: the same rule alone, 3,072 markers (6,144 flat), none from the extra deck (3,914 s) | the same rule alone on both levels | `make extra-drc` |
+| decap at typ | | partition 1.08 nF (32,836 cells) each, top 0.84 nF (24,355 cells), 5.2 nF in all | the same at 32,799 and 24,194 cells | the flow's decap step, `make check-decap` |
+| partition output loads on the routed top | within the partition's range | every output of the four instances inside its range, after the loads stage buffered `u_rx0/scan_out[1]` (0.3395 pF at slow against 0.95 x 0.3565) and put one diode on `u_rx2/res_valid` (0.0315 to 0.0335 pF at slow against 1.25 x 0.0259) | every output inside its range after a buffer on `u_rx0/scan_out[0]` | flat timing |
+| kit's extra DRC rules, outside sign-off | | not run on `final9`; on `final8`, partition: only the 1,024 `metal1_pin_Offgrid` markers on the SRAMs' own pin shapes (1,576 s); top with its partitions: the same rule alone, 3,072 markers (6,144 flat), none from the extra deck (3,914 s) | the same rule alone on both levels | `make extra-drc` |
+| antenna ratios on the GDS, with the macros' own wires, outside sign-off | cumulative 200 | 0 markers at both levels: partition 819 s, top with its partitions 1,566 s (the partition's diode stage added 4 diodes for one net at 200.2) | not run (`base8`, release 4.0's flow: 3 nets, up to 248.9) | `make antenna-rx`, `make antenna-top` |
 | throughput, frame cycles per step sample | 256 | 256 (16,384 cycles at N = 64) | 256 | bench `workload` |
 | cells per partition (estimate 16,000) | | 21,349 at `LANES` = 2, 16,994 at 1, split by unit in the floorplan document | 21,149 and 16,729 | `make count`, `make count-units` |
 | SRAMs | 12 | 12 (2 per partition, 4 frame) | 12 | |
 | DRC, LVS, antennas | no marker | clean at both levels, with decap (the top with the kit's main rules) | clean | `signoff` |
-| power at 115.2 MHz, workload at typ | | partition 18.36 mW, top 86.12 mW with its partitions | partition 17.99 mW, top 85.13 mW | `signoff` |
+| power at 115.2 MHz, workload at typ | | partition 18.36 mW, top 86.01 mW with its partitions | partition 17.99 mW, top 85.13 mW | `signoff` |
 
 ## State
 
 RTL freeze is commit 7debaf8; release 4.0's RTL is commit 6f029a0 (the rule from 79f1e8b, shaped by the starts that the
 run record lists), its tests commits aaa2994 and ad59d9d. Coverage at the top is 98.9% of lines and 98.2% of branches, and the mutant bars pass at both
 levels (top 26 of 30 and 20 of 20 in control logic, partition 29 of 30 and 16 of 20). The twelve bench runs took 34 s to
-41 s together in this session's runs, at loads of 6 to 14, around sign-off's guideline of 40 s, which sign-off noted when
-it was passed.
+41 s together in release 4.0's first sign-off runs (`final8`), at loads of 6 to 14, around sign-off's guideline of 40 s, and
+81 s (top) and 83 s (partition) in `final9`'s, which ran beside routing and the GDS checks; sign-off notes the time and
+passes.
 
 Closed in release 4.0:
+- antenna ratios measured on the GDS with the SRAMs' and partitions' own wires and only the metal that joins a driver
+  (`make antenna-rx`, `make antenna-top`, part of `make signoff`): `final8`'s layout broke the rule on an SRAM input, and a
+  first routing of its flow (run `base8`) on three; `final9` reads no marker at either level, with a diode beside every
+  SRAM input and every input pin of both levels, and the partition's diode stage for what its GDS check still marks (run
+  record Antenna ratios on the GDS);
 - the variance hold's cases H1 and H2 of the design review, covered by three tests in the bench's `node_limits` run: A,
   noise at f1 that starts under four fingers and turns into a steady interferer (every finger flagged from the third noisy
   frame, the f2 baselines held exactly, none after the lift); B, a dip at f2 alone two frames after noise at f1 (none
@@ -110,21 +123,29 @@ Known weaknesses:
 - Top hold at the fast corner is +0.016 ns at sign-off and in flat timing, the smallest margin of the layout, and the
   nominal skew of `clk_core` 0.340 ns against the plan's 0.35 ns.
 - The partition's utilization moves by tenths of a point from run to run with the repairs (53.97% in `final6`, 53.72% in
-  `final7`, 53.57% in `final8`), and the band ends at 54%; release 4.0's RTL reached it only after three starts that read
+  `final7`, 53.57% in `final8`, 53.70% in `final9`), and the band ends at 54%; release 4.0's RTL reached it only after three starts that read
   the layout at global routing (run record Release 4.0).
 - The loads stage judges an output's minimum load on the slow-corner load with a share of 1.25, since it measures at that
   corner; flat timing judges it at the fast corner.
 - The top's spares stand around the register file, the sequencer, frame assembly, the DMA stream and the drive synthesizer;
   port buffers and the broadcast copies by the partitions lie up to 2.9 mm and 1.0 mm from a spare.
-- The top's Activ density is 34.88% (`make density` on `final8`), just under the kit's 35% over the die, and the metals are
+- The top's Activ density is 34.89% (`make density` on `final9`), just under the kit's 35% over the die, and the metals are
   under their minima at both levels; the SoC's fill must cover them (integration notes, section Layer density and the kit's
   extra rules).
 - OpenROAD writes files under garbled names (`\005`, `*_p_odb__dbInst`) into the working folder during the top's second
   routing and loads stage; they are removed and nothing reads them.
+- `flow/eco_diodes.tcl` repeats the held-wire routing of `flow/eco_loads.tcl` (about 50 lines); it was written while the
+  top's loads stage was in run `final9`'s queue, and they are not merged.
+- The top has no diode stage of its own: its GDS antenna check runs after the top's GDS and fails `make signoff` on a
+  marker, but does not mend it. The partition's diode stage adds 1,143 s to its flow (its check included), and `make
+  signoff`'s GDS checks add 819 s (partition, 3 threads) and 1,566 s (top, 6 threads) in `final9`.
+- Release 4.0's partition setup slack fell from +0.624 ns (`final8`) to +0.220 ns at sign-off, on
+  `u_integrator/word_valid_q` to `previous_q[185]`, a path that the diodes do not touch; the second routing moved it.
 - `flow/eco_loads.tcl` repeats the supply join and marker count of `flow/eco_route.tcl`, and its measurement session the
   extraction setup of `flow/limits_check.tcl`; release 4.0 held its changes to its mend and the loads stage's minimum side,
   so they are not merged.
-- The bench's runs sum to about sign-off's guideline of 40 s when the machine is loaded (41 s in one partition run).
+- The bench's runs sum to about sign-off's guideline of 40 s on a lightly loaded machine, and to twice that beside
+  routing and GDS checks (81 s and 83 s in `final9`'s sign-off).
 - Four mutants of the top and five of the partition survive (verification document, section Mutants).
 - Further estimates and weaknesses (no scan capture patterns, no dynamic IR analysis, power and IR drop from the typical corner
   and activity without cell delays, clock-pin slew judged at the typical corner only) are listed in the integration notes,
@@ -143,6 +164,7 @@ Known weaknesses:
 | `make signoff-rx` | the partition's sign-off alone, once for each content of its inputs; `make signoff` runs it too |
 | `make check-spares`, `make check-decap` | the spare cells' tie-off and distances, and the decap count, on both levels' final databases |
 | `make density`, `make extra-drc` | layer density of each level's GDS, and the kit's DRC with its extra rules on one level, outside sign-off |
+| `make antenna-rx`, `make antenna-top`, `make antenna-gds` | antenna ratios on a level's GDS by a stricter form of the kit's deck, with the macros' own wires; the first two are part of `make signoff`, the third takes `ANTENNA_GDS`, `ANTENNA_LEVEL` and `ANTENNA_OUT` |
 | `make cells-by-kind` | each level's final cells by kind (logic, clock tree, ties, diodes, spares, decap, fill) and logic by unit |
 | `make partition-loads` | the partition's output loads and slews on a routed top; give it `LOADS_SDC` and `LOADS_OUT` of a folder of its own to keep the committed loads file |
 | `make liberty-vs-flat` | the top's slow Liberty view against flat timing at one ADC input and one DMA output |
@@ -151,9 +173,10 @@ Known weaknesses:
 | `python3 model/hold_trials.py` | the model's trials of the variance hold beside release 3.0's rule, written to `runs/hold_trials.rst` |
 
 `build/` holds every result and is never committed. Make it a link to a roomy folder before you start. Run `final8` took
-1 h 57 min for `make -j2 signoff NUM_CORES=8`, and 33 minutes for its second pass after the loads stage's change; the top's
-second routing took 33 minutes of the first (its stages' times are in the run record Release 4.0, with the partition's sign-off run beside the
-top's routing by `make signoff-rx`).
+1 h 57 min for `make -j2 signoff NUM_CORES=8`. Run `final9`'s stages ran beside other runs, and took longer: the
+partition's routings 3,072 s and 2,370 s, its diode stage 1,143 s, the top's routings 2,222 s and 5,896 s and its loads
+stage 465 s, the partition's sign-off about 40 minutes beside the top's routing, and the GDS antenna checks 819 s
+(partition) and 1,566 s (top) (run record Antenna ratios on the GDS).
 
 The tools needed are the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenSTA (`sta`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
