@@ -42,23 +42,23 @@ Inside it adds:
 ``tsc_top.lef`` equals release 1.1's apart from its first line, which names the database that it was written from. ``make
 check-abstract`` compares it with a copy of 1.1's abstract kept in ``signoff/reference``, and sign-off compares the same two
 files. ``make check-insertion`` compares the clock insertion of the Liberty views with release 1.1's at every corner (section
-Clocks). On the views of runs ``final6``, ``final7`` and ``final8``, in ns, from the clock pin to the earliest and latest sink:
+Clocks). On the views of runs ``final6``, ``final7`` and ``final9``, in ns, from the clock pin to the earliest and latest sink:
 
 ======  ==========  ====  ===============  ===============  ===============  ===============  ================
 corner  clock       edge  release 1.1      release 2.0      release 3.0      release 4.0      4.0 against 1.1
 ======  ==========  ====  ===============  ===============  ===============  ===============  ================
-slow    clk_core    rise  2.847 to 3.077   2.881 to 3.135   2.801 to 3.111   2.744 to 3.086   -0.104 / +0.009
-slow    clk_core    fall  2.876 to 3.124   2.888 to 3.198   2.838 to 3.108   2.821 to 3.136   -0.054 / +0.012
-slow    pclk        rise  0.822 to 0.910   0.821 to 0.893   0.813 to 0.899   0.823 to 0.872   +0.002 / -0.038
-slow    pclk        fall  0.812 to 0.934   0.803 to 0.937   0.797 to 0.938   0.810 to 0.928   -0.002 / -0.007
-typ     clk_core    rise  1.776 to 1.923   1.794 to 1.960   1.751 to 1.943   1.720 to 1.908   -0.056 / -0.014
-typ     clk_core    fall  1.815 to 1.988   1.822 to 2.047   1.790 to 1.966   1.796 to 1.980   -0.019 / -0.008
-typ     pclk        rise  0.521 to 0.577   0.519 to 0.566   0.516 to 0.568   0.523 to 0.554   +0.002 / -0.023
-typ     pclk        fall  0.518 to 0.601   0.512 to 0.602   0.509 to 0.609   0.516 to 0.599   -0.002 / -0.002
-fast    clk_core    rise  1.187 to 1.283   1.191 to 1.321   1.166 to 1.298   1.158 to 1.267   -0.029 / -0.016
-fast    clk_core    fall  1.204 to 1.328   1.203 to 1.375   1.180 to 1.314   1.195 to 1.320   -0.009 / -0.008
-fast    pclk        rise  0.356 to 0.394   0.351 to 0.390   0.350 to 0.394   0.355 to 0.385   -0.002 / -0.009
-fast    pclk        fall  0.348 to 0.408   0.343 to 0.407   0.343 to 0.417   0.347 to 0.407   -0.001 / -0.001
+slow    clk_core    rise  2.847 to 3.077   2.881 to 3.135   2.801 to 3.111   2.713 to 3.035   -0.134 / -0.042
+slow    clk_core    fall  2.876 to 3.124   2.888 to 3.198   2.838 to 3.108   2.728 to 3.132   -0.148 / +0.007
+slow    pclk        rise  0.822 to 0.910   0.821 to 0.893   0.813 to 0.899   0.827 to 0.874   +0.005 / -0.036
+slow    pclk        fall  0.812 to 0.934   0.803 to 0.937   0.797 to 0.938   0.811 to 0.932   -0.001 / -0.003
+typ     clk_core    rise  1.776 to 1.923   1.794 to 1.960   1.751 to 1.943   1.694 to 1.895   -0.082 / -0.028
+typ     clk_core    fall  1.815 to 1.988   1.822 to 2.047   1.790 to 1.966   1.712 to 1.985   -0.102 / -0.003
+typ     pclk        rise  0.521 to 0.577   0.519 to 0.566   0.516 to 0.568   0.524 to 0.556   +0.003 / -0.022
+typ     pclk        fall  0.518 to 0.601   0.512 to 0.602   0.509 to 0.609   0.517 to 0.601   -0.001 / +0.000
+fast    clk_core    rise  1.187 to 1.283   1.191 to 1.321   1.166 to 1.298   1.122 to 1.275   -0.065 / -0.008
+fast    clk_core    fall  1.204 to 1.328   1.203 to 1.375   1.180 to 1.314   1.132 to 1.327   -0.072 / -0.001
+fast    pclk        rise  0.356 to 0.394   0.351 to 0.390   0.350 to 0.394   0.355 to 0.386   -0.002 / -0.007
+fast    pclk        fall  0.348 to 0.408   0.343 to 0.407   0.343 to 0.417   0.347 to 0.408   -0.001 / +0.000
 ======  ==========  ====  ===============  ===============  ===============  ===============  ================
 
 In release 4.0 ``clk_core`` arrives up to 0.104 ns earlier and 0.012 ns later than in release 1.1, and ``pclk`` within
@@ -498,7 +498,7 @@ Decoupling capacitance
 ----------------------
 
 Both levels carry the kit's decap cells in their rows (specification, section Decoupling capacitance), ten times the
-capacitance that each switches in a cycle of the workload. In release 4.0 (run ``final8``) each partition holds 32,837 of
+capacitance that each switches in a cycle of the workload. In run ``final8`` (release 4.0's first layout) each partition holds 32,837 of
 them, 1.08 nF at the typical corner, and the top's own rows 24,368, 0.84 nF, so 5.2 nF over the block. In release 2.0 they
 added 0.024 mW of leakage to each partition's 18.15 mW and 0.019 mW at the top, and sign-off's LVS and DRC pass with them at
 both levels of both releases. The capacitance
@@ -509,7 +509,7 @@ Layer density and the kit's extra rules
 ---------------------------------------
 
 ``make density`` measures each layer of a level's GDS flat, over the die and over the kit's windows of 800 um at a step of
-400 um. Release 4.0 (run ``final8``) reads, in percent:
+400 um. Run ``final8`` (release 4.0's first layout) reads, in percent:
 
 ==========  ===============================  ===============================  ==========================================  ====================================
 layer       partition: die, windows          top with partitions: die,        the kit's limits (die, windows)             result

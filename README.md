@@ -30,8 +30,9 @@ take it in place of 3.0, 2.0 or 1.1 without a change to its floorplan:
 
 `ID` reads 0x5453_4340 (base revision 4). Both levels pass sign-off in run `final9`: SIGNOFF PASS at `tsc_rx` (30
 passed, recorded) and at `tsc_top` (32 passed, recorded, the abstract equal to release 1.1's), flat timing meets every
-target, and the antenna check on the GDS reads no marker at either level. The project checks of `make signoff` passed up to its flat-load tests, which were still running when these
-figures were written; `make views` and `signoff run --release` were not run on `final9`. The run record Antenna ratios on the
+target, and the antenna check on the GDS reads no marker at either level. Every project check of `make signoff` passed ("no sign-off run or project check failed"), and `make views` passed
+(insertion against release 1.1 -0.148 to +0.007 ns on `clk_core` at slow); `signoff run --release` was not run on
+`final9`. The run record Antenna ratios on the
 GDS gives `final9`'s figures, and the run record Release 4.0 gives `final8`'s beside 3.0's and the five stopped starts that
 shaped the RTL. The changes on routed databases are the loads stage's and the partition's diode stage's, stages of the
 flow, so the release leaves no patch or ECO script behind.
